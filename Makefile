@@ -19,8 +19,9 @@ LANE_REGISTERS ?= $(CURDIR)/flow/lane_registers.txt
 ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   RTL_FILES="$(abspath $(RTL_FILES))" LANE_REGISTERS=$(LANE_REGISTERS)
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
-.PHONY: all ci synth floorplan place-gp place cts grt route report-place report-tree early check-floorplan image \
+.PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
   lane-registers table-bits clean-flow print-placed-odb FORCE
 all: place
 
@@ -40,12 +41,13 @@ HASH_yosys = cat $(RTL_FILES); $(call config_section,design); $(call config_sect
 HASH_sdc = cat constraints/cnp.sdc
 HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl \
   flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl; $(call config_section,floorplan)
-HASH_place = cat flow/pins.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/detail_place_hooks.tcl \
+HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/detail_place_hooks.tcl \
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
 HASH_cts = cat flow/cts_hooks.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
   $(call config_section,clock tree)
 HASH_route = cat flow/global_route_hooks.tcl; $(call config_section,routing)
+HASH_eco = cat flow/eco.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -106,6 +108,40 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
+# final report, netlist and GDS
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# ECO on the routed database, timed on the sign-off command's extracted parasitics
+# The ECO variant holds only the finishing stages; the earlier ones stay in the base variant.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(ECO_VARIANT)
+ECO_PARASITICS := $(WORK_HOME)/eco_parasitics/$(FLOW_VARIANT)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO_LIBS)
+	signoff run signoff/cnp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS) \
+	  > $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log 2>&1 || { tail -20 $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log; exit 1; }
+	ls $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_OUTPUT=$(ECO_RESULTS) \
+	  MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)/6_0_eco.log
+	test -f $@
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# full sign-off of the ECO's layout, with the project's own checks (RECORD=1 renews
+# runs/signoff.csv)
+signoff: $(ECO_RESULTS)/6_final.gds
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record)
+
 # slow-corner timing of the placed design in each mode
 report-place: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
 	for mode in func shift capture; do \
@@ -120,7 +156,7 @@ report-tree: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
 	for mode in func shift capture; do for corner in slow fast; do \
 	  MODE=$$mode CORNER=$$corner TREE_ODB=$< REPORT_DIR=$(REPORTS)/$(TREE_STAGE) MACRO_LIB_DIR=$(WORK_HOME)/kit \
 	    FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
-	    GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) EXTRACT=$(if $(filter 5_2_% 5_route,$(TREE_STAGE)),1,0) \
+	    GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) EXTRACT=$(if $(filter 5_2_% 5_route 6_%,$(TREE_STAGE)),1,0) \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/report_tree.tcl || exit 1; \
 	done; done
 
@@ -138,6 +174,10 @@ image: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/layout_image.py -rd design=$(RESULTS)/3_place.def \
 	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(MACRO).lef" \
 	  -rd png=$(CURDIR)/runs/placed.png
+
+# supply feed points for the sign-off command's drop analysis
+power-sources: $(RESULTS)/2_floorplan.odb
+	POWER_ODB=$< openroad -no_init -exit scripts/power_sources.tcl
 
 # register list for the lane register placement, from the synthesized netlist
 lane-registers: $(RESULTS)/1_synth.odb

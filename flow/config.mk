@@ -60,11 +60,11 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
-# Size the core as (cell area + macro area) / 0.53 at 2:1, from the first synthesis of the
-# linted RTL: (442,680 + 403,913) / 0.53 = 1,597,345 um2, so 1,790.40 x 892.08 um on the site
-# and row grid. It replaces the estimate of 1,750 x 875 um until the outline is frozen.
-export CORE_WIDTH ?= 1790.40
-export CORE_HEIGHT ?= 892.08
+# RTL freeze: the core is (synthesized area + macro area) / 0.53 at 2:1, from the frozen RTL's
+# synthesis with TABLE_BITS 7: 822,401 um2 / 0.53 = 1,551,700 um2, so 1,761.60 x 880.74 um on
+# the site and row grid (3,670 sites, 233 rows). The outline never grows.
+export CORE_WIDTH ?= 1761.60
+export CORE_HEIGHT ?= 880.74
 export CORE_MARGIN_X = 4.80
 export CORE_MARGIN_Y = 7.56
 export DIE_AREA = $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')

@@ -2,9 +2,28 @@
 
 source $::env(CNP_FLOW_DIR)/place_lane_registers.tcl
 
-# Place the rest of the logic again from where it stands, around the held registers, so that
-# each stage's cells move towards the slots of the registers that they feed.
-global_placement -skip_initial_place -timing_driven -routability_driven \
+# Move the units into their areas, legalize, and hold the moved cells. Pressed into the east
+# strip unlegalized, they made the placer diverge (GPL-0305).
+source $::env(CNP_FLOW_DIR)/place_regions.tcl
+set held [cnp_place_units]
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+puts "unit areas: [llength $held] cells moved into their areas and held"
+
+# Place the rest of the logic again from where it stands, around the held cells, so that each
+# stage's cells move towards the registers that they feed. The first placement has already
+# spread the cells for routing.
+global_placement -skip_initial_place -timing_driven \
   -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+# release the units and bring back any cell that left its area
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "unit areas: [llength [cnp_place_units]] cells moved back into their areas"
+
+source $::env(CNP_FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement

@@ -1,0 +1,112 @@
+# ECO on the routed database
+
+# Run as: openroad -exit flow/eco.tcl with ECO_INPUT (routed database), ECO_PARASITICS (folder
+# of the sign-off command's extracted SPEF, one file a corner), ECO_OUTPUT (results folder of
+# the ECO variant), MACRO_LIB_DIR, SDC_FILE, FLOW_HOME and CNP_FLOW_DIR set (make eco).
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# load both corners with the sign-off command's parasitics
+define_corners slow fast
+read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(MACRO_LIB_DIR)/${macro}_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(MACRO_LIB_DIR)/${macro}_fast_1p32V_m55C.lib
+read_db $::env(ECO_INPUT)
+set ::MODE flow
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $kit/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Time on the extracted wires. The resizer then has no model for the nets that it changes
+# (EST-0027) and can't buffer them, but it sizes, swaps pins and adds hold buffers; an
+# estimate beside the SPEF stops it (EST-0104).
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* \
+  sg13g2_antennanp sg13g2_tiehi sg13g2_tielo]
+
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# Note each signal net's pins and their places, to find the nets that the repair touches.
+proc cnp_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+set pins_before [cnp_net_pins]
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair slew, load, setup and hold on the extracted wires
+remove_fillers
+source $::env(CNP_FLOW_DIR)/fastroute.tcl
+source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.03
+
+# Legalize the new and resized cells around the others, which stay where they are.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net whose pins changed or moved, and route those again.
+set pins_after [cnp_net_pins]
+set rerouted 0
+dict for {name items} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: [llength [$block getInsts]] cells, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# repair antennas on the new wires
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas
+
+# fill the rows again and save the stage
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+write_db $::env(ECO_OUTPUT)/6_1_fill.odb
