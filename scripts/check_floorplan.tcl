@@ -204,15 +204,32 @@ foreach bterm [$block getBTerms] {
 report pin_sides [expr {![llength $wrong]}] \
   "[llength $wrong] pins off their edge or span: [lrange $wrong 0 5]"
 
-# scan flip-flops swapped in and their enables on scan_en
-set plain {}
-set loose {}
-set scan_flops 0
-set scan_enable [[$block findBTerm scan_en] getNet]
-proc from_scan_enable {net scan_enable} {
+# cells that a trace passes through, with their input, output and inversion
+set through_cells {
+  sg13g2_buf* {A X 0}
+  sg13g2_dlygate* {A X 0}
+  sg13g2_inv* {A Y 1}
+  sg13g2_dllrq* {D Q 0}
+  sg13g2_slgcp* {CLK GCLK 0}
+}
+
+# Return the input, output and inversion of a cell that matches one of the patterns.
+proc cell_pins {master patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $master]} {
+      return [dict get $::through_cells $pattern]
+    }
+  }
+  return {}
+}
+
+# Return the inversions from a source net to a net, tracing back through the given cells, or
+# -1 when the net is not driven from the source that way.
+proc driven_from {net source patterns} {
+  set inversions 0
   for {set depth 0} {$depth < 100} {incr depth} {
-    if {$net eq $scan_enable} {
-      return 1
+    if {$net eq $source} {
+      return $inversions
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -220,13 +237,28 @@ proc from_scan_enable {net scan_enable} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-      return 0
+    if {$driver eq ""} {
+      return -1
     }
-    set net [[$driver findITerm A] getNet]
+    set pins [cell_pins [[$driver getMaster] getName] $patterns]
+    if {![llength $pins]} {
+      return -1
+    }
+    lassign $pins input - inverting
+    incr inversions $inverting
+    set net [[$driver findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return -1
+    }
   }
-  return 0
+  return -1
 }
+
+# scan flip-flops swapped in and their enables on scan_en
+set plain {}
+set loose {}
+set scan_flops 0
+set scan_enable [[$block findBTerm scan_en] getNet]
 set traced {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
@@ -241,7 +273,7 @@ foreach inst $cells {
       continue
     }
     if {![dict exists $traced $enable]} {
-      dict set traced $enable [from_scan_enable $enable $scan_enable]
+      dict set traced $enable [expr {[driven_from $enable $scan_enable {sg13g2_buf*}] == 0}]
     }
     if {![dict get $traced $enable]} {
       lappend loose [$inst getName]
@@ -250,6 +282,159 @@ foreach inst $cells {
 }
 report scan_swap [expr {$scan_flops > 0 && ![llength $plain] && ![llength $loose]}] \
   "$scan_flops scan flip-flops, [llength $plain] plain left [lrange $plain 0 2], [llength $loose] with a scan pin loose or off scan_en [lrange $loose 0 2]"
+
+# Return the scan inputs and scan_out ports that a net reaches through buffers, inverters,
+# delay cells and lockup latches, each with its inversions and the latches passed.
+proc scan_loads {net} {
+  set found {}
+  set seen {}
+  set pending [list [list $net 0 {}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inversions passed
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [$bterm getName] $inversions $passed]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_sdfrbp* $master]} {
+        if {$pin eq "SCD"} {
+          lappend found [list $inst $inversions $passed]
+        }
+        continue
+      }
+      set pins [cell_pins $master {sg13g2_buf* sg13g2_dlygate* sg13g2_inv* sg13g2_dllrq*}]
+      if {![llength $pins] || [lindex $pins 0] ne $pin} {
+        continue
+      }
+      lassign $pins - output inverting
+      set next [[$inst findITerm $output] getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      set next_passed $passed
+      if {[string match sg13g2_dllrq* $master]} {
+        lappend next_passed $inst
+      }
+      lappend pending [list $next [expr {$inversions + $inverting}] $next_passed]
+    }
+  }
+  return $found
+}
+
+# Return whether a flip-flop is clocked from clk through the clock tree, not through a mux.
+proc on_clock_tree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {![dict exists $::clock_tree $net]} {
+    dict set ::clock_tree $net [driven_from $net $::clock_net $::clock_cells]
+  }
+  return [expr {[dict get $::clock_tree $net] >= 0}]
+}
+set clock_net [[$block findBTerm clk] getNet]
+set clock_cells {sg13g2_buf* sg13g2_dlygate* sg13g2_inv* sg13g2_slgcp*}
+set clock_tree {}
+
+# trace each chain from scan_in to scan_out
+set chain_count 8
+set on_chain {}
+set lengths {}
+set broken {}
+set stage_ends {}
+set inverted {}
+set latches {}
+set unlocked {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend broken "scan_in\[$chain\] missing"
+    continue
+  }
+  set net [$port getNet]
+  set from "scan_in\[$chain\]"
+  set last ""
+  set length 0
+  set inversions 0
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend broken "$from reaches [llength $loads] scan inputs"
+      break
+    }
+    lassign [lindex $loads 0] load count passed
+    incr inversions $count
+    lappend latches {*}$passed
+    if {$load eq "scan_out\[$chain\]"} {
+      lappend lengths $length
+      if {[string match *sync_stage1* $from]} {
+        lappend stage_ends "chain $chain on $from"
+      }
+      if {$inversions % 2} {
+        lappend inverted "chain $chain"
+      }
+      break
+    }
+    if {[string match scan_out* $load]} {
+      lappend broken "$from reaches $load"
+      break
+    }
+    if {[dict exists $on_chain $load]} {
+      lappend broken "$from reaches [$load getName] again"
+      break
+    }
+    dict set on_chain $load $chain
+
+    # lock up every hand-over from the clk tree to another clock
+    if {$last ne "" && [on_clock_tree $last] && ![on_clock_tree $load] && ![llength $passed]} {
+      lappend unlocked "$from to [$load getName]"
+    }
+    set last $load
+    set from [$load getName]
+    incr length
+    set net [[$load findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend broken "$from has no Q net"
+      break
+    }
+  }
+}
+set traced_chains [llength $lengths]
+set all_traced [expr {$traced_chains == $chain_count}]
+set balanced [expr {$all_traced && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+report scan_chains [expr {$all_traced && $balanced && [dict size $on_chain] == $scan_flops && ![llength $broken]}] \
+  "$traced_chains of $chain_count chains traced, lengths $lengths (at most one apart), [dict size $on_chain] of $scan_flops scan flip-flops on a chain, [llength $broken] breaks [lrange $broken 0 2]"
+report scan_chain_ends [expr {$all_traced && ![llength $stage_ends]}] \
+  "[llength $stage_ends] of $traced_chains traced chains end on a synchronizer's first stage [lrange $stage_ends 0 2]"
+
+# Fail on an odd inversion count rather than report it, because the stitch adds no inverter
+# and a shifted pattern must leave scan_out as it entered scan_in.
+report scan_chain_polarity [expr {$all_traced && ![llength $inverted]}] \
+  "[llength $inverted] of $traced_chains traced chains inverted [lrange $inverted 0 2]"
+
+# lockup latches opened by the low phase of clk
+set off_tree {}
+foreach latch $latches {
+  set gate [[$latch findITerm GATE_N] getNet]
+  set inversions [expr {$gate eq "NULL" ? -1 : [driven_from $gate $clock_net $clock_cells]}]
+  if {$inversions < 0 || $inversions % 2} {
+    lappend off_tree [$latch getName]
+  }
+}
+report scan_lockup [expr {$all_traced && ![llength $off_tree] && ![llength $unlocked]}] \
+  "[llength $latches] lockup latches, [llength $off_tree] with GATE_N off the clk tree or inverted [lrange $off_tree 0 2], [llength $unlocked] hand-overs from clk without one [lrange $unlocked 0 2]"
 
 # routing layers against the specification's
 set limits [open $project/signoff/cnp.limits.toml]
