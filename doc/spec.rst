@@ -382,10 +382,22 @@ setup and hold, and the sign-off includes it.
 Scan
 ----
 
-The scan ports stand in the RTL, with ``scan_out`` tied low until the chains
-are stitched. Eight chains of equal length (within one flip-flop) are
-stitched by location after placement. No chain ends on a synchronizer's first
-stage.
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``), and every clock
+gate is opened by ``scan_en``. The chains are stitched by location after
+placement into eight chains of 403 or 404 flip-flops, from ``scan_in[i]`` to
+``scan_out[i]``, each port buffered at its pin. The core registers run in a
+serpentine through 30 um bands from north to south, and the ring domain's 121
+registers close the last chain. In ``shift`` the ring domain's clock comes
+through the test clock mux, later than the core registers' clock, so a lockup
+latch (``sg13g2_dllrq_1``, open while ``clk`` is low) stands where chain 7
+passes from the core to the ring domain. Each synchronizer's first stage is
+followed in its chain by its own second stage, so no chain ends on a first
+stage and a first stage feeds nothing but its second stage. The stitcher
+writes the chain order to ``scan_chains.txt`` beside the placed database.
+
+Shift runs at 20 MHz (``clk`` at 50 ns) with ``test_mode`` and ``scan_en``
+high and both resets high. A chain's output follows its input by exactly its
+number of flip-flops in cycles, and the chains shift uninverted.
 
 Units and size
 --------------
@@ -479,26 +491,39 @@ that are also the block's supply pins. TopMetal2 is left empty for the chip.
 Static IR drop is judged with feed points where the chip's TopMetal2 straps
 (assumed at 75.6 um) cross the block's TopMetal1 pins, against 2% per rail.
 
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit e5b015d, with ``TABLE_BITS`` 7, and the
+outline below is built from now on. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, and its commit cites it.
+
 Sizes and margins
 -----------------
 
-The figures below derive the main sizes from the kit's data and the first
-synthesis. The outline is fixed at RTL freeze; until then the trial core
-below is used.
+The figures below derive the main sizes from the kit's data and the frozen
+RTL's synthesis. The outline was fixed at RTL freeze and never grows.
 
 =============================  ================================================
 Size                           Derivation
 =============================  ================================================
-Core area                      (cell area + macro area) / 0.53. The first
-                               synthesis at ``TABLE_BITS`` 8 gave 442,680 um2
-                               of cells, so (442,680 + 403,913) / 0.53 =
-                               1,597,345 um2, or 1,790.40 x 892.08 um on the
-                               site and row grid. At 7 the cells cover 418,534
-                               um2 and the same core is 53.8% used.
+Core area                      (cell area + macro area) / 0.53. The frozen RTL
+                               (``TABLE_BITS`` 7) synthesizes to 822,401 um2
+                               with the macros, 418,488 um2 of cells and
+                               403,913 um2 of macros, so 822,401 / 0.53 =
+                               1,551,700 um2. At 2:1 and on the site and row
+                               grid (0.48 um sites, 3.78 um rows) that is a
+                               core of 1,761.60 x 880.74 um (3,670 sites, 233
+                               rows), 1,551,512 um2. The first synthesis at
+                               ``TABLE_BITS`` 8 had sized a trial core of
+                               1,790.40 x 892.08 um.
+Die                            The core with margins of 4.80 um east and west
+                               and 7.56 um north and south (two rows):
+                               1,771.20 x 895.86 um.
 Core width                     30 um west strip + 2 x 784.48 um of macros +
-                               30 um gap = 1,629 um, which leaves 161 um of the
-                               trial core for the east strip (120 um planned).
-Channel height                 (892.08 - 4 x 64.36) / 2 = 317 um per lane, with
+                               30 um gap = 1,629 um, which leaves 132 um of the
+                               core for the east strip (120 um planned).
+Channel height                 (880.74 - 4 x 64.36) / 2 = 312 um per lane, with
                                rows B and C back to back.
 Stage budget                   7.5 ns - 0.225 ns uncertainty - about 0.1 ns of
                                setup leaves about 7.2 ns, of which 5% goes to

@@ -95,6 +95,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

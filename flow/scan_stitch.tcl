@@ -83,7 +83,7 @@ proc cnp_serpentine {insts band_height dbu} {
     set key [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $key $inst]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 set ::cnp_top [[$block getCoreArea] yMax]
 

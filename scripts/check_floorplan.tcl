@@ -357,6 +357,7 @@ set stage_ends {}
 set inverted {}
 set latches {}
 set unlocked {}
+set hops {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -397,6 +398,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     dict set on_chain $load $chain
 
+    # measure the hop from the previous flip-flop
+    if {$last ne ""} {
+      lassign [$last getLocation] last_x last_y
+      lassign [$load getLocation] load_x load_y
+      lappend hops [list [um [expr {abs($load_x - $last_x) + abs($load_y - $last_y)}]] [$load getName]]
+    }
+
     # lock up every hand-over from the clk tree to another clock
     if {$last ne "" && [on_clock_tree $last] && ![on_clock_tree $load] && ![llength $passed]} {
       lappend unlocked "$from to [$load getName]"
@@ -418,6 +426,23 @@ report scan_chains [expr {$all_traced && $balanced && [dict size $on_chain] == $
   "$traced_chains of $chain_count chains traced, lengths $lengths (at most one apart), [dict size $on_chain] of $scan_flops scan flip-flops on a chain, [llength $broken] breaks [lrange $broken 0 2]"
 report scan_chain_ends [expr {$all_traced && ![llength $stage_ends]}] \
   "[llength $stage_ends] of $traced_chains traced chains end on a synchronizer's first stage [lrange $stage_ends 0 2]"
+
+# Allow at most two hops of 250 um or more in a chain, ports aside, where it turns through a
+# band that holds only the strips' registers or enters the ring domain. A chain that crosses
+# between the lane channels at every hop overflows the routing over the macro rows.
+set hop_limit 250.0
+set long_hops_allowed [expr {2 * $chain_count}]
+set long_hops {}
+foreach hop $hops {
+  if {[lindex $hop 0] >= $hop_limit} {
+    lappend long_hops $hop
+  }
+}
+set long_hops [lsort -real -decreasing -index 0 $long_hops]
+set longest [expr {[llength $hops] ? [tcl::mathfunc::max {*}[lmap hop $hops {lindex $hop 0}]] : 0.0}]
+report scan_chain_hops [expr {$all_traced && [llength $long_hops] <= $long_hops_allowed}] \
+  [format "longest hop %.1f um, %d hops of at least %.0f um (at most %d) %s" $longest [llength $long_hops] \
+    $hop_limit $long_hops_allowed [lrange $long_hops 0 2]]
 
 # Fail on an odd inversion count rather than report it, because the stitch adds no inverter
 # and a shifted pattern must leave scan_out as it entered scan_in.
