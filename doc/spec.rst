@@ -183,11 +183,20 @@ Bits       Field    Content
 Beats enter an 8-entry FIFO in slot order, lane 0's before lane 1's when both
 dump in one slot. The beat of slot k is written into the FIFO at edge e10 + k
 and ``m_axis_tvalid`` can be high from that edge on, so its earliest transfer is
-at edge e11 + k. The FIFO's head entry drives ``m_axis_tdata`` directly. The FIFO takes up to two beats in a cycle and gives one per
-cycle to the AXI4-Stream master. A stored beat is never changed or dropped.
-When the FIFO has no room for an arriving beat, that beat is lost and the
-sticky ``stream_overrun`` status bit is set. When only one of two arriving
-beats fits, lane 0's is kept. The lanes never stall.
+at edge e11 + k. The FIFO takes up to two beats in a cycle and gives one per
+cycle to the AXI4-Stream master.
+
+The FIFO is a head register, which drives ``m_axis_tdata`` and
+``m_axis_tvalid`` directly, and a store of seven beats behind it with a read
+and a write index. Kept beats are always written into the store, and the head
+loads the oldest stored beat, or the first arriving beat when the store is
+empty. ``m_axis_tready`` has only 3.5 ns of the cycle, so it drives no more than
+the head's load enable, the read index and the counts.
+
+A stored beat is never changed or dropped. When the FIFO has no room for an
+arriving beat, that beat is lost and the sticky ``stream_overrun`` status bit is
+set. When only one of two arriving beats fits, lane 0's is kept. The lanes
+never stall.
 
 Pipeline
 --------
@@ -451,7 +460,7 @@ Row, north to south     Contents            Orientation  Pins face
 A, at the north edge    lane 0 bank 0       N            south
 lane 0 channel          lane 0 logic
 B                       lane 0 bank 1       FS           north
-C, back to back with B  lane 1 bank 1       N            south
+C, 7.56 um below B      lane 1 bank 1       N            south
 lane 1 channel          lane 1 logic
 D, at the south edge    lane 1 bank 0       FS           north
 ======================  ==================  ===========  ==========
@@ -473,16 +482,32 @@ the south edge under the gap, and the ring pins under the east strip. If the
 frozen core is narrower than two macros plus these strips, the east strip
 logic moves into the east ends of the channels.
 
+The placement script holds each unit's registers in its own area while the rest of the
+logic is placed around them: each lane's in its channel, the lanes' terms and beats at
+the east end of their channel, the comb, stream, configuration and ring node in the east
+strip and the east ends of the channels, the frame unit in the gap and the ADC sample
+register in the west strip. Nets between the two channels must go round the macro rows,
+through the strips or the gap, so only the frame unit's, the configuration's and the ADC
+sample's nets cross there.
+
 Clock, power and layers
 -----------------------
 
-``clk`` enters at the south edge under the gap, and its trunk runs up the gap.
-The macros' ``A_CLK`` pins are clocked about 0.8 ns ahead of the lane
-registers. The macro's clock-to-output is 5.2 to 5.4 ns at the slow corner,
-and its data, mask and address pins need 0.85 to 1.06 ns of hold there, so the
-lead serves both the read path to S1 and the hold of every write. Delay cells
-make up any hold that the lead leaves. ``ring_clk`` drives about 300
-flip-flops in the south-east corner.
+``clk`` enters at the south edge under the gap. The registers' tree is built by the
+flow's tree builder, with clusters of at most eight sinks because the kit's fanout limit
+of 8 binds clock nets too, and with the clock gates and the test clock mux inside it. Its
+insertion delay is about 2.5 ns at the slow corner, and its upper levels are the builder's
+own, not a trunk up the gap.
+
+The macros' ``A_CLK`` pins are clocked about 0.8 ns ahead of the lane registers. The
+macro's clock-to-output is 5.2 to 5.4 ns at the slow corner, and its data, mask and
+address pins need 0.85 to 1.06 ns of hold there, so the lead serves both the read path to
+S1 and the hold of every write. The tree builder would balance the macros with the
+registers, so their pins are taken off the clock net before the tree is built and hang
+on a branch of their own: a buffer at the clock pin, one for each macro row in the gap
+between the macro columns, and one beside each ``A_CLK`` pin. Delay cells ahead of the
+branch bring its lead under 0.95 ns, and hold repair makes up any hold that the lead
+leaves. ``ring_clk`` drives the ring node's 121 flip-flops in the east strip.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 followpins,
 horizontal Metal5 straps that cross the macros' Metal4 supply pins
@@ -523,8 +548,11 @@ Die                            The core with margins of 4.80 um east and west
 Core width                     30 um west strip + 2 x 784.48 um of macros +
                                30 um gap = 1,629 um, which leaves 132 um of the
                                core for the east strip (120 um planned).
-Channel height                 (880.74 - 4 x 64.36) / 2 = 312 um per lane, with
-                               rows B and C back to back.
+Channel height                 (880.74 - 4 x 64.36 - 7.56) / 2 = 308 um per
+                               lane. Rows B and C stand 7.56 um (two rows)
+                               apart, because abutted macros break the kit's
+                               Metal2 spacing (M2.b) and well spacing (NW.b1)
+                               along their shared edge.
 Stage budget                   7.5 ns - 0.225 ns uncertainty - about 0.1 ns of
                                setup leaves about 7.2 ns, of which 5% goes to
                                the late derate.

@@ -23,11 +23,14 @@ set gap_lx [expr {$low_x + $macro_width}]
 set gap_ux $high_x
 set east_lx [expr {$high_x + $macro_width}]
 
-# rows A to D, north to south; each channel takes half of what the macros leave
-set channel_height [expr {($core_uy - $core_ly - 4 * $macro_height) / 2.0}]
+# Rows A to D, north to south; each channel takes half of what the macros leave. Rows B and C
+# stand two rows apart, because abutted they break the kit's Metal2 spacing (M2.b) and
+# well spacing (NW.b1) where their edges meet.
+set bc_gap 7.56
+set channel_height [expr {($core_uy - $core_ly - 4 * $macro_height - $bc_gap) / 2.0}]
 set row_d_y $core_ly
 set row_c_y [expr {$row_d_y + $macro_height + $channel_height}]
-set row_b_y [expr {$row_c_y + $macro_height}]
+set row_b_y [expr {$row_c_y + $macro_height + $bc_gap}]
 set row_a_y [expr {$core_uy - $macro_height}]
 set lane_centre(0) [expr {($row_b_y + $macro_height + $row_a_y) / 2.0}]
 set lane_centre(1) [expr {($row_d_y + $macro_height + $row_c_y) / 2.0}]

@@ -2,15 +2,16 @@
 
 source $::env(CNP_FLOW_DIR)/place_lane_registers.tcl
 
-# Move the units into their areas, legalize, and hold the moved cells. Pressed into the east
-# strip unlegalized, they made the placer diverge (GPL-0305).
+# Move the units into their areas, legalize, and hold every named cell of a unit. Pressed
+# into the east strip unlegalized, they made the placer diverge (GPL-0305), and left free,
+# a third of them drifted out again and took their nets across the macro rows.
 source $::env(CNP_FLOW_DIR)/place_regions.tcl
 set held [cnp_place_units]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
-puts "unit areas: [llength $held] cells moved into their areas and held"
+puts "unit areas: $::cnp_moved cells moved into their areas, [llength $held] held"
 
 # Place the rest of the logic again from where it stands, around the held cells, so that each
 # stage's cells move towards the registers that they feed. The first placement has already
@@ -23,7 +24,8 @@ global_placement -skip_initial_place -timing_driven \
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-puts "unit areas: [llength [cnp_place_units]] cells moved back into their areas"
+cnp_place_units
+puts "unit areas: $::cnp_moved cells moved back into their areas"
 
 source $::env(CNP_FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement

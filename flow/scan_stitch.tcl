@@ -19,7 +19,7 @@ foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
   }
 }
 if {$ring_clock_net eq ""} {
-  utl::error FLW 910 "scan stitch: no test clock mux on ring_clk"
+  utl::error FLW 940 "scan stitch: no test clock mux on ring_clk"
 }
 
 # Return the domain of a flip-flop's clock net, through any clock gates.
@@ -37,7 +37,7 @@ proc cnp_clock_domain {net} {
     }
     set net [[[$driver getInst] findITerm CLK] getNet]
   }
-  utl::error FLW 911 "scan stitch: clock net [$net getName] reaches neither clock"
+  utl::error FLW 941 "scan stitch: clock net [$net getName] reaches neither clock"
 }
 set ::cnp_clock_net $clock_net
 set ::cnp_ring_clock_net $ring_clock_net
@@ -67,7 +67,7 @@ foreach inst $flops {
     }
   }
   if {[llength $loads] != 1} {
-    utl::error FLW 912 "scan stitch: [$inst getName] feeds [llength $loads] flip-flops"
+    utl::error FLW 942 "scan stitch: [$inst getName] feeds [llength $loads] flip-flops"
   }
   dict set second_stage $inst [lindex $loads 0]
   dict set follows_first [lindex $loads 0] $inst
@@ -101,7 +101,7 @@ foreach group {core ring} {
     if {[dict exists $second_stage $inst]} {
       set stage [dict get $second_stage $inst]
       if {[dict get $domain $stage] ne $group} {
-        utl::error FLW 913 "scan stitch: [$inst getName] and [$stage getName] lie in two domains"
+        utl::error FLW 943 "scan stitch: [$inst getName] and [$stage getName] lie in two domains"
       }
       lappend order $stage
     }
@@ -109,7 +109,7 @@ foreach group {core ring} {
 }
 set total [llength $order]
 if {$total != [llength $flops]} {
-  utl::error FLW 914 "scan stitch: ordered $total of [llength $flops] flip-flops"
+  utl::error FLW 944 "scan stitch: ordered $total of [llength $flops] flip-flops"
 }
 
 # Cut the order into chains that differ by at most one flip-flop. Where a cut would end a
@@ -123,7 +123,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[dict exists $second_stage [lindex $order $end]]} {
     set before [lindex $order [expr {$end - 1}]]
     if {[dict exists $follows_first $before] || [dict exists $second_stage $before]} {
-      utl::error FLW 915 "scan stitch: two synchronizers meet at the end of chain $chain"
+      utl::error FLW 945 "scan stitch: two synchronizers meet at the end of chain $chain"
     }
     set order [lreplace $order [expr {$end - 1}] [expr {$end + 1}] \
       [lindex $order $end] [lindex $order [expr {$end + 1}]] $before]
@@ -169,7 +169,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # lock up the hand-over from the core clock to the ring domain's test clock
     if {[dict get $domain $inst] ne $previous_domain} {
       if {$previous_domain ne "core"} {
-        utl::error FLW 916 "scan stitch: chain $chain returns from the ring domain"
+        utl::error FLW 946 "scan stitch: chain $chain returns from the ring domain"
       }
       set name scan_lockup_$chain
       set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
@@ -205,7 +205,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach iterm [$out_net getITerms] {
     set tie [$iterm getInst]
     if {![string match *tielo* [[$tie getMaster] getName]] || [llength [$out_net getITerms]] != 1} {
-      utl::error FLW 917 "scan stitch: scan_out\[$chain\] is not tied off alone"
+      utl::error FLW 947 "scan stitch: scan_out\[$chain\] is not tied off alone"
     }
     odb::dbInst_destroy $tie
   }

@@ -18,7 +18,10 @@ module cnp_stream (
   output logic        stream_overrun
 );
 
+  // the head register and the store hold DEPTH beats together
   localparam int DEPTH = 8;
+  localparam int STORE_DEPTH = DEPTH - 1;
+  localparam logic [2:0] LAST_INDEX = 3'(STORE_DEPTH - 1);
 
   logic              arrive0_valid;
   logic              arrive1_valid;
@@ -27,26 +30,26 @@ module cnp_stream (
   logic              arrive0_clk;
   logic              arrive1_clk;
 
-  logic [DEPTH-1:0]  occupied;
-  logic [DEPTH-1:0]  occupied_shifted;
-  logic [DEPTH-1:0]  free_stay;
-  logic [DEPTH-1:0]  free_shift;
-  logic [DEPTH-1:0]  first_stay;
-  logic [DEPTH-1:0]  first_shift;
-  logic [DEPTH-1:0]  second_stay;
-  logic [DEPTH-1:0]  second_shift;
-  logic [DEPTH-1:0]  enable_stay;
-  logic [DEPTH-1:0]  enable_shift;
-  logic [DEPTH-1:0]  occupied_stay;
-  logic [DEPTH-1:0]  occupied_moved;
-  logic [DEPTH-1:0]  occupied_next;
-  logic [39:0]       entry [DEPTH];
-  logic [DEPTH-1:0]  entry_enable;
-  logic [DEPTH-1:0]  entry_clk;
-  logic [DEPTH-1:0]  shift_in;
-  logic [DEPTH-1:0]  load_first;
+  logic              head_valid;
+  logic [39:0]       head;
+  logic              head_clk;
+  logic              head_load;
+  logic [39:0]       head_source;
 
-  logic              pop;
+  logic [39:0]       store [STORE_DEPTH];
+  logic [2:0]        store_count;
+  logic              store_empty;
+  logic [2:0]        read_index;
+  logic [2:0]        write_index;
+  logic [2:0]        second_index;
+  logic [2:0]        write_index_next;
+  logic [2:0]        read_index_next;
+  logic [2:0]        count_added;
+  logic [2:0]        store_count_next;
+
+  logic [3:0]        level;
+  logic [1:0]        kept;
+  logic              transfer;
   logic              room_one;
   logic              room_two;
   logic              keep0;
@@ -55,6 +58,11 @@ module cnp_stream (
   logic              write_second;
   logic [39:0]       first_beat;
   logic              lost;
+
+  // step an index around the store
+  function automatic logic [2:0] step(input logic [2:0] index);
+    return (index == LAST_INDEX) ? 3'd0 : index + 3'd1;
+  endfunction
 
   // register the lanes' beats at e9 + k
   cnp_clock_gate u_arrive0_gate (
@@ -98,83 +106,96 @@ module cnp_stream (
   end
 
   // count room before this cycle's transfer; lane 0 goes first
-  assign pop = occupied[0] & m_axis_tready;
-  assign room_one = ~occupied[DEPTH-1];
-  assign room_two = ~occupied[DEPTH-2];
+  assign level = {1'b0, store_count} + {3'b0, head_valid};
+  assign room_one = level < 4'(DEPTH);
+  assign room_two = level < 4'(DEPTH - 1);
   assign keep0 = arrive0_valid & room_one;
   assign keep1 = arrive1_valid & (arrive0_valid ? room_two : room_one);
   assign lost = (arrive0_valid & ~keep0) | (arrive1_valid & ~keep1);
   assign write_first = keep0 | keep1;
   assign write_second = keep0 & keep1;
   assign first_beat = arrive0_valid ? arrive0_beat : arrive1_beat;
+  assign kept = {1'b0, write_first} + {1'b0, write_second};
 
-  // Work out the next state both without and with a transfer, and let the transfer
-  // choose at the end, because m_axis_tready arrives late in the cycle.
-  assign occupied_shifted = {1'b0, occupied[DEPTH-1:1]};
+  // write kept beats at the write index, whatever the transfer does
+  assign second_index = step(write_index);
+  assign write_index_next = write_second ? step(second_index) : (write_first ? second_index : write_index);
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store
+    logic        first_here;
+    logic        second_here;
+    logic        store_clk;
     logic [39:0] stored;
 
-    if (i == 0) begin : g_head
-      assign free_stay[i] = ~occupied[i];
-      assign free_shift[i] = ~occupied_shifted[i];
-      assign second_stay[i] = 1'b0;
-      assign second_shift[i] = 1'b0;
-    end else begin : g_body
-      assign free_stay[i] = ~occupied[i] & occupied[i-1];
-      assign free_shift[i] = ~occupied_shifted[i] & occupied_shifted[i-1];
-      assign second_stay[i] = write_second & free_stay[i-1];
-      assign second_shift[i] = write_second & free_shift[i-1];
-    end
+    assign first_here = write_first & (write_index == 3'(i));
+    assign second_here = write_second & (second_index == 3'(i));
 
-    assign first_stay[i] = write_first & free_stay[i];
-    assign first_shift[i] = write_first & free_shift[i];
-    assign enable_stay[i] = first_stay[i] | second_stay[i];
-    assign enable_shift[i] = occupied_shifted[i] | first_shift[i] | second_shift[i];
-    assign occupied_stay[i] = occupied[i] | first_stay[i] | second_stay[i];
-    assign occupied_moved[i] = occupied_shifted[i] | first_shift[i] | second_shift[i];
-
-    // pick the outcome
-    assign entry_enable[i] = pop ? enable_shift[i] : enable_stay[i];
-    assign occupied_next[i] = pop ? occupied_moved[i] : occupied_stay[i];
-    assign shift_in[i] = pop & occupied_shifted[i];
-    assign load_first[i] = pop ? first_shift[i] : first_stay[i];
-
-    cnp_clock_gate u_entry_gate (
+    cnp_clock_gate u_store_gate (
       .clk(clk),
-      .enable(entry_enable[i]),
+      .enable(first_here | second_here),
       .test_enable(scan_en),
-      .gated_clk(entry_clk[i])
+      .gated_clk(store_clk)
     );
 
-    // the last entry never shifts, so its wrapped index is never selected
-    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
-      end else if (shift_in[i]) begin
-        stored <= entry[(i+1) % DEPTH];
-      end else if (load_first[i]) begin
+      end else if (first_here) begin
         stored <= first_beat;
       end else begin
         stored <= arrive1_beat;
       end
     end
 
-    assign entry[i] = stored;
+    assign store[i] = stored;
   end
+
+  // Load the head from the oldest stored beat, else from the first arriving beat, whose
+  // slot the read index then steps over. m_axis_tready has only half the cycle, so it
+  // reaches no more than the head's load enable, the read index and the counts.
+  assign store_empty = store_count == 3'd0;
+  assign head_source = store_empty ? first_beat : store[read_index];
+  assign transfer = head_valid & m_axis_tready;
+  assign head_load = (~head_valid | m_axis_tready) & (~store_empty | write_first);
+
+  cnp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= head_source;
+    end
+  end
+
+  // step the read index and the counts
+  assign count_added = store_count + {1'b0, kept};
+  assign store_count_next = head_load ? count_added - 3'd1 : count_added;
+  assign read_index_next = head_load ? step(read_index) : read_index;
 
   // empty the FIFO while the macros are cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupied <= '0;
+      head_valid <= 1'b0;
+      store_count <= '0;
+      read_index <= '0;
+      write_index <= '0;
       stream_overrun <= 1'b0;
     end else begin
-      occupied <= busy_clearing ? '0 : occupied_next;
+      head_valid <= ~busy_clearing & (head_load | (head_valid & ~transfer));
+      store_count <= busy_clearing ? 3'd0 : store_count_next;
+      read_index <= busy_clearing ? 3'd0 : read_index_next;
+      write_index <= busy_clearing ? 3'd0 : write_index_next;
       stream_overrun <= lost;
     end
   end
 
-  assign m_axis_tdata = entry[0];
-  assign m_axis_tvalid = occupied[0];
+  assign m_axis_tdata = head;
+  assign m_axis_tvalid = head_valid;
 
 endmodule

@@ -11,6 +11,7 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+source $project/flow/floorplan_plan.tcl
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -110,7 +111,7 @@ if {[dict size $found] == 8} {
   lassign [dict get $row_y D] d_bottom d_top
   if {$a_top != [$core yMax]} { lappend bad "row A is not at the north core edge" }
   if {$d_bottom != [$core yMin]} { lappend bad "row D is not at the south core edge" }
-  if {$b_bottom != $c_top} { lappend bad "rows B and C are not back to back" }
+  if {abs($b_bottom - $c_top - round($bc_gap * $dbu)) > 1} { lappend bad "rows B and C are not $bc_gap um apart" }
   if {!($a_bottom > $b_top && $b_bottom > $d_top)} { lappend bad "rows are not A, B, C, D from north to south" }
   foreach name {A B C D} {
     if {[lrange [dict get $row_y $name] 2 3] ne [lrange [dict get $row_y A] 2 3]} {
@@ -129,7 +130,6 @@ if {[dict size $found] == 8} {
 }
 
 # keep-outs: no row and no cell within the halo of a macro
-source $project/flow/floorplan_plan.tcl
 set halo_ok [expr {$halo_x >= 2.0 && $halo_y >= 2.0}]
 set intruders {}
 set halo_x_dbu [expr {round($halo_x * $dbu)}]
