@@ -41,7 +41,7 @@ HASH_yosys = cat $(RTL_FILES); $(call config_section,design); $(call config_sect
 HASH_sdc = cat constraints/cnp.sdc
 HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl \
   flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl; $(call config_section,floorplan)
-HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/detail_place_hooks.tcl \
+HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl \
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
 HASH_cts = cat flow/cts_hooks.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \

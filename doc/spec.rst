@@ -482,13 +482,15 @@ the south edge under the gap, and the ring pins under the east strip. If the
 frozen core is narrower than two macros plus these strips, the east strip
 logic moves into the east ends of the channels.
 
-The placement script holds each unit's registers in its own area while the rest of the
-logic is placed around them: each lane's in its channel, the lanes' terms and beats at
-the east end of their channel, the comb, stream, configuration and ring node in the east
-strip and the east ends of the channels, the frame unit in the gap and the ADC sample
-register in the west strip. Nets between the two channels must go round the macro rows,
-through the strips or the gap, so only the frame unit's, the configuration's and the ADC
-sample's nets cross there.
+The macro rows B and C block Metal1 to Metal4 across the core except in the west strip,
+the gap and the east strip, about 190 um of the width, so every net between the two
+channels must pass there. The placement script can hold each unit's registers in its own
+area (``CNP_UNIT_AREAS`` = 1 in the flow settings): each lane's in its channel, the lanes'
+terms and beats at the east end of their channel, the east units in the east strip and the
+east ends of the channels, the frame unit in the gap and the ADC sample register in the
+west strip, with a buffer at one of the ways across for each net that reaches into the
+other channel. That overflowed the global route by 801 and more, against none without it,
+so it is off, and the placer places all but the scripted lane registers freely.
 
 Clock, power and layers
 -----------------------

@@ -271,9 +271,44 @@ cycle), or the shift mode. ``scan_en`` is held at 0 in every run, and
 those of ``func``. In ``capture`` the core leaves reset two cycles earlier,
 so that run sends no strobe and no write in the first 30 cycles after a
 reset. Frames with a command other than read or write are
-checked like any other frame, with the hop and check adjusted. A bound in
+checked like any other frame, with the hop and check adjusted. The chains are shifted by the scan shift simulation below, on the netlist. A bound in
 the table above that is wider than the design needs makes the check weaker
 near it, not wrong.
+
+Checks beside the testbench
+---------------------------
+
+The sign-off command judges the RTL, the netlists and the layout (``make signoff`` runs
+it on the ECO's layout). The checks below cover what it does not measure. Each one exits
+with an error when it fails or cannot run, and each was seen to fail on a broken input.
+
+==========================  ==================================================  ===========================
+Check                       What it holds                                       Seen to fail on
+==========================  ==================================================  ===========================
+``scripts/scan_shift.sh``   random bits shifted through all eight chains of a   the unstitched netlist, a
+                            gate-level netlist (Icarus, the kit's models, Q     swapped pair of scan
+                            delayed by 100 ps so that no bit races through the  inputs, a wrong chain
+                            clock tree) leave each ``scan_out`` after exactly   length
+                            the chain's length; eight chains, at most one
+                            flip-flop apart
+``scripts/xprop_reset.sh``  no control output is unknown after reset, in a      a lost reset, a short
+                            four-state Icarus simulation                        clearing
+``check_floorplan.tcl``     outline and utilization, macro rows and strips,     a database with moved
+                            keep-outs, pin sides, scan swap, every chain        macros and pins, swapped,
+                            traced from ``scan_in`` to ``scan_out`` (balance,   cut, inverted and
+                            chain ends, polarity, lockup latches, hops),        unlatched chains, the
+                            layers, supply pins and grid, lane register slots   misordered chains
+``check_slots.tcl``         every scripted lane register within 2 um of its     a register moved 5 um
+                            slot, on the placed and on the final database
+``check_top_metal2.py``     no shape on TopMetal2 in the GDS, so the chip's     a GDS with one box added
+                            rule TM2.bR holds trivially
+``make report-tree``        clock insertion delay, skew and the macros' lead,   (a report; it fails only
+                            each corner in a session of its own                 when it cannot run)
+==========================  ==================================================  ===========================
+
+The scan shift simulation checks the chains' connections and order. It runs without
+timing, so shift hold and the lockup latch's timing rest on the sign-off command's
+``shift`` mode.
 
 Surviving mutants
 -----------------

@@ -25,6 +25,9 @@ export CNP_SDC_FILE = $(PROJECT_DIR)/constraints/cnp.sdc
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CNP_FLOW_DIR)/global_route_hooks.tcl
+# Keep a global route that ends with overflow, after 20 rounds, so that the detailed router
+# and the sign-off show where it lies. The placement without unit areas routes without any.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 10 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # design
@@ -86,6 +89,10 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CNP_FLOW_DIR)/global_place_hooks.tcl
+# Holding the units in their areas and buffering the nets between the channels at the ways
+# across the middle macro rows (CNP_UNIT_AREAS = 1) overflowed the global route by 801 and
+# more; without them it routed with no overflow, so they are off.
+export CNP_UNIT_AREAS ?= 0
 export LANE_REGISTERS ?= $(CNP_FLOW_DIR)/lane_registers.txt
 export POST_DETAIL_PLACE_TCL = $(CNP_FLOW_DIR)/detail_place_hooks.tcl
 

@@ -2,16 +2,20 @@
 
 source $::env(CNP_FLOW_DIR)/place_lane_registers.tcl
 
-# Move the units into their areas, legalize, and hold every named cell of a unit. Pressed
-# into the east strip unlegalized, they made the placer diverge (GPL-0305), and left free,
-# a third of them drifted out again and took their nets across the macro rows.
-source $::env(CNP_FLOW_DIR)/place_regions.tcl
-set held [cnp_place_units]
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus FIRM
+# Move the units into their areas, legalize, and hold every named cell of a unit, unless
+# CNP_UNIT_AREAS is 0. Pressed into the east strip unlegalized, they made the placer diverge
+# (GPL-0305), and left free, a third of them drifted out again and took their nets across
+# the macro rows.
+set held {}
+if {$::env(CNP_UNIT_AREAS)} {
+  source $::env(CNP_FLOW_DIR)/place_regions.tcl
+  set held [cnp_place_units]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  puts "unit areas: $::cnp_moved cells moved into their areas, [llength $held] held"
 }
-puts "unit areas: $::cnp_moved cells moved into their areas, [llength $held] held"
 
 # Place the rest of the logic again from where it stands, around the held cells, so that each
 # stage's cells move towards the registers that they feed. The first placement has already
@@ -24,8 +28,13 @@ global_placement -skip_initial_place -timing_driven \
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-cnp_place_units
-puts "unit areas: $::cnp_moved cells moved back into their areas"
+if {$::env(CNP_UNIT_AREAS)} {
+  cnp_place_units
+  puts "unit areas: $::cnp_moved cells moved back into their areas"
+}
 
 source $::env(CNP_FLOW_DIR)/scan_stitch.tcl
+if {$::env(CNP_UNIT_AREAS)} {
+  source $::env(CNP_FLOW_DIR)/door_buffers.tcl
+}
 estimate_parasitics -placement

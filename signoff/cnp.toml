@@ -124,3 +124,8 @@ reason = "the flow swaps in scan flip-flops and stitches the chains after synthe
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the core clock to the ring domain's test clock"
+
+# The kit's extra rules take over an hour on this die; they are left out, as at a release
+# of over 10,000 cells.
+[decks]
+extra_rules = false
