@@ -72,17 +72,19 @@ First review
        With the macro clock only 0.3 ns early every write pin fails hold.
      - The macros' clock leads the lane registers by about 0.8 ns; delay
        cells make up the rest.
-     - routed timing reports of hold at the macro pins at both corners, and
-       of the read path to S1
-     - open
+     - routed timing at both corners (``make report-tree`` on the ECO's
+       database): write-pin hold +0.363 ns slow and +0.205 ns fast (``A_DIN``),
+       read to S1 +1.945 ns slow and +5.489 ns fast, lead 1.031 and 0.618 ns
+     - closed
    * - R8
      - medium
      - A scan flip-flop is wider than the macro's 11.24 um pin pitch, so slots
        in one row overlap and the legalizer breaks the 2 um slot target.
      - Each stage takes two rows, even and odd bits; S1 sits at the channel's
        centre line.
-     - register slot check after detailed placement and repair
-     - open
+     - register slot check on the final database, after repair and the ECO:
+       512 of 512 at 0.000 um
+     - closed
    * - R9
      - low
      - With two-cycle forwarding the addressed node learns of its address after
@@ -98,9 +100,9 @@ First review
        core for the east strip, not 150 um.
      - The east strip is about 120 um, and its logic moves into the channels'
        east ends if the frozen core is narrower.
-     - floorplan check in CI (``make check-floorplan``: strips of 30.2, 30.1
-       and 161.1 um on the trial core; to be held again on the frozen outline)
-     - open
+     - floorplan check in CI (``make check-floorplan``: strips of 30.24,
+       30.08 and 132.32 um on the frozen core of 1,761.60 x 880.74 um)
+     - closed
 
 Second review
 -------------
@@ -158,5 +160,6 @@ Second review
        core, so hold can fail there unseen.
      - A ``capture`` mode (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at
        50 ns) joins the constraints, hold repair and sign-off.
-     - timing in mode ``capture`` at both corners, once scan is stitched
-     - open
+     - sign-off timing in mode ``capture`` at every corner on the stitched,
+       routed layout: setup and hold met
+     - closed

@@ -32,6 +32,8 @@ Port               Dir  Width  Edge   Clock       Meaning
 
 Every output is driven by a flip-flop. Inputs are sampled at the rising edge of
 their clock. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
+In operation ``scan_out`` shows the last flip-flop of each chain and carries no
+data; the RTL, which has no chains, ties it low.
 
 DAC port
 ~~~~~~~~

@@ -83,7 +83,9 @@ DAC words             the expected words at each ``dac_strobe``, unchanged in
                       for this node and end nibble 5 once it is served, idle
                       outside frames, 0 in reset and until 14 idle nibbles
                       after it
-``scan_out``          0 in every cycle
+``scan_out``          known (no X or Z) in every cycle out of reset; its value is
+                      free in operation, 0 in the RTL and the chains' last
+                      flip-flops in the stitched netlist
 ====================  ==========================================================
 
 The reference applies ring writes with the specification's window: a channel
@@ -314,7 +316,10 @@ Surviving mutants
 -----------------
 
 The sign-off tool's mutants that no run catches are listed below with the
-draw that contains them (default draw, and ``--seed 2``). For each, the
+draw that contains them (default draw, and ``--seed 2``). The default draw is
+that of the sign-off run of the frozen RTL with the stream FIFO's head
+register, whose only survivor is number 12; the ``--seed 2`` draw was taken on
+the RTL before that change, and its survivors there were not drawn again. For each, the
 reasoning after the table shows why no port can show it under the inputs
 that the specification allows, or why the specification allows both
 outcomes. The tool's proof does not settle any of them within its time
@@ -323,7 +328,6 @@ limit.
 =====  =======  ================================================================
 Draw   Number   Mutant
 =====  =======  ================================================================
-1      7        ``u_lane1.u_demod_cosine.s2_negate`` is never reset
 1      12       ``u_config.u_request_sync.sync_stage1`` is never reset
 2      7        ``test_mode`` stuck at 0 as the condition in ``core_link_rst_n``
 2      8        ``u_lane0.u_synth_sine.s2_negate`` is never reset

@@ -27,6 +27,12 @@ placed-table-bits-7          e5b015d, TB 7  placement    +0.107     0          -
 clock-tree                   e5b015d, TB 7  clock tree   -0.003     -0.004     +0.050     -         -      508,295
 global-route                 e5b015d, TB 7  grt (5_1)    +0.062     0          +0.054     0         -      508,796
 detailed-route               e5b015d, TB 7  route        -1.251     -38.31     -0.118     0         0      508,829
+unit-areas, units held       e5b015d, TB 7  placement    -0.517     -2.96      -0.350     -         -      -
+unit-areas, chains misorder  e5b015d, TB 7  grt          -          -          -          1,533     -      -
+unit-areas, head register    6ef491b, TB 7  clock tree   +0.792     0          +0.051     801       -      -
+unit-areas, door buffers     6ef491b, TB 7  grt          +0.131     0          +0.050     3,884     -      -
+first-signoff, routed        6ef491b, TB 7  route        -2.972     -148.03    -0.209     0         0      -
+first-signoff, ECO           6ef491b, TB 7  sign-off     -0.925     -1.71      +0.029     0         0      514,337
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -43,6 +49,11 @@ Records:
 - ``global-route.rst``: global route with the lower layers derated, and its timing
 - ``detailed-route.rst``: detailed route, antenna repair and fill, and the timing on
   extracted parasitics
+- ``unit-areas.rst``: holding units in their areas, the scan chain order, and the
+  global-route overflow over the middle macro rows
+- ``first-signoff.rst``: the first full flow to GDS with the ECO, and the first full
+  sign-off run, by check
 
-``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
+From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
+RC. ``routed.png`` shows the ECO's routed database of that run. ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
 grid and the TopMetal1 straps.

@@ -5,7 +5,8 @@ The trial route missed setup by 1.25 ns on nets between the two lane channels, w
 to go round the macro rows because the macros block Metal1 to Metal4. The placer had put
 30 lane 1 registers in lane 0's channel, half the comb in lane 0's channel and the ring
 node and the configuration unit in lane 1's. These runs, on the frozen outline of
-1,761.60 x 880.74 um, keep each unit's cells in its own area and add the scan chains.
+1,761.60 x 880.74 um, tried to keep each unit's cells in its own area, and add the scan
+chains.
 
 Regions
 -------
@@ -64,8 +65,47 @@ registers and where the last chain enters the ring domain::
 
 The second line is the misordered database.
 
+Global route
+------------
+
+With the unit areas, the stream FIFO's new head register (``6ef491b``) and rows B and C
+7.56 um apart, the placed and clock-tree timing met its targets (func setup +0.953 ns
+placed, +0.792 ns after the tree), but no global route of such a placement ended
+without overflow. The overflow lay over the middle macro rows, which block Metal1 to
+Metal4, and at the east strip. 239 nets had pins on both sides of rows B and C, and the
+three ways across (west strip, gap, east strip, about 190 um of the width in all) hold
+about 5 to 15 vertical tracks a tile::
+
+  Vertical capacity:0 usage:5 overflow:5 (496.8, 446.4) - (504.0, 453.6)
+      net:lane1_carrier_term[7] net:u_lane0.product_carrier[7] ...
+
+=================================================  ============  ================
+Placement                                          overflow      wire (um)
+=================================================  ============  ================
+trial, no unit areas, no chains, rows B and C      0             2,101,248
+abutted, core 1,790 x 892 um
+unit areas in the east strip only, chains, rows    1,533         2,695,629
+abutted
+lanes' outputs at the east end of the channels,    801           2,811,434
+frame unit in the gap, rows B and C apart
+the same, the ways across derated less             rising after  -
+                                                   20 rounds,
+                                                   stopped
+the same, with a buffer at a way across for each   3,884         3,307,960
+of the 187 nets between the channels
+no unit areas, chains, rows B and C apart          0             2,163,024
+=================================================  ============  ================
+
+The unit areas lengthen the wires by a third, because the lanes' outputs and the east
+units are pulled away from the logic that feeds them, and the nets that remain between
+the channels still outnumber the tracks of the ways across. Without them the placer
+keeps most nets inside one channel. The flow therefore leaves them off
+(``CNP_UNIT_AREAS`` = 0); the scripts stay for a later floorplan with wider ways across.
+
 Not checked
 -----------
 
-The drift of unit cells out of their areas is now corrected after the fact, and the
-corrected cells are legalized by the detailed placer, not placed again.
+The drift of unit cells out of their areas is corrected after the fact, and the
+corrected cells are legalized by the detailed placer, not placed again. The door buffers
+were tried on one placement only, and the derating of the ways across was stopped before
+its route ended.

@@ -51,10 +51,13 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
@@ -65,8 +68,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 report utilization [expr {$utilization <= 0.70}] \
-  [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f um2; at most 70%% placed)" \
-    [expr {100 * $utilization}] $core_area $cell_area $macro_area]
+  [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f um2, fill %.0f um2 aside; at most 70%% placed)" \
+    [expr {100 * $utilization}] $core_area $cell_area $macro_area $fill_area]
 
 # macro rows and orientations
 set expected {

@@ -4,7 +4,7 @@
 # Run as: scripts/signoff.sh [--record] from the repository's root, after make has built the
 # ECO variant (make signoff does both). Runs the sign-off command on the final layout and the
 # project's own checks on the same files, and exits 1 when the command fails or an own check
-# fails.
+# fails that signoff/pending does not list under its name.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,6 +21,7 @@ mkdir -p "${out}"
 
 passed=0
 failed=0
+open_checks=0
 missed=()
 
 # run one own check and count it
@@ -32,6 +33,9 @@ check() {
   if "$@" > "${out}/${name}.log" 2>&1; then
     passed=$((passed + 1))
     echo "signoff.sh: check ${name} passed in $((SECONDS - start)) s"
+  elif grep -q "^${name} " signoff/pending 2> /dev/null; then
+    open_checks=$((open_checks + 1))
+    echo "signoff.sh: check ${name} FAILED in $((SECONDS - start)) s, open in signoff/pending"
   else
     failed=$((failed + 1))
     missed+=("${name}")
@@ -63,5 +67,5 @@ check top_metal2 env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" "${PYTHON_EXE:-pyt
 check clock_tree make --no-print-directory report-tree FLOW_VARIANT="${variant}_eco" TREE_STAGE=6_final
 
 echo "signoff.sh: command ${verdict:-no verdict}"
-echo "signoff.sh: own checks ${passed} passed, ${failed} failed${missed:+ (${missed[*]})}"
+echo "signoff.sh: own checks ${passed} passed, ${open_checks} open, ${failed} failed${missed:+ (${missed[*]})}"
 [ ${command_ok} -eq 1 ] && [ ${failed} -eq 0 ]

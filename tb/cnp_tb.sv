@@ -827,7 +827,9 @@ module cnp_tb;
     logic        ready = m_axis_tready;
     bit          in_reset = core_pin_low(core_time(tick));
 
-    if (scan_out !== 8'h00) fail($sformatf("scan_out is %h at edge %0d, it must be tied low", scan_out, tick));
+    // The RTL ties scan_out low and the stitched netlist drives it from the chains' last
+    // flip-flops, so in operation only a known value is required.
+    if (!in_reset && core_was_reset && $isunknown(scan_out)) fail($sformatf("scan_out is %h at edge %0d, it must be known", scan_out, tick));
 
     // core reset
     if (in_reset) begin

@@ -8,57 +8,68 @@ AXI4-Stream. Two time-multiplexed lanes serve the 64 channels from eight
 64x64 SRAM macros. Configuration arrives on a 4-bit daisy-chained ring. The
 block is flat, in IHP SG13G2, at 133.3 MHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of the trial netlist (macros in four rows,
-Metal5 and TopMetal1 straps, cells of the two lane channels and the east
-strip).
+The picture is the routed layout after the ECO: the eight macros in four rows, the lane
+channels between them, and the Metal5 and TopMetal1 straps.
 
 ## Status
 
-The trial netlist is done: specification, reference model, full RTL,
-self-checking testbench, constraints for the three modes, and the flow
-through detailed placement on the designed floorplan. A first clock tree and
-route of it were made to learn the next problems; nothing is signed off. The sign-off tool is the installed `signoff`
-command; only its `SIGNOFF PASS` counts as signed off.
+The RTL is frozen (the RTL of e5b015d with `TABLE_BITS` 7, and one later change with its
+reason in 6ef491b), and the outline is frozen at a core of 1,761.60 x 880.74 um (die
+1,771.20 x 895.86 um), sized from 53% starting utilization. The whole flow runs to GDS
+with scan, the clock tree, routing, fill and a scripted ECO, and `make signoff` runs the
+full sign-off and the project's own checks. The design is **not signed off**: the last
+run ended `SIGNOFF OPEN` with one setup miss, its slew and load misses and one clock pin
+listed in `signoff/pending`. The sign-off tool is the installed `signoff` command; only
+its `SIGNOFF PASS` counts as signed off. This is a flat block, so its own timing is its
+flat timing.
+
+Figures from the sign-off run of commit 6ef491b's design (`runs/first-signoff.rst`),
+unless the table says otherwise:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Samples | one every 32 cycles | 32.0 cycles | bench `workload`, e5b015d |
-| Stream beats | one every 8 cycles | 7.78 cycles | bench `workload`, e5b015d |
-| Latency, strobe to DAC | at most 43, constant | 42, spread 0 in every run | bench, all 12 runs, e5b015d |
-| Slow-corner setup after placement | within 5% of 7.5 ns (WNS >= -0.375 ns) | +0.107 ns, TNS 0 (func) | `runs/placed-table-bits-7.rst`, e5b015d |
-| Placed cells (`TABLE_BITS` 7) | about 32,000 | 31,355 before the clock tree and hold repair | `runs/placed-table-bits-7.rst`, e5b015d |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage, eb05395 (`TABLE_BITS` 8) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants, eb05395 (`TABLE_BITS` 8) |
-| Setup and hold at both corners, routed | no negative slack | trial route: func setup -1.251 ns at the slow corner (113 endpoints), hold -0.118 ns at the fast corner (34), from the flow's own extraction | `runs/detailed-route.rst` |
-| Router markers and antennas | none | 0 and 0 on the trial route | `runs/detailed-route.rst` |
-| Static IR drop | 2% per rail | not run | |
-| Early sign-off on the placed database | PARTIAL, no failure | lock, sdc, constrained, exceptions pass | `signoff run --early`, e5b015d |
-| Register slots | within 2 um after repair | 0.000 um worst of 512 after detailed placement; not yet after repair | `scripts/check_slots.tcl`, 1a0cd0f |
-| Four-state reset | no unknown control output | none in 400 cycles, idle and with frames | `scripts/xprop_reset.sh`, 1a0cd0f |
-| DRC, LVS, antennas | clean | not run | |
+| Samples | one every 32 cycles | 32.0 cycles | bench `workload` |
+| Stream beats | one every 8 cycles | 7.784 cycles | bench `workload` |
+| Latency, strobe to DAC | at most 43, constant | 42, spread 0 in every run | bench, all 12 runs |
+| Setup, every mode and corner | no negative slack | -0.925 ns in `func` at the slow corner, 2 endpoints (open) | signoff slack |
+| Hold, every mode and corner | no negative slack | +0.029 ns worst | signoff slack |
+| Slew, load, fanout | Liberty's and the SDC's | 15 pins over slew, 23 over load (open) | signoff electrical |
+| Clock-pin slew at typical | 150 ps | 322.74 ps at one pin (open) | signoff clocks |
+| Static IR drop | 2% per rail | 0.12% VDD, 0.11% VSS | signoff ir |
+| DRC, LVS, antennas, routing | clean | pass (the kit's extra DRC rules left out) | signoff drc, lvs, antenna, routing |
+| Coverage | 90% lines and branches | 100% and 100% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (one survivor) | signoff mutants |
+| Gate-level bench | every run | 24 of 24 | signoff gatesim |
+| Scan chains | eight, balanced | 8 of 403 or 404, shift passes on the final netlist | `scripts/scan_shift.sh` |
+| Register slots | within 2 um after repair | 0.000 um worst of 512 on the final database | `scripts/check_slots.tcl` |
+| Outline and utilization | about 2:1, from 53% | ratio 1.98, 59.2% used at the end (fill aside) | `scripts/check_floorplan.tcl` |
+| Four-state reset | no unknown control output | none | `scripts/xprop_reset.sh` |
+| TopMetal2 | empty | no shape | `scripts/check_top_metal2.py` |
 
-Closed: the specification, the interface, the review table (findings R1 to
-R6, R9 and R11 to R14 have passing tests), the model, the RTL and the bench
-(`signoff run --only lock,design,bench,coverage,mutants` passes), and the
-placed trial database within the stage's timing target.
+Closed: the specification, interface, review table (every finding has a passing test or
+report), model, RTL and testbench; the floorplan, power grid, scan, clock tree, routing,
+GDS and ECO scripts; crossings, equivalence, DRC, LVS, IR drop and power in the sign-off.
 
-Open:
+Open (each in `signoff/pending` with its figure and cause):
 
-- A first clock tree, global route (no overflow) and detailed route (no
-  router markers) of the trial database exist, but timing is not closed on
-  extracted parasitics (see the table), and scan stitching, GDS and the full
-  sign-off run are still to come. Review
-  findings R7 (macro hold and read path), R8 (register slots after repair),
-  R10 (floorplan check, passing in CI but the outline is not frozen) and R15
-  (timing in mode `capture` after the clock tree) stay open until then.
-- Two mutants of the default draw survive, and seven of a second draw; the
-  test plan (`doc/verification.rst`) argues each unobservable, by reading the
-  RTL, with no proof run.
-- The locked limits give no driver or load for the ports; `signoff/cnp.toml`
-  adds them from the specification (`sg13g2_buf_4`, 10 fF, 20 fF on
-  `ring_out`).
+- Setup misses 0.925 ns at two endpoints, and 15 pins exceed the slew limit and 23 the
+  load limit, all on nets between the two lane channels. The placer put some lane 1
+  registers in lane 0's channel, so their wires pass through one of the three ways
+  across the middle macro rows. The ECO can size cells on extracted parasitics but not
+  buffer them. One clock pin among those registers has 322.74 ps of slew.
+- Holding each unit's registers in its area fixed that placement but overflowed the
+  global route over the middle macro rows (801 and more), so it is off
+  (`runs/unit-areas.rst`).
+- The floorplan check counts 18 scan-chain hops of 250 um or more, against 16.
+- The register clock tree is the tree builder's, not a designed trunk up the gap; the
+  macros' branch runs up the gap with a lead of 1.03 ns at the slow corner.
+- The kit's extra DRC rules are not run.
+- One mutant of the default draw survives (a synchronizer's first stage without reset);
+  the test plan argues it unobservable, by reading the RTL, with no proof run.
+- The locked limits give no driver or load for the ports and no budgets for the scan
+  ports or the test modes; `signoff/cnp.toml` adds them from the specification.
 
 ## Use
 
@@ -76,22 +87,30 @@ detailed placement, `signoff run --early` on the placed database, the
 floorplan and scan check and the register slot check, and ends with a line
 `ci: N passed, N failed`.
 
+The full sign-off, which takes about two hours from a clean checkout and runs outside CI:
+
+    make signoff          # RECORD=1 also renews runs/signoff.csv
+
+It builds every stage to GDS, runs the ECO stage on the routed database, then
+`signoff run signoff/cnp.toml` on the ECO's layout and the project's own checks
+(`scripts/signoff.sh`). It fails when the command fails or an own check fails that
+`signoff/pending` does not list.
+
 Other targets:
 
 | Target | What it does |
 | --- | --- |
-| `make synth`, `floorplan`, `place` | run the flow to that stage in `build/flow` |
-| `make report-place` | slow-corner timing of the placed database in every mode |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | run the flow to that stage in `build/flow` |
+| `make eco` | ECO on the routed database, timed on the sign-off command's parasitics |
+| `make report-place`, `make report-tree TREE_STAGE=...` | timing of a stage in every mode, one corner a session |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make power-sources` | regenerate the supply feed points in `signoff/cnp.power.toml` |
+| `scripts/scan_shift.sh` | scan shift simulation of a gate-level netlist |
 | `scripts/xprop_reset.sh` | four-state reset simulation in Icarus |
-| `CHECK_ODB=... openroad -no_init -exit scripts/check_slots.tcl` | lane register slots |
 | `make image` | picture of the placed database |
 | `python3 model/gen_cases.py` | regenerate the model's test cases |
 
 A stage runs again when the content of its inputs changes.
-
-`make ci` passed on a clean checkout of commit d927303 (7 passed, 0 failed,
-about 14 minutes on 15 cores).
 
 ## Layout of the repository
 
@@ -99,7 +118,7 @@ about 14 minutes on 15 cores).
 | --- | --- |
 | `doc/` | specification, interface, design review, test plan |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, scan shift testbench |
 | `model/` | bit-exact reference model and case generator |
 | `tests/` | model tests, generated cases |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
@@ -108,5 +127,6 @@ about 14 minutes on 15 cores).
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table of runs, run records and the layout picture |
 
-The figures above come from the commits named in the table; `make ci` on a
-clean checkout measures all of them again.
+The figures above come from the run named in the status section; `make signoff` on a
+clean checkout measures all of them again, and `make ci` the bench, coverage, mutants
+and placement.
