@@ -2,7 +2,8 @@ First full sign-off
 ===================
 
 The frozen RTL with the stream FIFO's head register (``6ef491b``) was taken through the
-whole flow on the frozen outline, without unit areas (``CNP_UNIT_AREAS`` = 0): scan
+whole flow, with the flow files of ``5d2b641`` and the sign-off configuration and testbench
+of ``9e7aac1``, on the frozen outline, without unit areas (``CNP_UNIT_AREAS`` = 0): scan
 stitching, clock tree with the macros' branch, global and detailed route, fill, GDS, and
 the ECO stage on the routed database. ``make signoff RECORD=1`` then ran ``signoff run
 signoff/cnp.toml`` on the ECO's layout in the modes ``func``, ``shift`` and ``capture`` at

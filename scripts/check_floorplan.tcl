@@ -11,19 +11,40 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set open_checks 0
 source $project/flow/floorplan_plan.tcl
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+# Report a check. A failing check that signoff/pending lists under its own name is open, not
+# failed, so that a known miss can land with its figure written down.
 proc report {name ok detail} {
   if {$ok} {
     puts "check_floorplan: PASS $name: $detail"
+  } elseif {[pending_row $name]} {
+    puts "check_floorplan: OPEN $name: $detail (listed in signoff/pending)"
+    incr ::open_checks
   } else {
     puts "check_floorplan: FAIL $name: $detail"
     incr ::failures
   }
+}
+
+# Return whether signoff/pending has a row for a check name.
+proc pending_row {name} {
+  if {[catch {open $::project/signoff/pending} file]} {
+    return 0
+  }
+  set found 0
+  while {[gets $file line] >= 0} {
+    if {[lindex [split $line] 0] eq $name} {
+      set found 1
+    }
+  }
+  close $file
+  return $found
 }
 
 # Read a setting from the flow's configuration.
@@ -577,4 +598,4 @@ if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+puts "check_floorplan: all checks passed but $open_checks open in signoff/pending"

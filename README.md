@@ -25,8 +25,8 @@ listed in `signoff/pending`. The sign-off tool is the installed `signoff` comman
 its `SIGNOFF PASS` counts as signed off. This is a flat block, so its own timing is its
 flat timing.
 
-Figures from the sign-off run of commit 6ef491b's design (`runs/first-signoff.rst`),
-unless the table says otherwise:
+Figures from the second `make signoff RECORD=1` run, made with the files of commit 9e7aac1
+(`runs/first-signoff.rst`, `runs/signoff.csv`):
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
