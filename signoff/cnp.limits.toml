@@ -82,3 +82,9 @@ max = 43
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline, frozen at RTL freeze: core 1,761.60 x 880.74 um from 53% starting utilization,
+# die 1,771.20 x 895.86 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 1586748
