@@ -44,7 +44,7 @@ HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl fl
 HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl \
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
-HASH_cts = cat flow/cts_hooks.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
+HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
   $(call config_section,clock tree)
 HASH_route = cat flow/global_route_hooks.tcl; $(call config_section,routing)
 HASH_eco = cat flow/eco.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc
@@ -153,7 +153,7 @@ report-place: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
 # timing of the tree in each mode, one corner a session
 TREE_STAGE ?= 4_cts
 report-tree: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
-	for mode in func shift capture; do for corner in slow fast; do \
+	for mode in func shift capture; do for corner in slow fast typ; do \
 	  MODE=$$mode CORNER=$$corner TREE_ODB=$< REPORT_DIR=$(REPORTS)/$(TREE_STAGE) MACRO_LIB_DIR=$(WORK_HOME)/kit \
 	    FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
 	    GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) EXTRACT=$(if $(filter 5_2_% 5_route 6_%,$(TREE_STAGE)),1,0) \

@@ -14,3 +14,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts hooks: took A_CLK of [llength $::cnp_macros] macros off $::cnp_macro_clock_net"
+
+source $::env(CNP_FLOW_DIR)/clock_tree.tcl

@@ -1,8 +1,8 @@
 # Clock tree timing report, one mode and corner
 
 # Run as: openroad -exit flow/report_tree.tcl with TREE_ODB, REPORT_DIR, MACRO_LIB_DIR, SDC_FILE,
-# MODE and CORNER set, GLOBAL_ROUTE=1 for a globally routed database and EXTRACT=1 for a routed
-# one (make report-tree).
+# MODE and CORNER (slow, fast or typ) set, GLOBAL_ROUTE=1 for a globally routed database and
+# EXTRACT=1 for a routed one (make report-tree).
 
 # Load one corner alone, as sign-off does.
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -11,7 +11,9 @@ set libraries [dict create \
   slow [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $::env(MACRO_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib] \
   fast [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $::env(MACRO_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+    $::env(MACRO_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib] \
+  typ [list $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib]]
 define_corners $corner
 foreach library [dict get $libraries $corner] {
   read_liberty -corner $corner $library

@@ -42,6 +42,18 @@ lassign [cnp_macro_arrivals] macro_mean macro_low macro_high
 puts $out [format "  macros   mean %.3f  min %.3f  max %.3f  lead on clk registers %.3f" \
   $macro_mean $macro_low $macro_high [expr {$register_mean - $macro_mean}]]
 
+# clock pin slew
+set worst_slew 0.0
+set worst_pin none
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $out [format "  worst clock pin slew %.1f ps at %s" [expr {$worst_slew * 1e3}] $worst_pin]
+
 # macro pins
 puts $out ""
 puts $out "Worst slack at the macro pins (ns)"
