@@ -36,7 +36,7 @@ print-placed-odb:
 # Each stage reruns when the content of its inputs changes, and every later stage with it.
 # A stage's settings are its section of flow/config.mk.
 config_section = sed -n '/^\# $(1)$$/,/^\# [a-z ]*$$/p' flow/config.mk
-HASH_yosys = cat $(RTL_FILES); $(call config_section,design); $(call config_section,macros and corners); \
+HASH_yosys = cat $(RTL_FILES) flow/set_rc.tcl; $(call config_section,design); $(call config_section,macros and corners); \
   $(call config_section,synthesis); echo "$(RTL_FILES)"
 HASH_sdc = cat constraints/cnp.sdc
 HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl \
@@ -145,7 +145,7 @@ signoff: $(ECO_RESULTS)/6_final.gds
 # slow-corner timing of the placed design in each mode
 report-place: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
 	for mode in func shift capture; do \
-	  MODE=$$mode PLACED_ODB=$< REPORT_DIR=$(REPORTS) MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) \
+	  MODE=$$mode PLACED_ODB=$< REPORT_DIR=$(REPORTS) MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow \
 	    SDC_FILE=$(CURDIR)/constraints/cnp.sdc openroad -no_init -exit -threads $(NUM_CORES) \
 	    flow/report_placed_timing.tcl || exit 1; \
 	done

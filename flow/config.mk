@@ -52,6 +52,9 @@ export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(MACRO_LIB_DIR)/$(MACRO)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
+# Every stage estimates wires with layer RC fitted to the sign-off extraction at the slow
+# corner; the platform's values gave long Metal5 nets a third of their extracted load.
+export LAYER_PARASITICS_FILE = $(CNP_FLOW_DIR)/set_rc.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -98,5 +101,7 @@ export POST_DETAIL_PLACE_TCL = $(CNP_FLOW_DIR)/detail_place_hooks.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# The estimates still read up to 0.46 ns optimistic against sign-off on long coupled nets
+# (doc/spec.rst, sizes and margins).
+export SETUP_SLACK_MARGIN = 0.46
 export TNS_END_PERCENT = 100

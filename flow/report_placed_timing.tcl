@@ -10,7 +10,7 @@ read_liberty $::env(MACRO_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125
 read_db $::env(PLACED_ODB)
 set ::MODE $::env(MODE)
 read_sdc $::env(SDC_FILE)
-source $kit/setRC.tcl
+source $::env(CNP_FLOW_DIR)/set_rc.tcl
 estimate_parasitics -placement
 
 file mkdir $::env(REPORT_DIR)

@@ -24,7 +24,7 @@ read_db $::env(TREE_ODB)
 set ::MODE $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $kit/setRC.tcl
+source $::env(CNP_FLOW_DIR)/set_rc.tcl
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
   # Extract through a SPEF, because the timer reads no parasitics from the extractor itself.
   define_process_corner -ext_model_index 0 X

@@ -1,0 +1,198 @@
+Parasitics correlation
+======================
+
+The base database of the first sign-off run was built from the files of ``9e7aac1``
+(``6_final.odb``, sha256 ``a2e04562…``, the same file that the sign-off command's report
+lists as its input). On it, setup in ``func`` at the slow corner is +0.168 ns with the
+flow's global-route estimate, -2.230 ns on the flow's own extraction (``6_final.spef``, as
+in the ORFS finish report) and -2.972 ns on the sign-off command's parasitics. This record
+finds where the 3.1 ns go, and gives the flow a layer RC file (``flow/set_rc.tcl``) whose
+global-route estimate lands on the sign-off slack of the worst path.
+
+Every view times the same 20 paths, the 20 worst setup endpoints on the sign-off
+parasitics, through exactly their pins, with the committed SDC in ``func``, propagated
+clocks and the slow Liberty alone, as sign-off does. Along these 20 paths the netlists of
+``5_1_grt.odb`` and ``6_final.odb`` are the same (every pin is found and every fanout
+agrees), so the flow changed no cell on them after global route. The two global routes
+differ only in how the router takes the long nets (``u_frame.window`` 1,541 um on
+``5_1_grt``, 1,714 um on ``6_final``).
+
+Cause
+-----
+
+The sign-off command's SPEF is the flow's extraction with every capacitance scaled by
+1.12 (``*C_UNIT 1.12 PF``, and 0.88 at the fast corner). Apart from the date and that unit
+in the header, the two files are the same. Its via resistance of 20 ohm per cut is already the technology LEF's, so the flow's
+extraction has it too. The step from the flow's SPEF to sign-off is thus the max RC corner
+alone, 0.52 to 0.74 ns on these paths.
+
+The large step is from the estimate to the extraction. The platform's ``setRC.tcl`` has
+0.086 fF/um on Metal5, where the extraction gives 0.21 fF/um on average and up to 0.29 on
+the long nets of these paths. It gives the long nets 34% to 85% of their extracted C. Its layer resistance is 0.63 to 2.5 ohm/um against the rules' 0.44, and its via
+resistance is 2 ohm against 20, so R comes out roughly right by two errors that cancel. The
+load of 381 fF and the slew of 4.9 ns that sign-off reports sit on ``_01082_`` (path 7), a
+two-pin net of 1,747 um, 1,368 um of it on Metal5. The stock estimate gave it 181 fF and
+2.36 ns, so repair never saw it.
+
+The long nets run side by side between the frame and the lanes. On the six worst of them,
+63% to 78% of the extracted C is coupling to 4 to 45 neighbours. No per-layer value can
+follow that, and it is what remains after the fix. Detours are not the cause. On the 33 path
+nets of 200 um or more, the global route is between 4% shorter and 33% longer than the
+detailed route. No estimate leaves out part of a net. Nets within one gcell get a length of
+0 from the global route, but their extracted C is below 1 fF.
+
+The clock tree's latency moves with the RC as well. With the stock file, the difference
+between launch and capture at path 1 is 1.140 ns against sign-off's 1.335 ns, so the
+estimate gains 0.195 ns from the clock alone. With the corrected file it is 1.295 ns
+(0.040 ns off).
+
+Fix
+---
+
+``flow/set_rc.tcl`` holds R and C per layer, the wire RC for placement and the via
+resistance, each derived in a comment. The layer R and the via R come from a least-squares
+fit of each net's summed resistance in the sign-off SPEF to its routed length per layer and
+its via count (744 nets of 200 um or more). The fit returns 0.435 to 0.442 ohm/um and
+20.03 ohm per via, which are the rules' RESOVER value and the LEF's cut resistance. C on
+Metal2 to Metal4 comes from the same fit of each net's total C. C on Metal5 is the one
+calibrated value. The fit gives 0.208 fF/um, and 0.224 fF/um makes the mean slack error
+over the 20 paths zero. The fast corner's C is scaled by 0.88/1.12 when the session
+defines a corner named ``fast``.
+
+=============================  ============  ==========  =======  =======  =========
+Estimate against sign-off      Mean (ns)     Sigma (ns)  Min      Max      Within 0.15
+=============================  ============  ==========  =======  =======  =========
+stock RC, ``5_1_grt``          +2.348        0.339       +1.863   +3.267   0 of 20
+stock RC, ``6_final``          +2.288        0.322       +1.746   +3.140   0 of 20
+flow SPEF                      +0.668        0.061       +0.522   +0.741   0 of 20
+new RC, ``5_1_grt``            -0.030        0.281       -0.391   +0.381   2 of 20
+new RC, ``6_final``            -0.000        0.177       -0.274   +0.459   13 of 20
+=============================  ============  ==========  =======  =======  =========
+
+A positive error means that the estimate is optimistic. With the new file the worst path
+comes within 0.039 ns of sign-off on ``6_final`` (-2.933 against -2.972 ns) and within
+0.243 ns on ``5_1_grt``, and the design's setup WNS is -2.932 and -2.729 ns. What is left is
+the spread from coupling, which a per-layer value cannot take out.
+
+Repair margin
+-------------
+
+The flow should repair setup at global route with a margin of 0.46 ns. That is the largest
+amount by which the corrected estimate was optimistic on any of the 20 paths, on either
+database (+0.459 ns on path 20 with ``6_final``, +0.381 ns with ``5_1_grt``). It is about
+mean plus 2.6 sigma of the ``6_final`` errors. Because the Metal5 value was set on these same
+20 paths, you should check the margin again on the next routed database.
+
+Paths
+-----
+
+Setup slack in ns for each view. ``5_1`` and ``6_final`` are global routes made again on
+that database, with the stock or the new RC file.
+
+====  =========================================================  =========  ===========  =======  ===========  =========  ========
+Path  From and to                                                5_1 stock  6_final old  5_1 new  6_final new  flow SPEF  sign-off
+====  =========================================================  =========  ===========  =======  ===========  =========  ========
+1     frame.window to l0.u_bank1_lo/A_WEN                        +0.295     +0.168       -2.729   -2.933       -2.230     -2.972
+2     frame.window to l1.u_bank1_lo/A_WEN                        +0.411     +0.305       -1.980   -2.056       -1.605     -2.257
+3     frame.window to l0.u_bank1_lo/A_MEN                        +0.525     +0.398       -2.063   -2.267       -1.557     -2.218
+4     frame.window to l0.u_bank1_hi/A_MEN                        +0.630     +0.475       -1.753   -1.950       -1.267     -1.899
+5     frame.clear to l1.u_bank0_lo/A_ADDR[3]                     +0.591     +0.560       -2.060   -1.818       -1.084     -1.810
+6     frame.window to l0.u_bank1_hi/A_WEN                        +0.824     +0.680       -1.623   -1.827       -1.139     -1.790
+7     l1.u_multiply_nuller_q.product[1] to l1.nuller_term[15]/D  +0.288     +0.077       -1.413   -1.552       -1.147     -1.669
+8     frame.clear to l0.u_bank0_lo/A_ADDR[3]                     +0.807     +0.737       -1.954   -1.705       -0.902     -1.619
+9     frame.clear to l0.u_bank1_lo/A_ADDR[3]                     +0.870     +0.842       -2.000   -1.766       -0.897     -1.609
+10    frame.window to l1.u_bank0_lo/A_WEN                        +0.512     +0.466       -1.264   -1.329       -1.008     -1.590
+11    frame.clear to l0.u_bank1_hi/A_ADDR[3]                     +0.852     +0.797       -1.929   -1.689       -0.867     -1.570
+12    frame.clear to l1.u_bank0_lo/A_DIN[14]                     +0.461     +0.485       -1.875   -1.792       -0.811     -1.518
+13    frame.clear to l0.u_bank0_hi/A_ADDR[3]                     +0.795     +0.725       -1.839   -1.590       -0.811     -1.510
+14    frame.clear to l1.u_bank0_hi/A_DIN[26]                     +0.640     +0.680       -1.637   -1.569       -0.790     -1.499
+15    frame.clear to l1.u_bank0_lo/A_DIN[13]                     +0.502     +0.541       -1.822   -1.756       -0.785     -1.489
+16    frame.clear to l1.u_bank1_hi/A_DIN[26]                     +0.662     +0.672       -1.660   -1.604       -0.775     -1.483
+17    frame.clear to l1.u_bank0_hi/A_ADDR[3]                     +0.727     +0.695       -1.809   -1.567       -0.785     -1.483
+18    frame.window to l1.u_bank0_hi/A_WEN                        +0.551     +0.505       -1.178   -1.244       -0.895     -1.463
+19    frame.window to l1.u_bank0_lo/A_MEN                        +0.411     +0.330       -1.289   -1.350       -0.887     -1.452
+20    frame.clear to l1.u_bank0_hi/A_DIN[30]                     +1.257     +1.266       -1.067   -0.989       -0.758     -1.448
+====  =========================================================  =========  ===========  =======  ===========  =========  ========
+
+The worst nets, with the global route on ``6_final``. Length is the global route's in the
+estimates and the detailed route's in the extractions, R is the sum of the net's
+resistors, slew is at the path's next pin, and the stage is the driving cell's delay plus
+the wire's.
+
+==================  ==============  ===========  =======  ======  =========  ==========
+Net (path)          View            Length (um)  R (ohm)  C (fF)  Slew (ns)  Stage (ns)
+==================  ==============  ===========  =======  ======  =========  ==========
+u_frame.window (1)  stock RC        1714         1765     224.9   0.61       0.749
+\                   new RC          1714         1244     313.5   0.84       0.936
+\                   flow SPEF       1556         1107     237.3   0.65       0.814
+\                   sign-off        1556         1107     265.7   0.73       0.862
+net14513 (1)        stock RC        1656         1297     160.1   1.16       0.952
+\                   new RC          1656         1735     294.0   2.00       1.537
+\                   flow SPEF       1347         1576     271.0   1.86       1.426
+\                   sign-off        1347         1576     303.5   2.06       1.570
+_23149_ (1)         stock RC        1519         1118     154.0   0.68       0.923
+\                   new RC          1519         1106     303.1   1.25       1.660
+\                   flow SPEF       1459         1284     332.7   1.32       1.642
+\                   sign-off        1459         1284     372.6   1.40       1.842
+net12528 (1)        stock RC        792          575      68.5    0.45       0.519
+\                   new RC          792          548      176.7   1.13       1.045
+\                   flow SPEF       783          504      171.2   1.10       1.010
+\                   sign-off        783          504      191.8   1.23       1.116
+_01082_ (7)         stock RC        1822         1240     180.5   2.36       1.945
+\                   new RC          1822         1170     361.3   4.64       3.702
+\                   flow SPEF       1747         1290     347.2   4.48       3.568
+\                   sign-off        1747         1290     388.9   5.01       3.978
+_06688_ (20)        stock RC        929          684      80.0    0.97       0.857
+\                   new RC          929          742      202.6   2.11       1.729
+\                   flow SPEF       910          701      212.1   2.17       1.780
+\                   sign-off        910          701      237.5   2.43       1.975
+==================  ==============  ===========  =======  ======  =========  ==========
+
+Clock arrivals at path 1 (ns): launch at ``u_frame.window`` and capture at the macro.
+
+==============  ======  =======
+View            Launch  Capture
+==============  ======  =======
+stock RC        2.543   1.403
+new RC          2.825   1.530
+flow SPEF       2.683   1.381
+sign-off        2.774   1.439
+==============  ======  =======
+
+Note that the launch register's clock passes ten ``delaybuf_*_clk`` buffers ahead of the
+register tree, so it arrives 1.1 to 1.3 ns after the macros' clock in every view. The
+frame-to-macro paths lose that much to skew, and no RC file changes it.
+
+Commands
+--------
+
+Every session ran ``openroad -no_init -threads 1 -exit scripts/correlation.tcl`` from a
+scratch folder with these inputs::
+
+  CORR_DIR      = scratch folder (all outputs)
+  SDC_FILE      = constraints/cnp.sdc, MODE = func
+  MACRO_LIB_DIR = the macro Liberty copies of the flow build (kit)
+  CORR_ODB      = results/ihp-sg13g2/cnp/base/6_final.odb (or 5_1_grt.odb)
+  CNP_FLOW_DIR  = flow (for global_route_hooks.tcl)
+
+  sign-off view   CORR_VIEW=signoff CORR_PARASITICS=spef
+                  CORR_SPEF=eco_parasitics/base/parasitics/slow_1p08V_125C.spef
+  flow view       CORR_VIEW=flow CORR_PARASITICS=spef CORR_SPEF=.../base/6_final.spef
+  estimates       CORR_VIEW=global CORR_PARASITICS=global
+                  CORR_RC_TCL= platform setRC.tcl (default) or flow/set_rc.tcl
+  fit             CORR_FIT=1 CORR_FIT_MIN_UM=200 CORR_SPEF=(sign-off slow SPEF)
+  table           CORR_COMPARE="global global_corrected flow signoff"
+
+The sign-off view writes the path list (``signoff.paths.tsv``), and every other view reads
+it as ``CORR_PATHS``. Each view writes ``VIEW.paths.tsv``, ``VIEW.stages.tsv`` and
+``VIEW.nets.tsv``. A missing input file or variable, or an unknown ``CORR_PARASITICS``,
+stops the script with exit status 1.
+
+Unchecked
+---------
+
+- The fit leaves out the nets whose names hold bus brackets (``report_wire_length -net``
+  does not find them), 27,644 of the routed nets remain and 744 of those are 200 um or more.
+- The corrected file was used at global route only. Placement estimates with its wire RC,
+  the fast corner's scaled C and hold were not timed, and no flow stage was run with it.
+- The margin rests on 20 paths of one database, the same ones that set the Metal5 value.
