@@ -9,10 +9,11 @@
     "rtl/cnp_sram.sv",
     "rtl/cnp_sine_table.sv",
     "rtl/cnp_multiplier.sv",
+    "rtl/cnp_frame.sv",
+    "rtl/cnp_lane_sum.sv",
     "rtl/cnp_lane.sv",
     "rtl/cnp_comb.sv",
     "rtl/cnp_stream.sv",
-    "rtl/cnp_frame.sv",
     "rtl/cnp_config.sv",
     "rtl/cnp_ring.sv",
     "rtl/cnp.sv"

@@ -163,3 +163,56 @@ Second review
      - sign-off timing in mode ``capture`` at every corner on the stitched,
        routed layout: setup and hold met
      - closed
+
+Lane boundary review
+--------------------
+
+The change that made every path between a lane and the rest of the core start
+at a register (per-lane sums, frame copies and pending-write copies) was
+reviewed against the requirements and the specification before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 36 30 14 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - medium
+     - 56 signal nets still reach both lanes (``adc_sample``, the CONTROL
+       fields, the pending write, the ``adc_strobe`` pin), so they still
+       cross the middle macro rows, and the specification did not say so.
+     - Each of them leaves a register or a pin and ends at a copy register in
+       each lane, so the wire has the whole cycle. The specification states
+       this and the count.
+     - ``scripts/cross_nets.tcl`` on the placed database
+     - open
+   * - R17
+     - low
+     - The shared frame unit's sample counter, unused at the top, was held by
+       a keep attribute with its incrementer and clock gate.
+     - The counter has no keep attribute. Each copy is clocked by its own
+       gate, so synthesis cannot merge the lanes' counters.
+     - synthesized netlist without ``u_frame.sample_count`` flip-flops
+     - open
+   * - R18
+     - low
+     - The chains grow to about 429 flip-flops, but the specification and the
+       README still gave 403 or 404.
+     - Both give the lengths of the stitched database.
+     - ``scripts/scan_shift.sh`` on the final netlist
+     - open
+   * - R19
+     - low
+     - A channel write pending at the last edge of a frame's pipeline freed
+       the core's slot one edge early in the model (the lane's copy edge was
+       left out), which would misclassify a following write as accepted.
+     - The model frees the slot one edge after the later of the frame's end
+       and the lane's copy.
+     - model test ``test_write_pending_at_the_frame_end_frees_after_the_lane_copy``
+     - closed
+

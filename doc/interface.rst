@@ -119,8 +119,10 @@ Meeting requests
 Case                                            Outcome
 ==============================================  =================================================
 A channel write becomes pending at edge t and   It is merged into the first S6 capture of that
-the channel's write-back is near                channel after edge t. An S6 at edge t itself
-                                                does not take it.
+the channel's write-back is near                channel after edge t + 1, because each lane
+                                                takes its own copy of the pending write at
+                                                edge t + 1. An S6 at edge t + 1 does not
+                                                take it.
 A channel write meets the nulling update of     The written field takes the written value. The
 the same channel                                other nuller field gets its nulling update.
 A write to increment or carrier amplitude       The new value is written with the phase of that

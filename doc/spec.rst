@@ -210,7 +210,8 @@ captures of address and write data.
 Edge        Stage   Work
 ==========  ======  ===============================================================
 e0          IN      ADC word and strobe registered at the west edge
-e1          START   frame unit starts the frame, lane sequencers load slot 0
+e1          START   each lane's frame unit starts the frame, lane sequencers
+                    load slot 0
 e4          ADC     each lane's copy of the ADC sample loads and holds to e36
 e2 + k      RD      bank k[0] of each lane captures address k[4:1]
 e3 + k      S1      read word registered after the bank mux
@@ -222,10 +223,10 @@ e7 + k      S5      five sums added and rounded
 e8 + k      S6      integrator saturation and overflow flags, dump, nulling,
                     configuration merge into the write-back register; nuller
                     I and Q terms added
-e9 + k      WB      bank k[0] captures the write; the two lanes' terms are
-                    pre-added
-e10 + k     ACC     comb accumulators hold the sum up to slot k; the beat of
-                    slot k enters the stream FIFO
+e9 + k      WB      bank k[0] captures the write
+e9 + k      ACC     each lane's comb accumulators hold its sum up to slot k
+e10 + k             the beat of slot k enters the stream FIFO
+e41         SUM     the comb registers both lanes' full sums
 e42         OUT     ``dac_carrier`` and ``dac_nuller`` change and ``dac_strobe``
                     is high for one cycle
 ==========  ======  ===============================================================
@@ -242,9 +243,27 @@ Each channel carries its frame-relative tags (sample count, channel 0 mark,
 dump decision, nulling enable, loop gain) down the pipeline, because the frame
 unit's counters move on at e33 while slots 25 to 31 are still in flight.
 
-The comb accumulators add one pre-added term per cycle. Their feedback is a
-single two-input add, because the lanes' terms are pre-added one stage
-earlier. The accumulators load instead of adding in slot 0.
+Each lane accumulates its own carrier and nuller terms beside its pipeline, so
+the feedback of each accumulator is a single two-input add. The accumulators
+load instead of adding in slot 0. The comb registers each lane's two full sums
+at e41, then adds the two lanes and saturates once into the DAC registers.
+Saturating the total of the two full sums gives the same word as saturating
+the sum of all 64 terms.
+
+Apart from the clock, the core reset and the pins ``adc_strobe`` and
+``scan_en``, every signal between a lane and the rest of the core leaves a
+register with no logic after it, and ends at a register or at one or two gates
+in front of one. Each lane therefore keeps its own copy of the frame unit, fed
+by its own register of ``adc_strobe`` at e0, and its own copy of the pending
+channel write, and it returns ``cfg_taken`` from a register. The shared frame
+unit still gates the ADC register and drives ``busy_clearing`` from a register
+to the configuration and the stream.
+
+A register that both lanes read, such as the ADC sample, the CONTROL fields
+and the pending write, drives one copy register in each lane. Its net reaches
+both channels, but only through a register's input, so it has the whole cycle
+for the wire. Those are 56 nets besides the clock, the core reset and
+``scan_en``.
 
 There are no multicycle paths.
 
@@ -273,8 +292,8 @@ at its start (e1) and keeps them for all its slots.
 A channel write from the ring (see below) is merged into that channel's next
 write-back (S6) when a frame is running. The written field replaces what the
 lane computed, so it wins over the nulling update of the same field and over
-the unchanged value of a masked field. When no frame is in flight the frame
-unit writes the field directly into the macro with the bit mask, in a cycle
+the unchanged value of a masked field. When no frame is in flight the lane
+writes the field directly into the macro with the bit mask, in a cycle
 in which no frame starts.
 
 Configuration ring
@@ -341,7 +360,11 @@ Writes to the control and status registers take effect in the core when they
 arrive and occupy no pending slot. A channel write becomes pending in the core
 at least one ``ring_clk`` period plus two ``clk`` periods, and at most three
 ``ring_clk`` periods plus four ``clk`` periods, after the ``ring_clk`` edge at
-which the node samples the end nibble at ``ring_in``.
+which the node samples the end nibble at ``ring_in``. Each lane copies the
+pending write one ``clk`` edge later and acts on its copy, so a write pending
+at edge t is merged into an S6 capture at edge t + 2 or later, or written
+directly at edge t + 2 at the earliest. The core frees its pending slot one
+edge after the lane has taken the write.
 
 The ring node sets ``write_refused`` when it drops a write because it sees the
 core in reset or because the previous handshake has not finished, and when the
@@ -420,12 +443,13 @@ Module                     Contents                                    Instances
 ``cnp_multiplier``         two-stage signed multiplier with rounding   5 per lane
                            and an optional addend
 ``cnp_sine_table``         quarter-wave table and quadrant folding     4 per lane
-``cnp_comb``               comb accumulators, saturation, DAC          1
-                           registers
+``cnp_lane_sum``           one lane's comb accumulators                1 per lane
+``cnp_comb``               both lanes' full sums, total, saturation,   1
+                           DAC registers
 ``cnp_stream``             8-beat FIFO, two writes a cycle, and the    1
                            AXI4-Stream master
-``cnp_frame``              strobe acceptance, frame and sample         1
-                           counts, macro clearing
+``cnp_frame``              strobe acceptance, frame and sample         1, and 1
+                           counts, macro clearing                      per lane
 ``cnp_ring``               ring node and register decode               1
                            (``ring_clk``)
 ``cnp_config``             pending write, core registers, status       1
@@ -565,8 +589,18 @@ Input ports                    ``adc_*`` leave 7.5 - 3.0 - 0.225 = 4.3 ns;
                                ``m_axis_tready`` leaves 3.5 ns.
 Output ports                   ``dac_*`` leave 7.5 - 3.4 - 0.225 = 3.9 ns for
                                clock-to-output and the wire; ``m_axis_*`` 3.5 ns.
-Latency                        START at e1, RD at e2 + k, ACC of slot 31 at e41
-                               and the DAC registers at e42: 42 cycles.
+Latency                        START at e1, RD at e2 + k, ACC of slot 31 at e40,
+                               SUM at e41 and the DAC registers at e42:
+                               42 cycles.
+Repair margin                  The flow repairs setup to 0.46 ns above zero.
+                               Its estimates use layer RC fitted to the
+                               sign-off extraction at the slow corner. On the
+                               20 worst sign-off paths of one routed database
+                               they read from 0.27 ns pessimistic to 0.46 ns
+                               optimistic against sign-off, because most of a
+                               long net's capacitance couples to neighbours
+                               that no layer value follows. The margin is the
+                               worst optimistic error.
 Reset length                   A reset reaches the other domain's synchronizer
                                at once and is released there after two
                                ``ring_clk`` edges (80 ns) or four ``clk`` edges
@@ -589,7 +623,8 @@ Timing hazards
 4. S6: a saturation, a shifter, one saturating add and the merge mux in one
    stage. The integrator add was moved into the multipliers' carry-save sums
    for this.
-5. Comb loop: one 23-bit add closes every cycle.
+5. Comb loop: one 22-bit add closes every cycle in each lane.
 6. Long wires: the ADC sample crosses about 1.2 mm to the multipliers and is
-   registered again in each lane; the lane terms cross about 900 um to the
-   comb in the pre-add stage.
+   registered again in each lane; the lanes' full sums cross about 900 um to
+   the comb's SUM registers, and the pending write and ``adc_strobe`` reach
+   each lane's own copy registers.

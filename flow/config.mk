@@ -92,10 +92,11 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CNP_FLOW_DIR)/global_place_hooks.tcl
-# Holding the units in their areas and buffering the nets between the channels at the ways
-# across the middle macro rows (CNP_UNIT_AREAS = 1) overflowed the global route by 801 and
-# more; without them it routed with no overflow, so they are off.
-export CNP_UNIT_AREAS ?= 0
+# Hold each lane's registers and gates in its own channel, the east units in the east strip
+# and the frame unit with the ADC registers in the west strip (CNP_UNIT_AREAS = 2). Mode 1 also
+# pulls the lanes' outputs to the channels' east ends and overflowed the global route by 801;
+# 0 leaves every unit free.
+export CNP_UNIT_AREAS ?= 2
 export LANE_REGISTERS ?= $(CNP_FLOW_DIR)/lane_registers.txt
 export POST_DETAIL_PLACE_TCL = $(CNP_FLOW_DIR)/detail_place_hooks.tcl
 

@@ -34,7 +34,7 @@ if {$::env(CNP_UNIT_AREAS)} {
 }
 
 source $::env(CNP_FLOW_DIR)/scan_stitch.tcl
-if {$::env(CNP_UNIT_AREAS)} {
+if {$::env(CNP_UNIT_AREAS) == 1} {
   source $::env(CNP_FLOW_DIR)/door_buffers.tcl
 }
 estimate_parasitics -placement

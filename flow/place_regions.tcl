@@ -12,12 +12,11 @@ set lane1_ly [expr {$row_d_y + $macro_height + $halo_y}]
 set lane1_uy [expr {$row_c_y - $halo_y}]
 
 # Each area: name, cell name patterns, box in um. A cell takes the first area that names it.
-# The lanes' outputs to the comb and the stream sit at the east end of their channel, so that
-# the pre-add and the FIFO's inputs stay east of the macros. The frame unit, which drives
-# both lanes, sits in the gap between the macro columns, where its nets can cross between the
-# channels, and the ADC sample register in the west strip. The east units also take the east
-# ends of the channels, because the frozen core leaves the east strip 132 um wide.
-set lane_outputs {term_valid* term_first* carrier_term* nuller_term* beat_valid* beat*}
+# With CNP_UNIT_AREAS at 1, the lanes' outputs to the comb and the stream sit at the east end
+# of their channel, the frame unit in the gap between the macro columns and the ADC sample
+# register in the west strip, and the east units also take the east ends of the channels,
+# because the frozen core leaves the east strip 132 um wide.
+set lane_outputs {u_sum.* cfg_taken* beat_valid* beat*}
 set ::cnp_unit_areas [list \
   lane0_out [lmap name $lane_outputs {string cat u_lane0. $name}] \
     [list [expr {$east_lx - 240.0}] $lane0_ly $east_lx $lane0_uy] \
@@ -28,6 +27,16 @@ set ::cnp_unit_areas [list \
   east {u_comb.* u_stream.* u_config.* u_ring.*} [list [expr {$east_lx - 200.0}] $core_ly $core_ux $core_uy] \
   gap {u_frame.*} [list [expr {$gap_lx + $halo_x}] $core_ly [expr {$gap_ux - $halo_x}] $core_uy] \
   west {adc_sample* strobe_in*} [list $core_lx $core_ly [expr {$low_x - $halo_x}] $core_uy]]
+# With CNP_UNIT_AREAS at 2, each lane's cells are held in its own channel, the east units in
+# the east strip and the frame unit with the ADC registers in the west strip. Each lane then
+# meets the rest only through registers, so the east units need no room at the channels' ends.
+if {$::env(CNP_UNIT_AREAS) == 2} {
+  set ::cnp_unit_areas [list \
+    lane0 {u_lane0.*} [list $core_lx $lane0_ly $east_lx $lane0_uy] \
+    lane1 {u_lane1.*} [list $core_lx $lane1_ly $east_lx $lane1_uy] \
+    east {u_comb.* u_stream.* u_config.* u_ring.*} [list [expr {$east_lx + $halo_x}] $core_ly $core_ux $core_uy] \
+    west {adc_sample* strobe_in* u_frame.* u_adc_gate.*} [list $core_lx $core_ly [expr {$low_x - $halo_x}] $core_uy]]
+}
 set ::cnp_core_x [list $core_lx $core_ux]
 set ::cnp_dbu $plan_dbu
 set ::cnp_east_x [expr {$east_lx + $halo_x}]
@@ -77,6 +86,10 @@ proc cnp_place_units {} {
         break
       }
     }
+    if {$unit eq "" && [dict exists $::cnp_gate_units [$inst getName]]} {
+      set unit [dict get $::cnp_gate_units [$inst getName]]
+      set box [dict get $::cnp_unit_boxes $unit]
+    }
     if {$unit eq ""} {
       continue
     }
@@ -109,4 +122,78 @@ proc cnp_place_units {} {
     lappend members $inst
   }
   return $members
+}
+
+# Give each unnamed gate the lane of the named cells nearest to it in the netlist. Flat
+# synthesis leaves gates without their module's name, so a lane's gates are found from its
+# registers outwards, every unit's at once, one net at a time; a gate takes the first unit
+# that reaches it. Clock, reset and scan enable nets, and any net with more pins than
+# max_pins, are not followed. Only the lanes' gates are returned, as a dict of name and lane.
+proc cnp_label_gates {max_pins} {
+  set label [dict create]
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach {name patterns box} $::cnp_unit_areas {
+      if {[lsearch -exact {lane0 lane1 east west} $name] < 0} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          dict set label [$inst getName] $name
+          lappend queue $inst
+          break
+        }
+      }
+      if {[dict exists $label [$inst getName]]} {
+        break
+      }
+    }
+  }
+  set seeds [llength $queue]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set inst [lindex $queue $index]
+    set unit [dict get $label [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] > $max_pins || [string match *scan_en* [$net getName]]} {
+        continue
+      }
+      foreach other $iterms {
+        set next [$other getInst]
+        if {[dict exists $label [$next getName]]} {
+          continue
+        }
+        set master [$next getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} {
+          continue
+        }
+        dict set label [$next getName] $unit
+        lappend queue $next
+      }
+    }
+  }
+  set gates [dict create]
+  dict for {name unit} $label {
+    if {$unit in {lane0 lane1} && ![string match u_lane* $name]} {
+      dict set gates $name $unit
+    }
+  }
+  puts "unit areas: [dict size $gates] lane gates found from $seeds named cells"
+  return $gates
+}
+set ::cnp_gate_units [dict create]
+set ::cnp_unit_boxes [dict create]
+foreach {name patterns box} $::cnp_unit_areas {
+  dict set ::cnp_unit_boxes $name $box
+}
+if {$::env(CNP_UNIT_AREAS) == 2} {
+  set ::cnp_gate_units [cnp_label_gates 16]
 }

@@ -56,6 +56,11 @@ RING_NS = 40.0
 PENDING_MIN_NS = RING_NS + 2 * CLK_NS
 PENDING_MAX_NS = 3 * RING_NS + 4 * CLK_NS
 
+# Each lane copies the core's pending write one edge later, and the core frees its slot one
+# edge after the lane has taken the write.
+LANE_COPY = 1
+TAKEN_RETURN = 1
+
 # The end of clearing is not fixed to the cycle, so the cases start no strobe or write before
 # FIRST_CYCLE. GUARD is the distance in cycles that a pending write keeps from the start of a
 # run of frames, and SETTLE the distance a register change keeps from a read that returns it,
@@ -653,20 +658,22 @@ class Block:
                                     output))
         return frames
 
-    # pending write rule
+    # pending write rule; cycle is the edge at which the core's slot fills, and the release is
+    # the first edge at which it is free again
     def write_effect(self, cycle, channel):
+        lane_cycle = cycle + LANE_COPY
         for start, end, indices in self.segments:
             if cycle < start - GUARD:
-                return ("direct", indices[0]), cycle + 1
+                return ("direct", indices[0]), lane_cycle + 1 + TAKEN_RETURN
             if cycle <= start:
                 raise UndeterminedError(f"write pending at cycle {cycle} meets the strobe at {start}")
             if cycle <= end:
                 for index in indices:
                     s6 = self.frame_edges[index] + EDGE_S6 + (channel % SLOTS)
-                    if s6 > cycle:
-                        return ("merge", index), s6
-                return ("after", end), end + 1
-        return ("direct", None), cycle + 1
+                    if s6 > lane_cycle:
+                        return ("merge", index), s6 + TAKEN_RETURN
+                return ("after", end), max(end, lane_cycle) + 1 + TAKEN_RETURN
+        return ("direct", None), lane_cycle + 1 + TAKEN_RETURN
 
     def channel_effects(self, writes):
         direct = {}

@@ -102,10 +102,11 @@ class CaseBuilder:
     def write_in_frame(self, frame_edges, frame_index, channel, field_code, data):
         """Send a channel write that merges into frame_index, or a later frame if the ring is busy."""
         # A frame sent at cycle n alone on the ring becomes pending between cycles n + 76 and
-        # n + 95 (the bounds plus one cycle each side), which must lie between two S6 captures.
+        # n + 95 (the bounds plus one cycle each side). The lane's copy follows one cycle later
+        # and must lie between two S6 captures.
         while True:
             s6 = frame_edges[frame_index - 1] + EDGE_S6 + channel % SLOTS
-            low, high = s6 - 76, s6 - 64
+            low, high = s6 - 77, s6 - 65
             if high >= self.ring_cursor:
                 cycle = self.random.randint(max(low, self.ring_cursor), high)
                 self.write(cycle, field_code << 6 | channel, data)

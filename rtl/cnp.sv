@@ -45,11 +45,11 @@ module cnp
 
   // frame unit
   logic               accept_next;
-  logic               start;
-  logic [3:0]         sample_count;
+  logic               unused_start;
+  logic [3:0]         unused_sample_count;
   logic               strobe_error_event;
-  logic               clear;
-  logic [3:0]         clear_addr;
+  logic               unused_clear;
+  logic [3:0]         unused_clear_addr;
   logic               busy_clearing;
 
   // configuration
@@ -74,16 +74,14 @@ module cnp
   logic               refused;
 
   // lane outputs
-  logic               lane0_term_valid;
-  logic               lane0_term_first;
-  logic signed [15:0] lane0_carrier_term;
-  logic signed [16:0] lane0_nuller_term;
+  logic               lane0_sum_full;
+  logic signed [15+$clog2(SLOTS):0] lane0_carrier_sum;
+  logic signed [16+$clog2(SLOTS):0] lane0_nuller_sum;
   logic               lane0_beat_valid;
   logic [39:0]        lane0_beat;
-  logic               lane1_term_valid;
-  logic               lane1_term_first;
-  logic signed [15:0] lane1_carrier_term;
-  logic signed [16:0] lane1_nuller_term;
+  logic               lane1_sum_full;
+  logic signed [15+$clog2(SLOTS):0] lane1_carrier_sum;
+  logic signed [16+$clog2(SLOTS):0] lane1_nuller_sum;
   logic               lane1_beat_valid;
   logic [39:0]        lane1_beat;
 
@@ -141,7 +139,9 @@ module cnp
   assign core_link_rst_n = core_rst_n & (test_mode ? ring_seen_n : ring_seen_late_n);
   assign ring_link_rst_n = ring_domain_rst_n & core_seen_n;
 
-  // register the ADC word only for a strobe that will be accepted
+  // Keep this strobe register apart from the lanes' own copies, which synthesis would
+  // otherwise merge into one.
+  (* keep *)
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       strobe_in <= 1'b0;
@@ -150,6 +150,7 @@ module cnp
     end
   end
 
+  // register the ADC word only for a strobe that will be accepted
   cnp_clock_gate u_adc_gate (
     .clk(clk),
     .enable(adc_strobe & accept_next),
@@ -171,11 +172,11 @@ module cnp
     .scan_en(scan_en),
     .strobe(strobe_in),
     .accept_next(accept_next),
-    .start(start),
-    .sample_count(sample_count),
+    .start(unused_start),
+    .sample_count(unused_sample_count),
     .strobe_error(strobe_error_event),
-    .clear(clear),
-    .clear_addr(clear_addr),
+    .clear(unused_clear),
+    .clear_addr(unused_clear_addr),
     .busy_clearing(busy_clearing)
   );
 
@@ -185,10 +186,7 @@ module cnp
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .start(start),
-    .sample_count(sample_count),
-    .clear(clear),
-    .clear_addr(clear_addr),
+    .adc_strobe(adc_strobe),
     .null_enable(null_enable),
     .loop_gain(loop_gain),
     .loop_delay(loop_delay),
@@ -198,10 +196,9 @@ module cnp
     .cfg_field(cfg_field),
     .cfg_value(cfg_value),
     .cfg_taken(lane0_cfg_taken),
-    .term_valid(lane0_term_valid),
-    .term_first(lane0_term_first),
-    .carrier_term(lane0_carrier_term),
-    .nuller_term(lane0_nuller_term),
+    .sum_full(lane0_sum_full),
+    .carrier_sum(lane0_carrier_sum),
+    .nuller_sum(lane0_nuller_sum),
     .beat_valid(lane0_beat_valid),
     .beat(lane0_beat)
   );
@@ -212,10 +209,7 @@ module cnp
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .start(start),
-    .sample_count(sample_count),
-    .clear(clear),
-    .clear_addr(clear_addr),
+    .adc_strobe(adc_strobe),
     .null_enable(null_enable),
     .loop_gain(loop_gain),
     .loop_delay(loop_delay),
@@ -225,10 +219,9 @@ module cnp
     .cfg_field(cfg_field),
     .cfg_value(cfg_value),
     .cfg_taken(lane1_cfg_taken),
-    .term_valid(lane1_term_valid),
-    .term_first(lane1_term_first),
-    .carrier_term(lane1_carrier_term),
-    .nuller_term(lane1_nuller_term),
+    .sum_full(lane1_sum_full),
+    .carrier_sum(lane1_carrier_sum),
+    .nuller_sum(lane1_nuller_sum),
     .beat_valid(lane1_beat_valid),
     .beat(lane1_beat)
   );
@@ -237,15 +230,12 @@ module cnp
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .busy_clearing(busy_clearing),
-    .lane0_term_valid(lane0_term_valid),
-    .lane0_term_first(lane0_term_first),
-    .lane0_carrier_term(lane0_carrier_term),
-    .lane0_nuller_term(lane0_nuller_term),
-    .lane1_term_valid(lane1_term_valid),
-    .lane1_term_first(lane1_term_first),
-    .lane1_carrier_term(lane1_carrier_term),
-    .lane1_nuller_term(lane1_nuller_term),
+    .lane0_sum_full(lane0_sum_full),
+    .lane0_carrier_sum(lane0_carrier_sum),
+    .lane0_nuller_sum(lane0_nuller_sum),
+    .lane1_sum_full(lane1_sum_full),
+    .lane1_carrier_sum(lane1_carrier_sum),
+    .lane1_nuller_sum(lane1_nuller_sum),
     .dac_carrier(dac_carrier),
     .dac_nuller(dac_nuller),
     .dac_strobe(dac_strobe)

@@ -1,4 +1,4 @@
-// Comb accumulators and DAC registers
+// Comb total and DAC registers
 
 module cnp_comb
   import cnp_pkg::*;
@@ -6,16 +6,13 @@ module cnp_comb
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               busy_clearing,
 
-  input  logic               lane0_term_valid,
-  input  logic               lane0_term_first,
-  input  logic signed [15:0] lane0_carrier_term,
-  input  logic signed [16:0] lane0_nuller_term,
-  input  logic               lane1_term_valid,
-  input  logic               lane1_term_first,
-  input  logic signed [15:0] lane1_carrier_term,
-  input  logic signed [16:0] lane1_nuller_term,
+  input  logic               lane0_sum_full,
+  input  logic signed [15+$clog2(SLOTS):0] lane0_carrier_sum,
+  input  logic signed [16+$clog2(SLOTS):0] lane0_nuller_sum,
+  input  logic               lane1_sum_full,
+  input  logic signed [15+$clog2(SLOTS):0] lane1_carrier_sum,
+  input  logic signed [16+$clog2(SLOTS):0] lane1_nuller_sum,
 
   output logic signed [15:0] dac_carrier,
   output logic signed [15:0] dac_nuller,
@@ -23,85 +20,84 @@ module cnp_comb
 );
 
   // each sum grows by one bit for every doubling of the channel count
+  localparam int LANE_CARRIER_BITS = 16 + $clog2(SLOTS);
+  localparam int LANE_NULLER_BITS = 17 + $clog2(SLOTS);
   localparam int CARRIER_BITS = 16 + $clog2(CHANNELS);
   localparam int NULLER_BITS = 17 + $clog2(CHANNELS);
-  localparam logic [4:0] LAST_SLOT = 5'(SLOTS - 1);
 
-  logic               pair_valid;
-  logic               pair_first;
-  logic signed [16:0] pair_carrier;
-  logic signed [17:0] pair_nuller;
+  logic               lane0_copy_clk;
+  logic               lane1_copy_clk;
+  logic signed [LANE_CARRIER_BITS-1:0] lane0_carrier_copy;
+  logic signed [LANE_NULLER_BITS-1:0] lane0_nuller_copy;
+  logic signed [LANE_CARRIER_BITS-1:0] lane1_carrier_copy;
+  logic signed [LANE_NULLER_BITS-1:0] lane1_nuller_copy;
+  logic               total_full;
 
-  logic               sum_clk;
-  logic signed [CARRIER_BITS-1:0] carrier_sum;
-  logic signed [NULLER_BITS-1:0] nuller_sum;
-  logic [4:0]         sum_slot;
-  logic               sum_full;
-
+  logic signed [CARRIER_BITS-1:0] carrier_total;
+  logic signed [NULLER_BITS-1:0] nuller_total;
   logic               dac_clk;
   logic               carrier_fits;
   logic               nuller_fits;
   logic signed [15:0] carrier_word;
   logic signed [15:0] nuller_word;
 
-  // pre-add the two lanes' terms
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-      pair_first <= 1'b0;
-      pair_carrier <= '0;
-      pair_nuller <= '0;
-    end else begin
-      pair_valid <= lane0_term_valid & lane1_term_valid & ~busy_clearing;
-      pair_first <= lane0_term_first & lane1_term_first;
-      pair_carrier <= 17'(lane0_carrier_term) + 17'(lane1_carrier_term);
-      pair_nuller <= 18'(lane0_nuller_term) + 18'(lane1_nuller_term);
-    end
-  end
-
-  // accumulate slots 0 to 31, loading in slot 0
-  cnp_clock_gate u_sum_gate (
+  // register each lane's full sums at e41
+  cnp_clock_gate u_lane0_copy_gate (
     .clk(clk),
-    .enable(pair_valid),
+    .enable(lane0_sum_full),
     .test_enable(scan_en),
-    .gated_clk(sum_clk)
+    .gated_clk(lane0_copy_clk)
   );
 
-  always_ff @(posedge sum_clk or negedge rst_n) begin
+  cnp_clock_gate u_lane1_copy_gate (
+    .clk(clk),
+    .enable(lane1_sum_full),
+    .test_enable(scan_en),
+    .gated_clk(lane1_copy_clk)
+  );
+
+  always_ff @(posedge lane0_copy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_sum <= '0;
-      nuller_sum <= '0;
-      sum_slot <= '0;
-    end else if (pair_first) begin
-      carrier_sum <= CARRIER_BITS'(pair_carrier);
-      nuller_sum <= NULLER_BITS'(pair_nuller);
-      sum_slot <= '0;
+      lane0_carrier_copy <= '0;
+      lane0_nuller_copy <= '0;
     end else begin
-      carrier_sum <= carrier_sum + CARRIER_BITS'(pair_carrier);
-      nuller_sum <= nuller_sum + NULLER_BITS'(pair_nuller);
-      sum_slot <= sum_slot + 5'd1;
+      lane0_carrier_copy <= lane0_carrier_sum;
+      lane0_nuller_copy <= lane0_nuller_sum;
     end
   end
 
-  // mark the cycle in which the sums hold all 32 slots
+  always_ff @(posedge lane1_copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane1_carrier_copy <= '0;
+      lane1_nuller_copy <= '0;
+    end else begin
+      lane1_carrier_copy <= lane1_carrier_sum;
+      lane1_nuller_copy <= lane1_nuller_sum;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_full <= 1'b0;
+      total_full <= 1'b0;
     end else begin
-      sum_full <= pair_valid & ~pair_first & (sum_slot == LAST_SLOT - 5'd1);
+      total_full <= lane0_sum_full & lane1_sum_full;
     end
   end
 
-  // saturate to the DAC word
-  assign carrier_fits = carrier_sum[CARRIER_BITS-1:15] == {(CARRIER_BITS-15){carrier_sum[CARRIER_BITS-1]}};
-  assign nuller_fits = nuller_sum[NULLER_BITS-1:15] == {(NULLER_BITS-15){nuller_sum[NULLER_BITS-1]}};
-  assign carrier_word = carrier_fits ? carrier_sum[15:0] : {carrier_sum[CARRIER_BITS-1], {15{~carrier_sum[CARRIER_BITS-1]}}};
-  assign nuller_word = nuller_fits ? nuller_sum[15:0] : {nuller_sum[NULLER_BITS-1], {15{~nuller_sum[NULLER_BITS-1]}}};
+  // add the lanes and saturate to the DAC word
+  assign carrier_total = CARRIER_BITS'(lane0_carrier_copy) + CARRIER_BITS'(lane1_carrier_copy);
+  assign nuller_total = NULLER_BITS'(lane0_nuller_copy) + NULLER_BITS'(lane1_nuller_copy);
+  assign carrier_fits = carrier_total[CARRIER_BITS-1:15] == {(CARRIER_BITS-15){carrier_total[CARRIER_BITS-1]}};
+  assign nuller_fits = nuller_total[NULLER_BITS-1:15] == {(NULLER_BITS-15){nuller_total[NULLER_BITS-1]}};
+  assign carrier_word = carrier_fits ? carrier_total[15:0]
+                                     : {carrier_total[CARRIER_BITS-1], {15{~carrier_total[CARRIER_BITS-1]}}};
+  assign nuller_word = nuller_fits ? nuller_total[15:0]
+                                   : {nuller_total[NULLER_BITS-1], {15{~nuller_total[NULLER_BITS-1]}}};
 
   // load the DAC registers at e42
   cnp_clock_gate u_dac_gate (
     .clk(clk),
-    .enable(sum_full),
+    .enable(total_full),
     .test_enable(scan_en),
     .gated_clk(dac_clk)
   );
@@ -120,7 +116,7 @@ module cnp_comb
     if (!rst_n) begin
       dac_strobe <= 1'b0;
     end else begin
-      dac_strobe <= sum_full;
+      dac_strobe <= total_full;
     end
   end
 

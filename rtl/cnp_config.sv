@@ -131,6 +131,15 @@ module cnp_config
     end
   end
 
+  // Check that exactly one lane takes a pending write, once. A second take would repeat the
+  // write after the nulling update of that channel.
+  always_ff @(posedge clk) begin
+    if (rst_n && (lane0_cfg_taken || lane1_cfg_taken)) begin
+      assert (cfg_pending && !(lane0_cfg_taken && lane1_cfg_taken))
+        else $error("channel write taken without a pending write or by both lanes");
+    end
+  end
+
   // sticky status with write-1-to-clear; a set wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -36,11 +36,15 @@ module cnp_frame
   assign start = strobe & window;
   assign strobe_error = strobe & ~window & clear_done;
 
+  // Each lane runs its own copy of this unit, and flat synthesis would merge the copies'
+  // equal registers. The keep attributes hold every copy in its own lane.
+
   // open the window for the strobe sampled at the coming edge
   assign clear_last = clear & (clear_addr == 4'd15);
   assign clear_done_next = clear_done | clear_last;
   assign accept_next = clear_done_next & ~start & ((elapsed == FRAME_GAP - 6'd1) | (elapsed >= IDLE_GAP - 6'd1));
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= 1'b0;
@@ -59,6 +63,7 @@ module cnp_frame
     .gated_clk(elapsed_clk)
   );
 
+  (* keep *)
   always_ff @(posedge elapsed_clk or negedge rst_n) begin
     if (!rst_n) begin
       elapsed <= IDLE_GAP;
@@ -86,13 +91,16 @@ module cnp_frame
   end
 
   // clear words 0 to 15 after reset
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear <= 1'b0;
       clear_done <= 1'b0;
+      busy_clearing <= 1'b1;
     end else begin
       clear <= ~clear_done_next;
       clear_done <= clear_done_next;
+      busy_clearing <= ~clear_done_next;
     end
   end
 
@@ -103,6 +111,7 @@ module cnp_frame
     .gated_clk(clear_clk)
   );
 
+  (* keep *)
   always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_addr <= 4'd0;
@@ -110,7 +119,5 @@ module cnp_frame
       clear_addr <= clear_addr + 4'd1;
     end
   end
-
-  assign busy_clearing = ~clear_done;
 
 endmodule

@@ -9,10 +9,7 @@ module cnp_lane
   input  logic               rst_n,
   input  logic               scan_en,
 
-  input  logic               start,
-  input  logic [3:0]         sample_count,
-  input  logic               clear,
-  input  logic [3:0]         clear_addr,
+  input  logic               adc_strobe,
 
   input  logic               null_enable,
   input  logic [3:0]         loop_gain,
@@ -26,10 +23,9 @@ module cnp_lane
   input  logic [23:0]        cfg_value,
   output logic               cfg_taken,
 
-  output logic               term_valid,
-  output logic               term_first,
-  output logic signed [15:0] carrier_term,
-  output logic signed [16:0] nuller_term,
+  output logic               sum_full,
+  output logic signed [15+$clog2(SLOTS):0] carrier_sum,
+  output logic signed [16+$clog2(SLOTS):0] nuller_sum,
 
   output logic               beat_valid,
   output logic [39:0]        beat
@@ -88,6 +84,83 @@ module cnp_lane
     correction = shift_saturated(sum, gain);
     return saturate({nuller[15], nuller} + {correction[15], correction});
   endfunction
+
+  // Frame unit copy
+
+  logic       strobe_in;
+  logic       start;
+  logic [3:0] sample_count;
+  logic       clear;
+  logic [3:0] clear_addr;
+  logic       busy_clearing;
+  logic       unused_accept_next;
+  logic       unused_strobe_error;
+
+  // register the strobe in the lane, at the same edge as the shared frame unit's
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_in <= 1'b0;
+    end else begin
+      strobe_in <= adc_strobe;
+    end
+  end
+
+  cnp_frame u_frame (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .strobe(strobe_in),
+    .accept_next(unused_accept_next),
+    .start(start),
+    .sample_count(sample_count),
+    .strobe_error(unused_strobe_error),
+    .clear(clear),
+    .clear_addr(clear_addr),
+    .busy_clearing(busy_clearing)
+  );
+
+  // Pending write copy
+
+  logic        write_pending;
+  logic [5:0]  write_channel;
+  logic [1:0]  write_field;
+  logic [23:0] write_value;
+  logic        write_clk;
+  logic        write_taken;
+
+  // Take the pending write one edge after the configuration unit. The copy stays clear while
+  // the registered cfg_taken is on its way back, so the lane performs each write once.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      cfg_taken <= 1'b0;
+    end else begin
+      write_pending <= cfg_pending & ~write_taken & ~cfg_taken;
+      cfg_taken <= write_taken;
+    end
+  end
+
+  cnp_clock_gate u_gate_write (
+    .clk(clk),
+    .enable(cfg_pending),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_channel <= '0;
+      write_field <= '0;
+      write_value <= '0;
+    end else begin
+      write_channel <= cfg_channel;
+      write_field <= cfg_field;
+      write_value <= cfg_value;
+    end
+  end
 
   // Sequencer and frame tags
 
@@ -202,14 +275,14 @@ module cnp_lane
   logic [WORD_BITS-1:0] cfg_mask;
 
   // place a configuration value in its field
-  assign cfg_word = pack_word(24'd0, cfg_value, cfg_value[15:0], cfg_value[15:0], 16'd0,
-                              cfg_value[15:0], 16'd0);
-  assign cfg_mask = pack_word(24'd0, {24{cfg_field == FIELD_INCREMENT}},
-                              {16{cfg_field == FIELD_CARRIER}}, {16{cfg_field == FIELD_NULLER_I}},
-                              16'd0, {16{cfg_field == FIELD_NULLER_Q}}, 16'd0);
+  assign cfg_word = pack_word(24'd0, write_value, write_value[15:0], write_value[15:0], 16'd0,
+                              write_value[15:0], 16'd0);
+  assign cfg_mask = pack_word(24'd0, {24{write_field == FIELD_INCREMENT}},
+                              {16{write_field == FIELD_CARRIER}}, {16{write_field == FIELD_NULLER_I}},
+                              16'd0, {16{write_field == FIELD_NULLER_Q}}, 16'd0);
 
   // write a pending value directly while no slot is between RD and WB
-  assign cfg_lane = cfg_pending & (cfg_channel[5] == LANE);
+  assign cfg_lane = write_pending & (write_channel[5] == LANE);
   assign pipeline_busy = seq_valid | rd_valid | s1_valid | s2_valid | s3_valid | s4_valid
                        | s5_valid | s6_valid;
   assign direct_write = cfg_lane & ~pipeline_busy & ~start & ~clear;
@@ -221,7 +294,7 @@ module cnp_lane
     logic direct;
 
     assign writeback = s6_valid & (s6_slot[0] == bank[0]);
-    assign direct = direct_write & (cfg_channel[0] == bank[0]);
+    assign direct = direct_write & (write_channel[0] == bank[0]);
     assign bank_read[bank] = seq_valid & (seq_slot[0] == bank[0]);
     assign bank_write[bank] = writeback | clear | direct;
 
@@ -233,7 +306,7 @@ module cnp_lane
       end else if (clear) begin
         bank_address[bank] = clear_addr;
       end else begin
-        bank_address[bank] = cfg_channel[4:1];
+        bank_address[bank] = write_channel[4:1];
       end
     end
   end
@@ -698,6 +771,10 @@ module cnp_lane
   logic [31:0]        overflow_next;
   logic               overflow;
   logic               first_channel;
+  logic               term_valid;
+  logic               term_first;
+  logic signed [15:0] carrier_term;
+  logic signed [16:0] nuller_term;
 
   // saturate the integrator sums
   assign integral_i = saturate(integrator_sum_i);
@@ -719,9 +796,9 @@ module cnp_lane
                                  s5_dump ? 16'd0 : integral_q);
 
   // merge the pending write of this slot's channel
-  assign merge = cfg_lane & s5_valid & (cfg_channel[4:0] == s5_slot);
+  assign merge = cfg_lane & s5_valid & (write_channel[4:0] == s5_slot);
   assign merge_mask = merge ? cfg_mask : '0;
-  assign cfg_taken = merge | direct_write;
+  assign write_taken = merge | direct_write;
 
   // set the slot's sticky flag, or report and clear it at the dump
   assign overflow = overflow_flags[s5_slot] | saturated;
@@ -764,8 +841,8 @@ module cnp_lane
       term_first <= 1'b0;
       overflow_flags <= '0;
     end else begin
-      wb_mask_increment <= merge & (cfg_field == FIELD_INCREMENT);
-      wb_mask_carrier <= merge & (cfg_field == FIELD_CARRIER);
+      wb_mask_increment <= merge & (write_field == FIELD_INCREMENT);
+      wb_mask_carrier <= merge & (write_field == FIELD_CARRIER);
       s6_slot <= s5_slot;
       term_first <= s5_slot == 5'd0;
       overflow_flags <= overflow_next;
@@ -773,6 +850,21 @@ module cnp_lane
   end
 
   assign term_valid = s6_valid;
+
+  // accumulate the lane's terms beside the lane
+  cnp_lane_sum u_sum (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .busy_clearing(busy_clearing),
+    .term_valid(term_valid),
+    .term_first(term_first),
+    .carrier_term(carrier_term),
+    .nuller_term(nuller_term),
+    .sum_full(sum_full),
+    .carrier_sum(carrier_sum),
+    .nuller_sum(nuller_sum)
+  );
 
   // build the dump beat
   cnp_clock_gate u_gate_beat (

@@ -257,10 +257,14 @@ def test_pending_write_merges_at_the_next_s6():
     assert result.frames[6].traces[37].carrier_term == 0
     assert result.frames[7].traces[37].carrier_term != 0
 
-    # one cycle earlier the bounds no longer decide the frame
+    # the lane's copy still meets the S6 of frame 6 at the earliest send
     cycle, nibbles = builder.stimulus.frames[0]
     s6 = edges[5] + model.EDGE_S6 + 5
     builder.stimulus.frames[0] = (s6 - 77, nibbles)
+    assert model.Block(8).run(builder.stimulus).ring[0].effect == ("merge", 6)
+
+    # one cycle earlier the bounds no longer decide the frame
+    builder.stimulus.frames[0] = (s6 - 78, nibbles)
     with pytest.raises(model.UndeterminedError):
         model.Block(8).run(builder.stimulus)
 
@@ -338,3 +342,19 @@ def test_generator_is_deterministic_and_cases_are_current():
             lines = (pathlib.Path(first) / (name + ".stim")).read_text().splitlines()
             assert lines[-1].endswith(" E")
             print(f"{name}: ends at cycle {lines[-1].split()[0]}")
+
+
+def test_write_pending_at_the_frame_end_frees_after_the_lane_copy():
+    block = model.Block(8)
+    block.frame_edges = [1000]
+    block.segments = [[1000, 1040, [0]]]
+
+    # the lane copies a write pending at the last edge one edge later
+    outcome, release = block.write_effect(1040, 0)
+    assert outcome == ("after", 1040)
+    assert release == 1040 + model.LANE_COPY + 1 + model.TAKEN_RETURN
+
+    # one edge earlier the copy lands on the last edge itself
+    outcome, release = block.write_effect(1039, 0)
+    assert outcome == ("after", 1040)
+    assert release == 1040 + 1 + model.TAKEN_RETURN
