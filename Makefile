@@ -22,7 +22,7 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb FORCE
+  lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE
 all: place
 
 # the checks that continuous integration runs
@@ -41,7 +41,7 @@ HASH_yosys = cat $(RTL_FILES) flow/set_rc.tcl; $(call config_section,design); $(
 HASH_sdc = cat constraints/cnp.sdc
 HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl \
   flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl; $(call config_section,floorplan)
-HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl \
+HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl \
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
 HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
@@ -163,6 +163,10 @@ report-tree: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
 # constraints and taps before routing
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/cnp.toml --early $< --out build/flow/signoff_early
+
+# worst scan enable arrival at the slow corner, against the shift period
+scan-enable-report: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
+	SCAN_ENABLE_ODB=$< MACRO_LIB_DIR=$(WORK_HOME)/kit openroad -no_init -exit scripts/scan_enable_report.tcl
 
 # floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb

@@ -416,13 +416,18 @@ Scan
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``), and every clock
 gate is opened by ``scan_en``. The chains are stitched by location after
-placement into eight chains of 403 or 404 flip-flops, from ``scan_in[i]`` to
-``scan_out[i]``, each port buffered at its pin. The core registers run in a
-serpentine through 30 um bands from north to south, and the ring domain's 121
-registers close the last chain. In ``shift`` the ring domain's clock comes
-through the test clock mux, later than the core registers' clock, so a lockup
-latch (``sg13g2_dllrq_1``, open while ``clk`` is low) stands where chain 7
-passes from the core to the ring domain. Each synchronizer's first stage is
+placement into eight balanced chains (their lengths differ by at most one), from
+``scan_in[i]`` to ``scan_out[i]``, each port buffered at its pin. The core
+registers are ordered in 20 um columns through horizontal bands from north to
+south. The stitcher tries several band heights and offsets and keeps the order
+with the fewest hops of 200 um or more. The ring domain's 121 registers form one
+segment inside a chain, so every chain starts and ends on a core register. In
+``shift`` the ring domain's clock comes through the test clock mux, so a lockup
+latch (``sg13g2_dllrq_1``, open while ``clk`` is low) stands where the chain
+enters the ring domain. The way back has no latch, and its hold is repaired and
+signed off in ``shift`` with the other paths. ``scan_en`` is a balanced buffer
+tree of fanout 8 at most, built after the stitch and kept from the resizer.
+Each synchronizer's first stage is
 followed in its chain by its own second stage, so no chain ends on a first
 stage and a first stage feeds nothing but its second stage. The stitcher
 writes the chain order to ``scan_chains.txt`` beside the placed database.

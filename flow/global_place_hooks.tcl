@@ -37,4 +37,5 @@ source $::env(CNP_FLOW_DIR)/scan_stitch.tcl
 if {$::env(CNP_UNIT_AREAS) == 1} {
   source $::env(CNP_FLOW_DIR)/door_buffers.tcl
 }
+source $::env(CNP_FLOW_DIR)/scan_enable_tree.tcl
 estimate_parasitics -placement

@@ -130,15 +130,6 @@ reason = "lockup latch where a chain passes from the core clock to the ring doma
 [decks]
 extra_rules = false
 
-# The last flip-flop of chain 7 belongs to the ring domain and drives scan_out[7], whose
-# budget is on clk. The port carries data only in shift, where the ring domain runs on clk.
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan_out is read only in shift, where the test clock mux clocks the ring domain from clk; in operation it carries no data"
-
 # scan ports: a fifth of the core period at each port, as the SDC sets them
 [[timing.port]]
 name = "scan_in*"
