@@ -197,8 +197,9 @@ reviewed against the requirements and the specification before it was built.
        a keep attribute with its incrementer and clock gate.
      - The counter has no keep attribute. Each copy is clocked by its own
        gate, so synthesis cannot merge the lanes' counters.
-     - synthesized netlist without ``u_frame.sample_count`` flip-flops
-     - open
+     - synthesized netlist of ``a923308``: no ``u_frame.sample_count``
+       flip-flop, the lanes' eight remain
+     - closed
    * - R18
      - low
      - The chains grow to about 429 flip-flops, but the specification and the
