@@ -47,7 +47,7 @@ HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tc
 HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
   $(call config_section,clock tree)
 HASH_route = cat flow/global_route_hooks.tcl; $(call config_section,routing)
-HASH_eco = cat flow/eco.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc
+HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)

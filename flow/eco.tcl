@@ -6,7 +6,16 @@
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro RM_IHPSG13_1P_64x64_c2_bm_bist
 
-# load both corners with the sign-off command's parasitics
+# screen the extracted timing
+exec openroad -no_init -exit -threads [ord::thread_count] $::env(CNP_FLOW_DIR)/eco_screen.tcl >@ stdout 2>@ stderr
+set spef_nets [dict create]
+set screen [open $::env(ECO_OUTPUT)/eco_spef_nets.txt r]
+while {[gets $screen line] >= 0} {
+  dict set spef_nets {*}$line
+}
+close $screen
+
+# load both corners
 define_corners slow fast
 read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $::env(MACRO_LIB_DIR)/${macro}_slow_1p08V_125C.lib
@@ -16,18 +25,36 @@ read_db $::env(ECO_INPUT)
 set ::MODE flow
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
-
-# Time on the extracted wires. The resizer then has no model for the nets that it changes
-# (EST-0027) and can't buffer them, but it sizes, swaps pins and adds hold buffers; an
-# estimate beside the SPEF stops it (EST-0104).
-read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* \
   sg13g2_antennanp sg13g2_tiehi sg13g2_tielo]
 
-puts "eco: before repair"
+# Take the fillers out ahead of the estimate: any later edit of the database leaves the
+# estimate stale, and the resizer then stops (EST-0104).
+remove_fillers
+
+# estimate the wires from the stored global route
+source $::env(CNP_FLOW_DIR)/fastroute.tcl
+source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
+global_route -start_incremental
+source $::env(CNP_FLOW_DIR)/set_rc.tcl
+estimate_parasitics -global_routing
+
+# compare the estimate with the extraction on the screened nets
+set scene [sta::find_scene slow]
+set spef_cap 0.0
+set estimate_cap 0.0
+dict for {name cap} $spef_nets {
+  set net [get_nets -quiet $name]
+  if {[llength $net] == 1} {
+    set spef_cap [expr {$spef_cap + $cap}]
+    set estimate_cap [expr {$estimate_cap + [sta::Net_wire_capacitance $net $scene max]}]
+  }
+}
+puts [format "eco: screened nets %.1f fF extracted, %.1f fF estimated" [expr {$spef_cap * 1e15}] \
+  [expr {$estimate_cap * 1e15}]]
+
+puts "eco: estimated timing before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -56,14 +83,32 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair slew, load, setup and hold on the extracted wires
-remove_fillers
-source $::env(CNP_FLOW_DIR)/fastroute.tcl
-source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
-global_route -start_incremental
+# repair slew, load, setup and hold on the estimate
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+
+# Repair setup to the flow's margin of 0.46 ns, by which the estimate still reads some long
+# coupled paths optimistic against the extraction.
+repair_timing -setup -setup_margin 0.46
 repair_timing -hold -hold_margin 0.03
+
+puts "eco: estimated timing after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# count the new and resized cells
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized"
 
 # Legalize the new and resized cells around the others, which stay where they are.
 set unchanged {}
@@ -97,14 +142,24 @@ dict for {name items} $pins_after {
 }
 puts "eco: [llength [$block getInsts]] cells, $rerouted nets to route again"
 global_route -end_incremental
+
+# Put diodes on the rerouted nets ahead of the detailed route, with a 30% margin on the
+# ratio, because each later round costs a whole detailed route.
+repair_antennas -ratio_margin 30
 detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # repair antennas on the new wires
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  repair_antennas -ratio_margin 30
   detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas
+
+# stop on any route marker or antenna violation
+set drc_report $::env(ECO_OUTPUT)/eco_route_drc.rpt
+set antennas [check_antennas]
+if {![file exists $drc_report] || [file size $drc_report] > 0 || $antennas != 0} {
+  error "eco: route markers in $drc_report or $antennas antenna violations"
+}
 
 # fill the rows again and save the stage
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
