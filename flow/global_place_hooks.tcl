@@ -8,6 +8,14 @@ source $::env(CNP_FLOW_DIR)/place_lane_registers.tcl
 # the macro rows.
 set held {}
 if {$::env(CNP_UNIT_AREAS)} {
+  # Take out the buffers that the first timing-driven placement kept. They were clustered
+  # for cells that the areas then move, so the reset tree's nets ran across the middle rows;
+  # the second placement and the resizer buffer those nets again where the cells end up.
+  set first_buffers [get_cells -quiet place*]
+  if {[llength $first_buffers] > 0} {
+    remove_buffers {*}$first_buffers
+  }
+  puts "unit areas: [llength $first_buffers] buffers of the first placement taken out"
   source $::env(CNP_FLOW_DIR)/place_regions.tcl
   set held [cnp_place_units]
   detailed_placement

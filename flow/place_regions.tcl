@@ -27,14 +27,14 @@ set ::cnp_unit_areas [list \
   east {u_comb.* u_stream.* u_config.* u_ring.*} [list [expr {$east_lx - 200.0}] $core_ly $core_ux $core_uy] \
   gap {u_frame.*} [list [expr {$gap_lx + $halo_x}] $core_ly [expr {$gap_ux - $halo_x}] $core_uy] \
   west {adc_sample* strobe_in*} [list $core_lx $core_ly [expr {$low_x - $halo_x}] $core_uy]]
-# With CNP_UNIT_AREAS at 2, each lane's cells are held in its own channel, the east units in
-# the east strip and the frame unit with the ADC registers in the west strip. Each lane then
-# meets the rest only through registers, so the east units need no room at the channels' ends.
+# With CNP_UNIT_AREAS at 2, each lane's cells are held in its own channel and the frame unit
+# with the ADC registers in the west strip. The east units are left free: held in the east
+# strip they overflowed its routing (461), and each lane meets them only through registers,
+# so the placer may put them where their nets run.
 if {$::env(CNP_UNIT_AREAS) == 2} {
   set ::cnp_unit_areas [list \
     lane0 {u_lane0.*} [list $core_lx $lane0_ly $east_lx $lane0_uy] \
     lane1 {u_lane1.*} [list $core_lx $lane1_ly $east_lx $lane1_uy] \
-    east {u_comb.* u_stream.* u_config.* u_ring.*} [list [expr {$east_lx + $halo_x}] $core_ly $core_ux $core_uy] \
     west {adc_sample* strobe_in* u_frame.* u_adc_gate.*} [list $core_lx $core_ly [expr {$low_x - $halo_x}] $core_uy]]
 }
 set ::cnp_core_x [list $core_lx $core_ux]
@@ -137,8 +137,8 @@ proc cnp_label_gates {max_pins} {
     if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
     }
-    foreach {name patterns box} $::cnp_unit_areas {
-      if {[lsearch -exact {lane0 lane1 east west} $name] < 0} {
+    foreach {name patterns box} [concat $::cnp_unit_areas [list shared $::cnp_shared_units {}]] {
+      if {[lsearch -exact {lane0 lane1 east west shared} $name] < 0} {
         continue
       }
       foreach pattern $patterns {
@@ -175,6 +175,10 @@ proc cnp_label_gates {max_pins} {
         if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} {
           continue
         }
+        # Leave tie cells free, to follow the slot registers that the script has moved.
+        if {[string match *tie* [$master getName]]} {
+          continue
+        }
         dict set label [$next getName] $unit
         lappend queue $next
       }
@@ -189,6 +193,8 @@ proc cnp_label_gates {max_pins} {
   puts "unit areas: [dict size $gates] lane gates found from $seeds named cells"
   return $gates
 }
+# the units outside the lanes, which claim their own gates
+set ::cnp_shared_units {u_comb.* u_stream.* u_config.* u_ring.* u_frame.* adc_sample* strobe_in*}
 set ::cnp_gate_units [dict create]
 set ::cnp_unit_boxes [dict create]
 foreach {name patterns box} $::cnp_unit_areas {
