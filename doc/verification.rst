@@ -317,26 +317,37 @@ Surviving mutants
 
 The sign-off tool's mutants that no run catches are listed below with the
 draw that contains them (default draw, and ``--seed 2``). The default draw is
-that of the sign-off run of the frozen RTL with the stream FIFO's head
-register, whose only survivor is number 12; the ``--seed 2`` draw was taken on
-the RTL before that change, and its survivors there were not drawn again. For each, the
-reasoning after the table shows why no port can show it under the inputs
-that the specification allows, or why the specification allows both
-outcomes. The tool's proof does not settle any of them within its time
-limit.
+that of the bench run of the RTL with the lane sums (``966e3ad``): 29 of 30
+caught and 19 of 20 control mutants caught, with survivors 13 and 112. The
+``--seed 2`` draw was taken on the frozen RTL before the stream FIFO's head
+register and the lane sums, and its survivors there were not drawn again;
+``u_comb.pair_valid`` no longer exists. For each, the reasoning after the table
+shows why no port can show it under the inputs that the specification allows,
+or why the specification allows both outcomes. The tool's proof does not
+settle any of them within its time limit.
 
 =====  =======  ================================================================
 Draw   Number   Mutant
 =====  =======  ================================================================
-1      12       ``u_config.u_request_sync.sync_stage1`` is never reset
+1      13       ``u_config.u_request_sync.sync_stage1`` is never reset
+1      112      ``u_lane0.u_sum.sum_slot[3]`` stuck at 1
 2      7        ``test_mode`` stuck at 0 as the condition in ``core_link_rst_n``
 2      8        ``u_lane0.u_synth_sine.s2_negate`` is never reset
 2      11       ``u_core_ring_reset.sync_stage2`` stuck at 1
 2      12       test enable of ``u_lane1.u_gate_s3`` stuck at 1
-2      90       ``u_comb.pair_valid`` is never reset
+2      90       ``u_comb.pair_valid`` is never reset (RTL before the lane sums)
 2      96       ``u_lane0.rd_dump`` is never reset
 2      106      ``u_config.acknowledge`` is never reset
 =====  =======  ================================================================
+
+A lane's slot count
+  With bit 3 of lane 0's ``sum_slot`` stuck at 1 the count reads 8 to 15 and
+  24 to 31 in each half frame, so lane 0's ``sum_full`` also pulses after
+  slot 15 and the comb's copy of lane 0's sums loads a partial sum. The DAC
+  registers load only when both lanes' ``sum_full`` are high, and the copy
+  loads again with the full sum at e41, before the DAC registers load at e42.
+  No port changes. The mutated netlist carries no assertion, so an RTL
+  assertion would not catch it either.
 
 Registers on a lane's gated clocks
   ``s2_negate`` loads on the S2 clock gate and is read only by the table's
