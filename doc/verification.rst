@@ -306,6 +306,16 @@ Check                       What it holds                                       
                             rule TM2.bR holds trivially
 ``make report-tree``        clock insertion delay, skew and the macros' lead,   (a report; it fails only
                             each corner in a session of its own                 when it cannot run)
+``check_tree.py``           register arrivals of ``clk`` within 0.35 ns at the  the routed database of
+                            slow corner in every mode, from the tree reports    ``9e7aac1`` (0.684 ns), a
+                                                                                missing report
+``scan_enable_report.tcl``  ``scan_en`` reaches every scan enable pin through   a limit of 0.1 ns, a cut
+                            a tree of fanout 8 within the 50 ns shift period    tree, a missing database
+                            at the slow corner
+``cross_nets.tcl``          counts the nets across the middle macro rows; with  a limit of 10 on the
+                            ``CROSS_LIMIT`` it fails above it (a report in the  placed database of
+                            sign-off run)                                       ``9e7aac1``, a missing
+                                                                                database
 ==========================  ==================================================  ===========================
 
 The scan shift simulation checks the chains' connections and order. It runs without
