@@ -142,13 +142,11 @@ dict for {name items} $pins_after {
 }
 puts "eco: [llength [$block getInsts]] cells, $rerouted nets to route again"
 global_route -end_incremental
-
-# Put diodes on the rerouted nets ahead of the detailed route, with a 30% margin on the
-# ratio, because each later round costs a whole detailed route.
-repair_antennas -ratio_margin 30
 detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# repair antennas on the new wires
+# Repair antennas on the new wires, with a 30% margin on the ratio, because each round costs
+# a whole detailed route. Diodes placed between the incremental global route and the first
+# detailed route left new nets with guides that missed a pin (DRT-0206).
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
