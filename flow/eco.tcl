@@ -89,6 +89,46 @@ repair_design -slew_margin 10 -cap_margin 10
 # Repair setup to the flow's margin of 0.46 ns, by which the estimate still reads some long
 # coupled paths optimistic against the extraction.
 repair_timing -setup -setup_margin 0.46
+
+# Buffer each pin that the sign-off parasitics put over its slew or load limit, since the
+# estimate reads a few of them just inside it (0.618 ns against 0.595 at a macro's data pin,
+# 65.2 fF against 64 on a macro output). A load pin gets a buffer of its own beside it, and
+# a driver a buffer beside it that takes all of its loads.
+set section ""
+set pin_buffers 0
+set report [open $::env(ECO_OUTPUT)/eco_spef_violators.rpt r]
+while {[gets $report line] >= 0} {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+    continue
+  }
+  if {$section eq "fanout" || ![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] != 1 || [llength $net] != 1} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  if {[get_property $pin direction] eq "input"} {
+    set loads $pin
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
+  puts "eco: buffered $name ($section) at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  incr pin_buffers
+}
+close $report
+puts "eco: $pin_buffers pins buffered"
+
 repair_timing -hold -hold_margin 0.03
 
 puts "eco: estimated timing after repair"
