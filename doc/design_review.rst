@@ -189,8 +189,10 @@ reviewed against the requirements and the specification before it was built.
      - Each of them leaves a register or a pin and ends at a copy register in
        each lane, so the wire has the whole cycle. The specification states
        this and the count.
-     - ``scripts/cross_nets.tcl`` on the placed database
-     - open
+     - ``scripts/cross_nets.tcl`` on the placed database of ``f26db99``:
+       each configuration and ADC sample net that joins the channels runs
+       from a register to the lanes' copy registers
+     - closed
    * - R17
      - low
      - The shared frame unit's sample counter, unused at the top, was held by
@@ -205,8 +207,9 @@ reviewed against the requirements and the specification before it was built.
      - The chains grow to about 429 flip-flops, but the specification and the
        README still gave 403 or 404.
      - Both give the lengths of the stitched database.
-     - ``scripts/scan_shift.sh`` on the final netlist
-     - open
+     - ``scripts/scan_shift.sh`` on the final netlist of the closure run
+       (chains of 428 and 429)
+     - closed
    * - R19
      - low
      - A channel write pending at the last edge of a frame's pipeline freed

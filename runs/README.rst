@@ -33,6 +33,12 @@ unit-areas, head register    6ef491b, TB 7  clock tree   +0.792     0          +
 unit-areas, door buffers     6ef491b, TB 7  grt          +0.131     0          +0.050     3,884     -      -
 first-signoff, routed        6ef491b, TB 7  route        -2.972     -148.03    -0.209     0         0      -
 first-signoff, ECO           6ef491b, TB 7  sign-off     -0.925     -1.71      +0.029     0         0      514,337
+correlation, fitted RC       6ef491b, TB 7  route        -2.933     -          -          -         -      -
+lane-boundaries, east held   6d75302, TB 7  grt          -          -          -          461       -      -
+lane-boundaries, east free   6d75302, TB 7  grt          -          -          -          92        -      -
+lane-boundaries, rebuffered  f26db99, TB 7  grt          +0.221     0          -          0         -      -
+closure, before the ECO      f26db99, TB 7  sign-off     +0.593     0          +0.027     0         0      -
+closure, ECO                 80a0902, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -53,7 +59,14 @@ Records:
   global-route overflow over the middle macro rows
 - ``first-signoff.rst``: the first full flow to GDS with the ECO, and the first full
   sign-off run, by check
+- ``correlation.rst``: the flow's estimates against the sign-off parasitics, and the
+  fitted layer RC (global route of the routed ``6ef491b`` database)
+- ``lane-boundaries.rst``: the RTL change at the lane boundaries, the lanes' gates held
+  in their channels, and the global routes of three placements
+- ``scan-chains.rst``: chains that end in the core domain, the scan enable tree and the
+  long hops
+- ``closure.rst``: the closure run, its ECO and clock tree, by check
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
-RC. ``routed.png`` shows the ECO's routed database of that run. ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
+RC. ``routed.png`` shows the ECO's routed database of the closure run. ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
 grid and the TopMetal1 straps.
