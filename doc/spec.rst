@@ -554,6 +554,14 @@ The RTL is frozen at the RTL of commit e5b015d, with ``TABLE_BITS`` 7, and the
 outline below is built from now on. A later change to the RTL needs a reason
 from a report, a review finding or a failing test, and its commit cites it.
 
+Two such changes were made. The stream FIFO gained a head register in front of a
+seven-beat store, because ``m_axis_tready`` to every entry missed setup by
+0.517 ns after placement. Each lane then got its own sums, frame unit copy and
+pending-write copy, so that every path between a lane and the rest of the core
+starts at a register, because the first routed sign-off missed setup by
+2.972 ns on logic that crossed the middle macro rows. The synthesized area is
+now 840,402 um2 with the macros, and the outline did not grow.
+
 Sizes and margins
 -----------------
 
