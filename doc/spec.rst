@@ -560,7 +560,8 @@ seven-beat store, because ``m_axis_tready`` to every entry missed setup by
 pending-write copy, so that every path between a lane and the rest of the core
 starts at a register, because the first routed sign-off missed setup by
 2.972 ns on logic that crossed the middle macro rows. The synthesized area is
-now 840,402 um2 with the macros, and the outline did not grow.
+now 837,115 um2 with the macros (synthesis of ``f26db99``), and the outline
+did not grow.
 
 Sizes and margins
 -----------------
