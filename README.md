@@ -122,9 +122,8 @@ Other targets:
 
 A stage runs again when the content of its inputs changes.
 
-`make ci` passed on a clean checkout of commit 7375317 (7 passed, 0 failed, about 16
-minutes on 15 cores). On 9e7aac1 it had failed the floorplan step on the scan chains'
-hops, which are now listed as open.
+`make ci` passed on a clean checkout of commit bc9462b (7 passed, 0 failed, about 17
+minutes on 15 cores); the later commits change only documents.
 
 ## Layout of the repository
 
