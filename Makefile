@@ -2,6 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+
+# thread counts of the flow stages and the ECO
+# A stage repeats its result exactly only at the same count, so keep these fixed.
+FLOW_THREADS ?= 6
+ECO_THREADS ?= 12
 FLOW_VARIANT ?= base
 export TMPDIR ?= /tmp
 
@@ -17,7 +22,7 @@ LANE_REGISTERS ?= $(CURDIR)/flow/lane_registers.txt
 
 # Hold a lock per variant, so that two makes never run the same stage at once.
 ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
   RTL_FILES="$(abspath $(RTL_FILES))" LANE_REGISTERS=$(LANE_REGISTERS)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
@@ -127,7 +132,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_OUTPUT=$(ECO_RESULTS) \
 	  MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  openroad -no_init -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)/6_0_eco.log
+	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)/6_0_eco.log
 	test -f $@
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

@@ -49,7 +49,7 @@ model() {
 
 flow() {
   mkdir -p build/ci
-  make place NUM_CORES=8 > build/ci/flow.log 2>&1
+  make place > build/ci/flow.log 2>&1
   local status=$?
   tail -n 40 build/ci/flow.log
   return ${status}
