@@ -8,6 +8,7 @@ NUM_CORES ?= 8
 FLOW_THREADS ?= 6
 ECO_THREADS ?= 12
 FLOW_VARIANT ?= base
+PYTHON_EXE ?= python3
 export TMPDIR ?= /tmp
 
 WORK_HOME := $(CURDIR)/build/flow
@@ -27,7 +28,8 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE
+  lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE \
+  handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown
 all: place
 
 # the checks that continuous integration runs
@@ -146,6 +148,119 @@ eco: $(ECO_RESULTS)/6_final.gds
 # runs/signoff.csv)
 signoff: $(ECO_RESULTS)/6_final.gds
 	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record)
+
+# hand-off views of the ECO's layout, rebuilt whole into build/handoff after make signoff
+HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_ODB := $(ECO_RESULTS)/6_final.odb
+SIGNOFF_REPORT := $(CURDIR)/build/signoff/cnp/report.json
+HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow
+HANDOFF_MODES := func shift capture
+corner_slow := slow_1p08V_125C
+corner_typ := typ_1p20V_25C
+corner_fast := fast_1p32V_m40C
+# Scale C as the sign-off command's slow and fast parasitics do (their C_UNIT).
+capacitance_slow := 1.12
+capacitance_typ := 1
+capacitance_fast := 0.88
+HANDOFF_VIEWS := $(HANDOFF)/cnp.gds $(HANDOFF)/lef/cnp.lef \
+  $(foreach corner,slow typ fast,$(HANDOFF)/lib/cnp_$(corner_$(corner)).lib $(HANDOFF)/spef/cnp_$(corner_$(corner)).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/reports/timing_$(mode)_$(corner).rpt)) \
+  $(HANDOFF)/placement/lane_registers.txt $(HANDOFF)/scan/scan_chains.txt
+
+handoff: $(ECO_RESULTS)/6_final.gds | $(MACRO_LIBS)
+	test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report $(SIGNOFF_REPORT); run make signoff first"; exit 1; }
+	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory -j 8 handoff-views
+	python3 flow/handoff_summary.py $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_ODB)
+	python3 scripts/check_views.py $(HANDOFF)
+	@echo "handoff: views and reports in $(HANDOFF)"
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# netlists, DEF, abstract pins and the nominal extraction
+$(HANDOFF)/work/nominal.spef:
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF) TECH_LEF=$(KIT)/lef/sg13g2_tech.lef RCX_RULES=$(KIT)/IHP_rcx_patterns.rules \
+	  openroad -no_init -exit -threads 4 flow/handoff_views.tcl > $(HANDOFF)/work/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/work/views.log; exit 1; }
+	test -s $@
+
+$(HANDOFF)/cnp.gds:
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/lef/cnp.lef: $(HANDOFF)/work/nominal.spef
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/abstract_lef.py $(HANDOFF)/work/abstract.lef $(HANDOFF)/work/pin_shapes.txt $@
+	printf 'read_lef $(KIT)/lef/sg13g2_tech.lef\nread_lef $@\n' > $(HANDOFF)/work/read_lef.tcl
+	openroad -no_init -exit $(HANDOFF)/work/read_lef.tcl > $(HANDOFF)/work/read_lef.log 2>&1
+	! grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/work/read_lef.log
+
+$(HANDOFF)/spef/cnp_%.spef: $(HANDOFF)/work/nominal.spef
+	mkdir -p $(@D)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(capacitance_$(firstword $(subst _, ,$*))) PF/' $< > $@
+	grep -q '^\*C_UNIT $(capacitance_$(firstword $(subst _, ,$*))) PF$$' $@
+
+# func constraints without drivers, which the timing model would count into every arc
+$(HANDOFF)/work/views.sdc: constraints/cnp.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	test $$(grep -c '^set_driving_cell ' $<) = 1 && ! grep -q set_driving_cell $@
+
+$(HANDOFF)/lib/cnp_%.lib: $(HANDOFF)/spef/cnp_%.spef $(HANDOFF)/work/views.sdc
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) CORNER=$(firstword $(subst _, ,$*)) CORNER_NAME=$* HANDOFF_SPEF=$< VIEW_SDC=$(HANDOFF)/work/views.sdc \
+	  HANDOFF_LIB=$(HANDOFF)/work/model_$*.lib openroad -no_init -exit -threads 2 flow/handoff_liberty.tcl \
+	  > $(HANDOFF)/work/lib_$*.log 2>&1 || { tail -20 $(HANDOFF)/work/lib_$*.log; exit 1; }
+	python3 flow/liberty_supplies.py $(HANDOFF)/work/model_$*.lib $(HANDOFF)/work/pin_shapes.txt $@
+	printf 'read_liberty $@\n' > $(HANDOFF)/work/read_lib_$*.tcl
+	openroad -no_init -exit $(HANDOFF)/work/read_lib_$*.tcl > $(HANDOFF)/work/read_lib_$*.log 2>&1
+	! grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/work/read_lib_$*.log
+	yosys -q -p 'read_liberty -lib $@' > $(HANDOFF)/work/yosys_lib_$*.log 2>&1
+
+# timing in each mode at the slow and fast corners; the slow session writes the mode's SDC
+report_mode = $(firstword $(subst _, ,$*))
+report_corner = $(lastword $(subst _, ,$*))
+$(HANDOFF)/reports/timing_%.rpt: $(HANDOFF)/spef/cnp_$(corner_slow).spef $(HANDOFF)/spef/cnp_$(corner_fast).spef
+	mkdir -p $(@D) $(HANDOFF)/sdc
+	$(HANDOFF_ENV) MODE=$(report_mode) CORNER=$(report_corner) HANDOFF_SPEF=$(HANDOFF)/spef/cnp_$(corner_$(report_corner)).spef \
+	  SDC_FILE=$(CURDIR)/constraints/cnp.sdc HANDOFF_REPORT=$@ \
+	  $(if $(filter slow,$(report_corner)),HANDOFF_SDC=$(HANDOFF)/sdc/cnp_$(report_mode).sdc) \
+	  openroad -no_init -exit -threads 2 flow/handoff_timing.tcl > $(HANDOFF)/work/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/work/timing_$*.log; exit 1; }
+
+# the view check on bad copies of the views, every one of which it must fail
+check-views-fault:
+	rm -rf build/handoff_fault
+	bash scripts/bad_views.sh $(HANDOFF) build/handoff_fault
+	for views in build/handoff_fault/*; do \
+	  if python3 scripts/check_views.py $$views; then echo "check-views-fault: $$views passed"; exit 1; fi; \
+	done
+	@echo "check-views-fault: the check failed every bad copy"
+
+# scan chain order, as stitched in placement; the ECO changes no chain
+$(HANDOFF)/scan/scan_chains.txt: $(RESULTS)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# lane register placement script, its list and the floorplan figures that it reads
+$(HANDOFF)/placement/lane_registers.txt: $(LANE_REGISTERS)
+	mkdir -p $(@D)
+	cp flow/place_lane_registers.tcl flow/place_lane_registers_alone.tcl flow/floorplan_plan.tcl flow/list_lane_registers.tcl $(@D)/
+	cp $(LANE_REGISTERS) $@
+
+# lane register placement alone, on the floorplan (LANE_REGISTERS=FILE for another list)
+place-lane-registers: $(RESULTS)/2_floorplan.odb
+	PLACE_ODB=$< CNP_FLOW_DIR=$(CURDIR)/flow LANE_REGISTERS=$(LANE_REGISTERS) \
+	  openroad -no_init -exit flow/place_lane_registers_alone.tcl
+
+# the same with one register renamed in the list, which must stop on FLW-0921
+UNKNOWN_LIST := $(WORK_HOME)/lane_registers_unknown.txt
+lane-registers-unknown: $(RESULTS)/2_floorplan.odb
+	sed '0,/u_lane0\.s1_word/s/u_lane0\.s1_word/u_lane0.s1_wrod/' $(LANE_REGISTERS) > $(UNKNOWN_LIST)
+	! $(MAKE) --no-print-directory place-lane-registers LANE_REGISTERS=$(UNKNOWN_LIST) > $(WORK_HOME)/lane_registers_unknown.log 2>&1
+	grep -E 'not in the database|FLW-0921' $(WORK_HOME)/lane_registers_unknown.log
+	@echo "lane registers: the script stopped on the unknown name, as it must"
 
 # slow-corner timing of the placed design in each mode
 report-place: $(RESULTS)/3_place.odb | $(MACRO_LIBS)

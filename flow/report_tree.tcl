@@ -7,17 +7,8 @@
 # Load one corner alone, as sign-off does.
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
-set libraries [dict create \
-  slow [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $::env(MACRO_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib] \
-  fast [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $::env(MACRO_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib] \
-  typ [list $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib]]
-define_corners $corner
-foreach library [dict get $libraries $corner] {
-  read_liberty -corner $corner $library
-}
+source $::env(CNP_FLOW_DIR)/corner_libraries.tcl
+cnp_read_corner $corner
 read_db $::env(TREE_ODB)
 
 # Read the SDC with the tree built, so that the port budgets follow it.

@@ -1,0 +1,17 @@
+# Hand-off timing view, one corner
+
+# Each corner is written in a session of its own, because with several corners loaded the
+# fast view gets the slow corner's clock-to-output.
+source $::env(CNP_FLOW_DIR)/corner_libraries.tcl
+set corner $::env(CORNER)
+cnp_read_corner $corner
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Read the func constraints without drivers, which the model would count into every arc.
+set ::MODE func
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+
+write_timing_model -library_name cnp_$::env(CORNER_NAME) -cell_name cnp $::env(HANDOFF_LIB)
+puts "handoff: wrote $::env(HANDOFF_LIB)"
