@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice by reading it against the requirements. Each
+The design was reviewed twice by reading it against the requirements. Each
 finding below gives the failing case, its severity, the fix that the
 specification took, and the test or run that covers it. A finding stays open
-until its test exists and passes. The bench runs named here passed in
-the sign-off tool's bench check on the commit that closed them.
+until its test exists and passes. The bench runs named here passed in the
+sign-off command's bench check of the closure run.
 
 First review
 ------------
@@ -70,10 +70,10 @@ First review
      - medium
      - The macros' write pins need 0.85 to 1.06 ns of hold at the slow corner.
        With the macro clock only 0.3 ns early every write pin fails hold.
-     - The macros' clock leads the lane registers by about 0.8 ns; delay
-       cells make up the rest.
+     - The macros' clock leads the lane registers by 0.8 to 1.0 ns, and hold
+       repair makes up the rest.
      - routed timing at both corners (``make report-tree`` on the ECO's
-       database): write-pin hold +0.363 ns slow and +0.205 ns fast (``A_DIN``),
+       database of the first sign-off run): write-pin hold +0.363 ns slow and +0.205 ns fast (``A_DIN``),
        read to S1 +1.945 ns slow and +5.489 ns fast, lead 1.031 and 0.618 ns
      - closed
    * - R8
@@ -82,8 +82,8 @@ First review
        in one row overlap and the legalizer breaks the 2 um slot target.
      - Each stage takes two rows, even and odd bits; S1 sits at the channel's
        centre line.
-     - register slot check on the final database, after repair and the ECO:
-       512 of 512 at 0.000 um
+     - register slot check on the final database of the closure run, after
+       repair and the ECO: 512 of 512 at 0.000 um
      - closed
    * - R9
      - low
@@ -160,8 +160,8 @@ Second review
        core, so hold can fail there unseen.
      - A ``capture`` mode (``test_mode`` = 1, ``scan_en`` = 0, ``clk`` at
        50 ns) joins the constraints, hold repair and sign-off.
-     - sign-off timing in mode ``capture`` at every corner on the stitched,
-       routed layout: setup and hold met
+     - sign-off timing in mode ``capture`` at every corner in the closure run:
+       setup +2.787 ns and hold +0.029 ns worst
      - closed
 
 Lane boundary review
@@ -169,7 +169,8 @@ Lane boundary review
 
 The change that made every path between a lane and the rest of the core start
 at a register (per-lane sums, frame copies and pending-write copies) was
-reviewed against the requirements and the specification before it was built.
+reviewed against the requirements and the specification once its RTL was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +207,8 @@ reviewed against the requirements and the specification before it was built.
      - low
      - The chains grow to about 429 flip-flops, but the specification and the
        README still gave 403 or 404.
-     - Both give the lengths of the stitched database.
+     - The README gives the lengths of the final netlist. The specification
+       gives only that they differ by at most one.
      - ``scripts/scan_shift.sh`` on the final netlist of the closure run
        (chains of 428 and 429)
      - closed

@@ -1,39 +1,39 @@
 Sistrum-CNP interface
 =====================
 
-This page gives what you see at the ports and registers of ``cnp``. The
-function behind it is in the specification.
+You reach ``cnp`` through its ports and through the registers on the
+configuration ring. The function behind them is in the specification.
 
 Ports
 -----
 
-=================  ===  =====  =====  ==========  ========================================
-Port               Dir  Width  Edge   Clock       Meaning
-=================  ===  =====  =====  ==========  ========================================
-``clk``            in   1      south              core clock, 7.5 ns
-``rst_n``          in   1      south              core reset, active low, asynchronous
-``ring_clk``       in   1      south              ring clock, 40 ns
-``ring_rst_n``     in   1      south              ring reset, active low, asynchronous
-``adc_data``       in   14     west   ``clk``     ADC sample, signed
-``adc_strobe``     in   1      west   ``clk``     high for one cycle per sample
-``dac_carrier``    out  16     east   ``clk``     carrier DAC word, signed
-``dac_nuller``     out  16     east   ``clk``     nuller DAC word, signed
-``dac_strobe``     out  1      east   ``clk``     high for one cycle when the words change
-``m_axis_tdata``   out  40     east   ``clk``     stream beat
-``m_axis_tvalid``  out  1      east   ``clk``     beat valid
-``m_axis_tready``  in   1      east   ``clk``     beat accepted
+=================  ===  =====  =====  ============  ========================================
+Port               Dir  Width  Edge   Clock         Meaning
+=================  ===  =====  =====  ============  ========================================
+``clk``            in   1      south                core clock, 7.5 ns
+``rst_n``          in   1      south                core reset, active low, asynchronous
+``ring_clk``       in   1      south                ring clock, 40 ns
+``ring_rst_n``     in   1      south                ring reset, active low, asynchronous
+``adc_data``       in   14     west   ``clk``       ADC sample, signed
+``adc_strobe``     in   1      west   ``clk``       high for one cycle per sample
+``dac_carrier``    out  16     east   ``clk``       carrier DAC word, signed
+``dac_nuller``     out  16     east   ``clk``       nuller DAC word, signed
+``dac_strobe``     out  1      east   ``clk``       high for one cycle when the words change
+``m_axis_tdata``   out  40     east   ``clk``       stream beat
+``m_axis_tvalid``  out  1      east   ``clk``       beat valid
+``m_axis_tready``  in   1      east   ``clk``       beat accepted
 ``ring_in``        in   4      south  ``ring_clk``  ring nibble from the previous node
 ``ring_out``       out  4      south  ``ring_clk``  ring nibble to the next node
-``scan_en``        in   1      south              scan shift enable, 0 in ``func``
-``test_mode``      in   1      south              test mode, 0 in ``func``
-``scan_in``        in   8      south  ``clk``     scan chain inputs
-``scan_out``       out  8      south  ``clk``     scan chain outputs
-=================  ===  =====  =====  ==========  ========================================
+``scan_en``        in   1      south                scan shift enable, 0 in ``func``
+``test_mode``      in   1      south                test mode, 0 in ``func``
+``scan_in``        in   8      south  ``clk``       scan chain inputs
+``scan_out``       out  8      south  ``clk``       scan chain outputs
+=================  ===  =====  =====  ============  ========================================
 
 Every output is driven by a flip-flop. Inputs are sampled at the rising edge of
 their clock. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 In operation ``scan_out`` shows the last flip-flop of each chain and carries no
-data; the RTL, which has no chains, ties it low.
+data. The RTL, which has no chains, ties it low.
 
 DAC port
 ~~~~~~~~
@@ -79,7 +79,7 @@ Address      Name        Access  Content
 0x102        ID          R       0x434E50
 ===========  ==========  ======  ==================================================
 
-Unused data bits of a write are ignored; unused bits of a read are 0.
+Unused data bits of a write are ignored, and unused bits of a read are 0.
 
 CONTROL
 ~~~~~~~
@@ -112,8 +112,8 @@ Bits 0, 1 and 3 are kept in the core domain and read through synchronizers, so
 a read shows a bit a few ``ring_clk`` cycles after it is set. Bit 2 is kept in
 the ring domain and survives a core reset.
 
-Meeting requests
-----------------
+Concurrent events
+-----------------
 
 ==============================================  =================================================
 Case                                            Outcome
@@ -147,7 +147,7 @@ A missing strobe                                No frame runs; the next strobe i
                                                 39 cycles have passed.
 A write during a core reset or clearing         Refused; ``write_refused`` is set.
 A STATUS clear and a set of the same bit        The bit stays set.
-``ring_rst_n`` during a handshake               A request that reached the core's synchronizer
+``ring_rst_n`` during a handshake in ``func``   A request that reached the core's synchronizer
                                                 is delivered whole; otherwise it is lost. No
                                                 other data is ever delivered.
 A frame cut short by a ring reset upstream      Its check or end nibble is wrong, so no node acts.

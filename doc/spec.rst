@@ -7,9 +7,7 @@ demodulates the ADC stream at each carrier frequency, and closes a digital
 active nulling loop for every channel. The block is flat, in IHP SG13G2, with
 eight single-port 64x64 SRAM macros, and runs at 133.3 MHz (7.5 ns).
 
-Ports and registers are listed in the interface description. This page gives
-the function, the pipeline, the clocks and resets, and the floorplan that the
-function was arranged for.
+Ports and registers are listed in the interface description.
 
 Names
 -----
@@ -83,7 +81,7 @@ integrator.
 
 Every cycle of a frame reads one bank of a lane and writes the other, so every
 macro is either read or written in each cycle. The write uses the macro's bit
-mask. Increment and carrier amplitude are not carried down the pipeline; they
+mask. Increment and carrier amplitude are not carried down the pipeline. They
 are masked at the write-back unless a configuration write replaces them.
 
 Arithmetic
@@ -169,16 +167,16 @@ Stream
 
 A dump makes one beat of ``m_axis_tdata``:
 
-=========  =======  =============================================================
-Bits       Field    Content
-=========  =======  =============================================================
-39         overflow the channel's I or Q integrator saturated in the 16 frames
-                    that this dump closes, including this frame
-38         frame    the beat is channel 0's
-37:22      Q        dumped Q integrator
-21:6       I        dumped I integrator
-5:0        channel  channel number
-=========  =======  =============================================================
+=========  ========  =============================================================
+Bits       Field     Content
+=========  ========  =============================================================
+39         overflow  the channel's I or Q integrator saturated in the 16 frames
+                     that this dump closes, including this frame
+38         frame     the beat is channel 0's
+37:22      Q         dumped Q integrator
+21:6       I         dumped I integrator
+5:0        channel   channel number
+=========  ========  =============================================================
 
 Beats enter an 8-entry FIFO in slot order, lane 0's before lane 1's when both
 dump in one slot. The beat of slot k is written into the FIFO at edge e10 + k
@@ -203,7 +201,7 @@ Pipeline
 
 Edge e0 is the clock edge at which ``adc_strobe`` is sampled high and the frame
 is accepted. Slot k of the frame moves as follows. A stage named at an edge is
-the register that captures at that edge; RD and WB are the macros' own
+the register that captures at that edge. RD and WB are the macros'
 captures of address and write data.
 
 ==========  ======  ===============================================================
@@ -340,8 +338,8 @@ the failed check. A read that no node serves returns with end nibble 0xA.
 
 Addresses 0x000 to 0x0FF are channel fields: bits 7:6 select the field
 (0 increment, 1 carrier amplitude, 2 nuller I, 3 nuller Q) and bits 5:0 the
-channel. They are write-only; a read returns 0. Addresses 0x100 to 0x102 are
-the global registers; reads of other addresses return 0 and writes to them
+channel. They are write-only, and a read returns 0. Addresses 0x100 to 0x102
+are the global registers. Reads of other addresses return 0 and writes to them
 are ignored. Data is right-aligned in the 24 data bits.
 
 A write crosses to ``clk`` through a four-phase request and acknowledge pair
@@ -389,7 +387,7 @@ While ``rst_n`` is low and while the macros are being cleared, ``adc_strobe``
 is ignored, ``dac_carrier``, ``dac_nuller`` and ``dac_strobe`` are 0,
 ``m_axis_tvalid`` is 0, the stream FIFO is empty and ring writes to the core
 are refused. Configuration, status and overflow flags are cleared by
-``rst_n``; channel words are cleared by the clearing that follows it.
+``rst_n``. Channel words are cleared by the clearing that follows it.
 
 While ``ring_rst_n`` is low, ``ring_out`` is 0 and the core keeps running on
 its last configuration. After ``ring_rst_n`` is released the node holds
@@ -405,7 +403,7 @@ domain with margin, so each domain sees the other's reset.
 In ``shift`` and ``capture`` (``test_mode`` = 1) the ring domain is clocked
 from ``clk`` through the test clock mux, and every reset synchronizer is
 bypassed to its pin. A ring reset in test mode therefore also clears a
-request that has already reached the core's synchronizer; the rule that such
+request that has already reached the core's synchronizer. The rule that such
 a request is delivered whole holds in functional operation. In ``shift`` every clock gate is enabled by ``scan_en``.
 In ``capture`` both domains run from ``clk``, so the paths from the ring
 domain's held address and data into the core registers are timed in that mode,
@@ -512,25 +510,26 @@ frozen core is narrower than two macros plus these strips, the east strip
 logic moves into the east ends of the channels.
 
 The macro rows B and C block Metal1 to Metal4 across the core except in the west strip,
-the gap and the east strip, about 190 um of the width, so every net between the two
-channels must pass there. The placement script can hold each unit's registers in its own
-area (``CNP_UNIT_AREAS`` = 1 in the flow settings): each lane's in its channel, the lanes'
-terms and beats at the east end of their channel, the east units in the east strip and the
-east ends of the channels, the frame unit in the gap and the ADC sample register in the
-west strip, with a buffer at one of the ways across for each net that reaches into the
-other channel. That overflowed the global route by 801 and more, against none without it,
-so it is off, and the placer places all but the scripted lane registers freely.
+the gap and the east strip, about 190 um of the width. Every net between the two channels
+must pass there. The placement script holds each lane's registers and gates in its channel
+and the frame unit with the ADC registers in the west strip (``CNP_UNIT_AREAS`` = 2 in the
+flow settings). The east units are placed freely, because holding them in the 132 um east
+strip overflowed its horizontal routing. The lane boundaries run record gives the global
+routes of these placements.
 
 Clock, power and layers
 -----------------------
 
-``clk`` enters at the south edge under the gap. The registers' tree is built by the
-flow's tree builder, with clusters of at most eight sinks because the kit's fanout limit
-of 8 binds clock nets too, and with the clock gates and the test clock mux inside it. Its
-insertion delay is about 2.5 ns at the slow corner, and its upper levels are the builder's
-own, not a trunk up the gap.
+``clk`` enters at the south edge under the gap. The registers' tree is built from the
+floorplan: a root buffer at the ``clk`` pin, a spine up the gap and a tap for each
+channel. Each register joins the tap of its channel, and the strips' and the gap's
+registers join the nearest. The flow's tree builder builds only the leaves, with at most
+eight sinks a net because the kit's fanout limit of 8 binds clock nets too, and delay
+cells after the tree balance the groups. The register insertion delay is 2.66 ns at the
+slow corner in the closure run.
 
-The macros' ``A_CLK`` pins are clocked about 0.8 ns ahead of the lane registers. The
+The macros' ``A_CLK`` pins are clocked 0.8 to 1.0 ns ahead of the lane registers (0.991 ns
+at the slow corner in the closure run). The
 macro's clock-to-output is 5.2 to 5.4 ns at the slow corner, and its data, mask and
 address pins need 0.85 to 1.06 ns of hold there, so the lead serves both the read path to
 S1 and the hold of every write. The tree builder would balance the macros with the
@@ -573,7 +572,7 @@ RTL's synthesis. The outline was fixed at RTL freeze and never grows.
 Size                           Derivation
 =============================  ================================================
 Core area                      (cell area + macro area) / 0.53. The frozen RTL
-                               (``TABLE_BITS`` 7) synthesizes to 822,401 um2
+                               (``e5b015d``, ``TABLE_BITS`` 7) synthesizes to 822,401 um2
                                with the macros, 418,488 um2 of cells and
                                403,913 um2 of macros, so 822,401 / 0.53 =
                                1,551,700 um2. At 2:1 and on the site and row
@@ -614,7 +613,9 @@ Repair margin                  The flow repairs setup to 0.46 ns above zero.
                                optimistic against sign-off, because most of a
                                long net's capacitance couples to neighbours
                                that no layer value follows. The margin is the
-                               worst optimistic error.
+                               worst optimistic error. The paths are those of
+                               the correlation run record, on the routed
+                               database of ``9e7aac1``.
 Reset length                   A reset reaches the other domain's synchronizer
                                at once and is released there after two
                                ``ring_clk`` edges (80 ns) or four ``clk`` edges

@@ -117,8 +117,8 @@ status bit seen by a read                open from three ring plus three
 =======================================  =====================================
 
 A served read of STATUS or CONTROL is compared bit for bit, except for bits
-that change inside that window. In the current runs every served read is
-decided to the bit.
+that change inside that window. Each run prints how many served reads were
+decided to the bit, and in the closure run's bench every one was.
 
 Figures
 -------
@@ -141,7 +141,7 @@ Figure                      Measurement
 Runs
 ----
 
-The twelve runs take about 8 s together on RTL.
+The twelve runs took 7.5 s together on RTL in the closure run.
 
 ==============  ============  ===================================================
 Run             Source        Content
@@ -272,17 +272,18 @@ cycle), or the shift mode. ``scan_en`` is held at 0 in every run, and
 ``test_mode`` is 1 only in ``capture``. The bounds of the table above are
 those of ``func``. In ``capture`` the core leaves reset two cycles earlier,
 so that run sends no strobe and no write in the first 30 cycles after a
-reset. Frames with a command other than read or write are
-checked like any other frame, with the hop and check adjusted. The chains are shifted by the scan shift simulation below, on the netlist. A bound in
-the table above that is wider than the design needs makes the check weaker
-near it, not wrong.
+reset. Frames with a command other than read or write are checked like any
+other frame, with the hop and check adjusted. The chains are shifted by the
+scan shift simulation below, on the netlist. A bound in the table above that
+is wider than the design needs makes the check weaker near it, not wrong.
 
 Checks beside the testbench
 ---------------------------
 
 The sign-off command judges the RTL, the netlists and the layout (``make signoff`` runs
 it on the ECO's layout). The checks below cover what it does not measure. Each one exits
-with an error when it fails or cannot run, and each was seen to fail on a broken input.
+with an error when it fails or cannot run, and each, the tree report aside, was seen to
+fail on a broken input.
 
 ==========================  ==================================================  ===========================
 Check                       What it holds                                       Seen to fail on
@@ -333,8 +334,7 @@ caught and 19 of 20 control mutants caught, with survivors 13 and 112. The
 register and the lane sums, and its survivors there were not drawn again;
 ``u_comb.pair_valid`` no longer exists. For each, the reasoning after the table
 shows why no port can show it under the inputs that the specification allows,
-or why the specification allows both outcomes. The tool's proof does not
-settle any of them within its time limit.
+or why the specification allows both outcomes. No proof was run.
 
 =====  =======  ================================================================
 Draw   Number   Mutant
@@ -418,8 +418,8 @@ Link reset of the write handshake
   reset then loses a request that sits in the core's synchronizer. Both
   mutants of this group can deliver it instead: the first stage's lost reset
   when ``clk`` is stopped during the reset, and ``test_mode`` stuck at 0,
-  which keeps the delay. The interface's table asks for such a request to
-  be delivered whole, so the mutants' outcome is the specified one there,
-  and the testbench accepts both outcomes of a ring reset near a handshake
-  in every mode. Both mutants otherwise move the handshake by one or two
+  which keeps the delay. In ``capture`` the specification has the request
+  cleared, and these mutants deliver it. The testbench accepts both outcomes
+  of a ring reset near a handshake in every mode, so it cannot tell them
+  apart, and this is a known weakness of the testbench. Both mutants otherwise move the handshake by one or two
   ``clk`` edges, inside the timing that the specification gives.

@@ -60,7 +60,7 @@ Records:
 - ``first-signoff.rst``: the first full flow to GDS with the ECO, and the first full
   sign-off run, by check
 - ``correlation.rst``: the flow's estimates against the sign-off parasitics, and the
-  fitted layer RC (global route of the routed ``6ef491b`` database)
+  fitted layer RC (global route of the routed database of ``9e7aac1``)
 - ``lane-boundaries.rst``: the RTL change at the lane boundaries, the lanes' gates held
   in their channels, and the global routes of three placements
 - ``scan-chains.rst``: chains that end in the core domain, the scan enable tree and the

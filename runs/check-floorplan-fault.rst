@@ -16,7 +16,7 @@ enable disconnected. It exited 1 with four failures and passed the rest::
   check_floorplan: 4 checks failed
 
 Its first run from the Makefile also failed, because the target passed the database as an
-argument that the script does not read; the script reported the missing database and
+argument that the script does not read. The script reported the missing database and
 exited 1, and the target now sets ``CHECK_ODB``.
 
 The routing-layer checks were not broken on purpose: no database with a strap on TopMetal2

@@ -104,5 +104,5 @@ Not checked
 -----------
 
 The kit's extra DRC rules were not run. The spread meets its limit with little room
-(0.343 against 0.35 ns on the first ECO's database). The repair margin was measured on
+(0.343 against 0.35 ns on the final database). The repair margin was measured on
 the database of ``9e7aac1`` and not again on this one.

@@ -80,9 +80,9 @@ endpoints and -0.070 ns of hold at 24.
 Not checked
 -----------
 
-No repair ran on extracted parasitics, and the flow has no such step yet: the misses above
-need an ECO round (buffering the long nets across the macro rows, hold buffers) or a
-placement that keeps each lane's registers in its own channel. Extraction used the one
+No repair ran on extracted parasitics, because the flow had no such step at the time. The
+ECO stage and the placement that holds each lane in its channel came later
+(``first-signoff.rst``, ``lane-boundaries.rst``). Extraction used the one
 rules file at both corners, without the minimum and maximum RC that sign-off applies.
 The sign-off routing, antenna and GDS checks were not run, nor was the final stage
 (``6_final``). The slew misses at the macro mask pins and the net with a fanout of 10

@@ -12,8 +12,6 @@ runs ended::
 
   SIGNOFF OPEN cnp (not signed off): 26 passed; open: slack, clocks, electrical
 
-.. image:: routed.png
-
 Flow
 ----
 

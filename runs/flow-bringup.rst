@@ -19,9 +19,9 @@ The macro's Liberty gives ``A_DOUT`` a ``max_capacitance`` of ``6.4e-14`` in a l
 unit is the picofarad. Its delay tables end at 0.064 pF, so the limit was meant as 64 fF. The
 Makefile now writes run-time copies of the slow and fast views with 0.064 pF into
 ``build/flow/kit`` and the flow reads those. The SDC holds the same pins to 0.064 pF with
-``set_max_capacitance``. Sign-off reads the kit's own view, so its electrical check will see
-the tiny limit on all 512 read-data pins until they are listed under ``[[timing.macro_pin]]``
-(open).
+``set_max_capacitance``. Sign-off reads the kit's own view, so its electrical check saw
+the tiny limit on all 512 read-data pins until they were listed under
+``[[timing.macro_pin]]`` in ``signoff/cnp.toml``.
 
 Register names with escapes
 ---------------------------

@@ -7,7 +7,7 @@ setup and hold on global-route parasitics, followed by antenna repair. The pre-r
 derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, harder on the lower
 layers than the floorplan's 0.5, 0.4 and 0.2, to leave the detailed router room beside
 the cell pins. The placer keeps the floorplan's values. The figures are those of the
-second run, on the tree with buffers beside the macros' clock pins; the first run, on the
+second run, on the tree with buffers beside the macros' clock pins. The first run, on the
 tree without them, came out within a few picoseconds and the same overflow.
 
 Congestion

@@ -54,7 +54,7 @@ lanes held, east units free                                92        2.75       
 the same, the first placement's buffers taken out          0         2.45        +0.221
 =========================================================  ========  ==========  ==========
 
-Setup is the global-route estimate in the flow's mode before the stage's repair; the two
+Setup is the global-route estimate in the flow's mode before the stage's repair. The two
 runs with overflow were stopped in their repair, because the incremental routes after
 each repair took over 15 minutes. Held in the 132 um east strip, the east units overflowed
 its horizontal routing (capacity 21, usage 35 a tile) and the ways over rows B and C. Left

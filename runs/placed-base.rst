@@ -4,8 +4,8 @@ First placement of the linted RTL
 The linted RTL (``TABLE_BITS`` 8, Booth multipliers) was taken through detailed placement
 with ``make place`` on the core derived from its own synthesis, 1,790.40 x 892.08 um
 ((442,680 + 403,913) / 0.53 = 1,597,345 um2). The run before it used the estimate of
-1,750.08 x 873.18 um on an RTL that changed in two files during the run; it gave a func WNS of
-+0.177 ns and is not used further.
+1,750.08 x 873.18 um on an RTL that changed in two files during the run. It gave a func WNS
+of +0.177 ns and is not used further.
 
 Timing
 ------
@@ -35,8 +35,8 @@ The run before (same RTL and settings, scan budgets of 10 ns) had +0.334 ns at t
 port and +0.771 ns at S6 (``s5_loop_gain`` to ``wb_word[70]``, 31 cells), so the two stages
 trade places from one placement to the next. The macro read path to S1 has +1.257 ns before
 the clock lead (``A_DOUT[36]`` at 5.486 ns with the late derate). Every hold miss is at the
-macros' write pins (``A_DIN``, ``A_BM``), which want about 1 ns of hold against ideal clocks;
-the clock lead and delay cells after the tree are meant for them.
+macros' write pins (``A_DIN``, ``A_BM``), which want about 1 ns of hold against ideal clocks.
+The clock lead and delay cells after the tree are meant for them.
 
 Cells and area
 --------------
@@ -105,7 +105,7 @@ to Metal5, grid on Metal1, Metal5 and TopMetal1, supply pins on TopMetal1, every
 connected, 512 lane registers in their slots).
 
 ``make early`` failed ``sdc`` with the 12 items of the flow bring-up record, all for entries
-that ``signoff/cnp.toml`` does not have yet; ``lock``, ``constrained`` (26 items) and
+that ``signoff/cnp.toml`` did not have then. ``lock``, ``constrained`` (26 items) and
 ``exceptions`` passed. The trial configuration with those entries passed everything that an
 early run judges (SIGNOFF PARTIAL).
 

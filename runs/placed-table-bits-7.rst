@@ -52,5 +52,5 @@ scan flip-flop; nothing on TopMetal2).
 Not checked
 -----------
 
-No clock tree, no fast corner and no route. Congestion was not measured again; the base
+No clock tree, no fast corner and no route. Congestion was not measured again. The base
 run's global route had no overflow at 55% utilization.

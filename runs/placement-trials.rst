@@ -49,7 +49,7 @@ second placement pass       -0.370 ns   -8.00 ns     -0.286 ns   5 min 30 s
 
 The second pass brought the write-back paths inside the stage's target and costs about a
 minute, so the flow keeps it (``flow/global_place_hooks.tcl``). The two runs without it
-differ by 57 ps; the second one carried the incremental call that did nothing, and the flow
+differ by 57 ps. The second one carried the incremental call that did nothing, and the flow
 otherwise repeats a placement exactly (the linted RTL placed twice gave the same figures).
 The remaining misses were S6 paths and the S2 demodulation phase (``s1_loop_delay`` to the
 tables' ``s2_index``, 35 cells), both in the RTL.

@@ -16,6 +16,6 @@ placement ran, but detailed placement stopped::
 
 The resizer's clones of a grouped register and the node's clock gate land outside the region,
 and flat synthesis leaves the node's gates without its name, so only registers could be
-grouped at all. The flow keeps no region. The ring node's place stays open; moving
+grouped at all. The flow keeps no region, and the placer places the ring node. Moving
 ``ring_clk``'s pin to the east strip would pull it there without a region, against the
 pin plan that puts every clock under the gap.

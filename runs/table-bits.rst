@@ -1,7 +1,7 @@
 Table size from the first synthesis
 ===================================
 
-``TABLE_BITS`` is to be set from the first synthesis of the linted RTL so that the block
+``TABLE_BITS`` was set from the first synthesis of the linted RTL so that the block
 comes nearest 32,000 placed cells. Each size was synthesized with the flow's settings on a
 copy of the RTL in the build folder (``make table-bits TABLE_BITS=N``), so
 ``rtl/cnp_pkg.sv`` was not touched. Buffers and ties are left out of the logic count, since
@@ -29,8 +29,8 @@ TABLE_BITS  logic   flip-flops  buffers   ties    total     no ties     func WNS
 The estimate leaves out the tie cells. Every flip-flop of the kit has a reset pin, so each
 register without a reset gets its own tie-high at the floorplan, and each tied macro input
 (``A_BIST_*``, ``A_DLY``, the upper address bits) its own tie-low: 3,331 cells at either size.
-The clock tree and hold repair are still to come; about 500 tree buffers (3,234 sinks at a
-fanout of 8) and some hundreds of delay cells at the macros' write pins are expected, so
+The clock tree and hold repair had not run yet. About 500 tree buffers (3,234 sinks at a
+fanout of 8) and some hundreds of delay cells at the macros' write pins were expected, so
 1,000 to 2,000 cells more.
 
 ==========  ===========================  ===========================
@@ -41,10 +41,9 @@ TABLE_BITS  expected after the tree,     the same without ties
 8           34,700-35,700                31,300-32,300
 ==========  ===========================  ===========================
 
-Recommendation: ``TABLE_BITS`` = 7, if the 32,000 is counted as sign-off counts placed
-cells (ties included), because 7 then lands within about 1,000 cells of it and 8 about 3,000
-over. If tie cells are left out of the count, or shared between up to eight loads (which
-would remove about 2,900 of them), 8 is the nearest, and it is the value that ``cnp_pkg``
-holds now. Both sizes meet the placement target; their func WNS differ at the
-``m_axis_tready`` port path, which moves from one placement to the next. The package was not
-changed.
+Counted as sign-off counts placed cells (ties included), 7 lands within about 1,000 cells
+of the 32,000 and 8 about 3,000 over. If tie cells are left out of the count, or shared
+between up to eight loads (which would remove about 2,900 of them), 8 is the nearest. Both
+sizes meet the placement target. Their func WNS differ at the ``m_axis_tready`` port path,
+which moves from one placement to the next. ``TABLE_BITS`` was set to 7 in ``e5b015d``
+(``placed-table-bits-7.rst``).

@@ -99,8 +99,9 @@ no unit areas, chains, rows B and C apart          0             2,163,024
 The unit areas lengthen the wires by a third, because the lanes' outputs and the east
 units are pulled away from the logic that feeds them, and the nets that remain between
 the channels still outnumber the tracks of the ways across. Without them the placer
-keeps most nets inside one channel. The flow therefore leaves them off
-(``CNP_UNIT_AREAS`` = 0); the scripts stay for a later floorplan with wider ways across.
+keeps most nets inside one channel. The flow therefore left them off
+(``CNP_UNIT_AREAS`` = 0) until the lane boundary change. From then on it holds each lane's
+cells in its channel and leaves the east units free (``lane-boundaries.rst``).
 
 Not checked
 -----------
