@@ -35,6 +35,34 @@ their clock. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 In operation ``scan_out`` shows the last flip-flop of each chain and carries no
 data. The RTL, which has no chains, ties it low.
 
+Port timing
+~~~~~~~~~~~
+
+Each port budget counts from the mean arrival of its clock at the block's own
+registers, not from the clock port. An input budget is the time that the chip
+takes from that clock edge to the block's pin, and an output budget the time
+that the chip takes from the block's pin to its own capture, setup included.
+Every minimum is 0 ns. The clock arrival is measured on the routed block at each
+corner, and the integration notes give its figures.
+
+=====================================  ======  ==========  ====================  ======================
+Ports                                  Dir     Clock       ``func`` max (ns)     ``shift``, ``capture``
+=====================================  ======  ==========  ====================  ======================
+``adc_data``, ``adc_strobe``           in      ``clk``     3.0                   3.0
+``m_axis_tready``                      in      ``clk``     3.75                  3.75
+``dac_carrier``, ``dac_nuller``,       out     ``clk``     3.4                   3.4
+``dac_strobe``
+``m_axis_tdata``, ``m_axis_tvalid``    out     ``clk``     3.75                  3.75
+``ring_in``                            in      ring_clk    20.0                  20.0 (on ``clk``)
+``ring_out``                           out     ring_clk    20.0                  20.0 (on ``clk``)
+``scan_in``                            in      ``clk``     1.5                   10.0
+``scan_out``                           out     ``clk``     1.5                   10.0
+=====================================  ======  ==========  ====================  ======================
+
+The resets carry no budget against a clock. Their paths from the pins are
+bounded to 7.5 ns without clock latency, because they are released through
+synchronizers. ``test_mode`` and ``scan_en`` are static in each mode.
+
 DAC port
 ~~~~~~~~
 
