@@ -7,8 +7,8 @@ bolometer readout chip. It is a flat digital block in IHP SG13G2 with eight
 configuration ring on ``ring_clk``. The die is 1,771.20 x 895.86 um around a
 core of 1,761.60 x 880.74 um. Signals route on Metal1 to Metal5, the supply
 pins are vertical TopMetal1 straps, and TopMetal2 is left to the chip. The
-block is signed off (``SIGNOFF PASS``, 28 checks) in the closure run of
-``runs/closure.rst``. What that sign-off does not cover is listed under open
+block is signed off (``SIGNOFF PASS``, 28 checks) in the release run of
+``runs/release.rst``. What that sign-off does not cover is listed under open
 items below. The function, the registers and the ring protocol are in the
 specification and the interface description.
 
@@ -177,8 +177,8 @@ Clock arrival and results of the hand-off run
 
 The figures below are from the hand-off run recorded in ``runs/handoff.rst``, read
 from ``reports/timing_<mode>_<corner>.rpt`` (sections "Clock latency at each clock
-port" and "Clock arrival at register clock pins"). The mean register arrival is the clock latency that your tree must
-account for at each clock port. The spread is that of the late arrival at the
+port" and "Clock arrival at register clock pins"). The mean register arrival is the
+clock latency that your tree must account for at each clock port. The spread is that of the late arrival at the
 register clock pins, clock gates and macros aside.
 
 .. list-table::
@@ -364,7 +364,7 @@ lockup latch                        one ``sg13g2_dllrq_1`` (``scan_lockup_*``), 
 
 The way back from the ring domain into the core has no lockup latch. Its hold rests
 on the flow's hold repair and on the sign-off command's ``shift`` mode, which passed.
-The chain lengths and the ``scan_en`` figures are those of the closure run (status
+The chain lengths and the ``scan_en`` figures are those of the release run (status
 table of ``README.md``), in which ``scripts/scan_shift.sh`` passed every chain on the
 final netlist. The stitch itself is described in ``runs/scan-chains.rst``.
 
@@ -384,7 +384,7 @@ ignored and sets ``strobe_error``.
 an accepted ``adc_strobe`` is sampled, and ``dac_strobe`` is high in exactly that
 cycle. The words then hold until the next frame's words. The latency is the same in
 every frame, one cycle under the specification's limit of 43, and it measured 42
-with a spread of 0 in all 12 bench runs of the closure run. Words and strobe leave
+with a spread of 0 in all 12 bench runs of the release run. Words and strobe leave
 flip-flops on ``clk`` with the same 3.4 ns output budget, so capture them together
 at the next rising edge of ``clk``.
 
@@ -439,7 +439,7 @@ Two rules bound the width you choose:
 Drop and current
 ~~~~~~~~~~~~~~~~
 
-Figures of the closure run, from the sign-off command's IR and power checks at the
+Figures of the release run, from the sign-off command's IR and power checks at the
 typical corner with the bench run ``workload``:
 
 =======================  ===============================================
@@ -459,7 +459,7 @@ TopMetal2
 ---------
 
 The block draws nothing on TopMetal2. ``scripts/check_top_metal2.py`` found no
-shape on it in the GDS of the closure run, and the LEF has no obstruction on it, so
+shape on it in the GDS of the release run, and the LEF has no obstruction on it, so
 you can route TopMetal2 anywhere over the block. Its density (TM2.c, TM2.d) is
 judged at chip level, because the block adds none.
 
@@ -480,7 +480,7 @@ them, were measured apart from them, or passed with little margin.
      - 0.369 ns on the sign-off's slow parasitics (C x1.12), against the project's
        own 0.35 ns target. The target is met at 0.343 ns on the flow's own
        extraction (``make report-tree``, ``scripts/check_tree.py``).
-     - hand-off run and closure run
+     - hand-off run and release run
    * - The kit's extra DRC rules
      - not run (``[decks] extra_rules = false``), because they took over an hour on
        the trial GDS
@@ -489,11 +489,11 @@ them, were measured apart from them, or passed with little margin.
      - 13 (a synchronizer's first stage without reset) and 112 (a stuck bit of lane
        0's slot count), 29 of 30 and 19 of 20 killed. Both are argued unobservable
        from the RTL, with no proof run.
-     - closure run
+     - release run
    * - Scan return from the ring domain
      - no lockup latch. Its hold rests on the flow's repair and on the sign-off's
        ``shift`` mode.
-     - closure run
+     - release run
    * - Liberty modes
      - ``func`` only. ``shift`` and ``capture`` exist as SDC with the netlist and
        SPEF, and you time them flat.

@@ -317,11 +317,56 @@ Check                       What it holds                                       
                             ``CROSS_LIMIT`` it fails above it (a report in the  placed database of
                             sign-off run)                                       ``9e7aac1``, a missing
                                                                                 database
+``check_views.py``          the hand-off LEF, netlists and Liberty files agree  the five bad copies of
+                            on pins, directions and bus ranges, supplies are    ``make check-views-fault``
+                            ``pg_pin`` groups, the LEF's size is the die's,     (a pin removed, a
+                            pins lie on the die edge and use Metal2, Metal3     direction flipped, a bus
+                            and TopMetal1 only                                  narrowed, the size
+                                                                                changed, a plain supply
+                                                                                pin)
+``handoff_summary.py``      the hand-off reports' worst slacks and clock        a sign-off report of
+                            arrivals agree with the sign-off command's on the   another database, a
+                            same database within 5 ps                           report with one slack
+                                                                                changed
 ==========================  ==================================================  ===========================
 
 The scan shift simulation checks the chains' connections and order. It runs without
 timing, so shift hold and the lockup latch's timing rest on the sign-off command's
 ``shift`` mode.
+
+Release 1.0
+-----------
+
+The release run (``runs/release.rst``) is one ``make signoff`` on a clean checkout of
+``10685cb``, whose RTL is the release's. The table gives what ran on which form of the
+design in that run.
+
+==================================  ==============================================================
+Run                                 Design
+==================================  ==============================================================
+the twelve testbench runs           RTL, with line and branch coverage
+the default draw of 30 mutants      RTL
+the twelve runs, from four start    synthesized netlist and final netlist (24 runs)
+states each
+equivalence                         final netlist against synthesized netlist, with ``scan_en``
+                                    and ``test_mode`` at 0
+crossings and structure             synthesized netlist
+scan shift simulation               final netlist, eight chains
+four-state reset simulation         RTL
+floorplan, slots, TopMetal2,        final database and GDS
+clock tree and scan enable checks
+``make handoff`` view check and     hand-off views of the final database
+timing comparison
+==================================  ==============================================================
+
+The model's tests and ``signoff run --early`` on the placed database run in CI, not in
+``make signoff``. They ran on the release candidate in a CI run on a clean checkout of ``10685cb`` (7 of
+7 steps passed).
+
+Not run on the release: a simulation with annotated delays, the testbench in ``shift``
+mode (the scan shift simulation checks the chains without timing), the ``--seed 2`` draw
+of mutants, any proof of the two surviving mutants, the kit's extra DRC rules, and a
+chip-level timing run with the Liberty views.
 
 Surviving mutants
 -----------------

@@ -39,6 +39,7 @@ lane-boundaries, east free   6d75302, TB 7  grt          -          -          -
 lane-boundaries, rebuffered  f26db99, TB 7  grt          +0.221     0          -          0         -      -
 closure, before the ECO      f26db99, TB 7  sign-off     +0.593     0          +0.027     0         0      -
 closure, ECO                 80a0902, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
+release                      10685cb, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -66,7 +67,12 @@ Records:
 - ``scan-chains.rst``: chains that end in the core domain, the scan enable tree and the
   long hops
 - ``closure.rst``: the closure run, its ECO and clock tree, by check
+- ``release.rst``: the release run on a clean checkout, which repeats the closure
+  database exactly, and the release bars
+- ``handoff.rst``: the hand-off views of the release build, their timing against
+  sign-off, the view check and the register placement script on a bad list
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
-RC. ``routed.png`` shows the ECO's routed database of the closure run. ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
+RC. ``routed.png`` shows the ECO's routed database of the closure run, which the release run
+built again byte for byte. ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
 grid and the TopMetal1 straps.
