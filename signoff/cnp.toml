@@ -125,10 +125,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the core clock to the ring domain's test clock"
 
-# The kit's extra rules take over an hour on this die; they are left out, as at a release
-# of over 10,000 cells.
-[decks]
-extra_rules = false
+# The kit's extra DRC rules are left out here ([decks] extra_rules keeps its default, false),
+# as at a release of over 10,000 cells. signoff/cnp-drc-full.toml includes this file and
+# runs them: make drc-full.
 
 # scan ports: a fifth of the core period at each port, as the SDC sets them
 [[timing.port]]
