@@ -272,11 +272,16 @@ report-place: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
 
 # timing of the tree in each mode, one corner a session
 TREE_STAGE ?= 4_cts
+# The final stage is timed on the sign-off command's parasitics of the same database, the
+# figures that an integrator sees. Earlier stages use the flow's own estimate or extraction.
+TREE_SIGNOFF := $(filter 6_final,$(TREE_STAGE))
 report-tree: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
-	for mode in func shift capture; do for corner in slow fast typ; do \
-	  MODE=$$mode CORNER=$$corner TREE_ODB=$< REPORT_DIR=$(REPORTS)/$(TREE_STAGE) MACRO_LIB_DIR=$(WORK_HOME)/kit \
+	$(if $(TREE_SIGNOFF),python3 flow/judged_database.py $(SIGNOFF_REPORT) $<)
+	for corner_name in $(corner_slow) $(corner_fast) $(corner_typ); do for mode in func shift capture; do \
+	  MODE=$$mode CORNER=$${corner_name%%_*} TREE_ODB=$< REPORT_DIR=$(REPORTS)/$(TREE_STAGE) MACRO_LIB_DIR=$(WORK_HOME)/kit \
 	    FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
-	    GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) EXTRACT=$(if $(filter 5_2_% 5_route 6_%,$(TREE_STAGE)),1,0) \
+	    GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) EXTRACT=$(if $(filter 5_2_% 5_route 6_1_%,$(TREE_STAGE)),1,0) \
+	    $(if $(TREE_SIGNOFF),TREE_SPEF=$(dir $(SIGNOFF_REPORT))parasitics/$$corner_name.spef) \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/report_tree.tcl || exit 1; \
 	done; done
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # Hand-off timing summary
 
-import hashlib
 import json
 import os
 import re
 import sys
+
+from judged_database import judged
 
 MODES = ("func", "shift", "capture")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
@@ -13,14 +14,6 @@ TOLERANCE_NS = 0.005
 
 SUMMARY_LINE = re.compile(r"^\s+worst (setup|hold) slack (-?[\d.]+|none),")
 PORT_LINE = re.compile(r"^\s+(\S+)\s+port (\S+)\s+mean register arrival (-?[\d.]+)")
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def read_report(path):
@@ -48,8 +41,7 @@ def main(handoff, signoff_report, odb):
     # Compare only against a sign-off run of this database.
     with open(signoff_report) as report:
         signoff = json.load(report)
-    judged = [digest for path, digest in signoff["inputs"].items() if path.endswith(".odb")]
-    if sha256(odb) not in judged:
+    if not judged(signoff_report, odb):
         sys.exit(f"handoff summary: FAIL {signoff_report} judged another database than {odb}")
     figures = signoff["figures"]
     note(f"sign-off verdict {signoff['verdict']} on the same database, tolerance {TOLERANCE_NS * 1e3:.0f} ps")
