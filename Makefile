@@ -155,6 +155,7 @@ HANDOFF_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_REPORT := $(CURDIR)/build/signoff/cnp/report.json
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow
 HANDOFF_MODES := func shift capture
+HANDOFF_JOBS ?= 8
 corner_slow := slow_1p08V_125C
 corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
@@ -162,15 +163,16 @@ corner_fast := fast_1p32V_m40C
 capacitance_slow := 1.12
 capacitance_typ := 1
 capacitance_fast := 0.88
-HANDOFF_VIEWS := $(HANDOFF)/cnp.gds $(HANDOFF)/lef/cnp.lef \
-  $(foreach corner,slow typ fast,$(HANDOFF)/lib/cnp_$(corner_$(corner)).lib $(HANDOFF)/spef/cnp_$(corner_$(corner)).spef) \
+HANDOFF_SPEFS := $(foreach corner,slow typ fast,$(HANDOFF)/spef/cnp_$(corner_$(corner)).spef)
+HANDOFF_VIEWS := $(HANDOFF)/cnp.gds $(HANDOFF)/lef/cnp.lef $(HANDOFF_SPEFS) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(HANDOFF)/lib/cnp_$(mode)_$(corner_$(corner)).lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/reports/timing_$(mode)_$(corner).rpt)) \
   $(HANDOFF)/placement/lane_registers.txt $(HANDOFF)/scan/scan_chains.txt
 
 handoff: $(ECO_RESULTS)/6_final.gds | $(MACRO_LIBS)
 	test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report $(SIGNOFF_REPORT); run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(MAKE) --no-print-directory -j 8 handoff-views
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	python3 flow/handoff_summary.py $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_ODB)
 	python3 scripts/check_views.py $(HANDOFF)
 	@echo "handoff: views and reports in $(HANDOFF)"
@@ -201,18 +203,27 @@ $(HANDOFF)/spef/cnp_%.spef: $(HANDOFF)/work/nominal.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(capacitance_$(firstword $(subst _, ,$*))) PF/' $< > $@
 	grep -q '^\*C_UNIT $(capacitance_$(firstword $(subst _, ,$*))) PF$$' $@
 
-# func constraints without drivers, which the timing model would count into every arc
+# constraints without drivers, which the timing model would count into every arc
+# The file serves every mode, because constraints/cnp.sdc takes the mode from ::MODE,
+# which each Liberty session sets.
 $(HANDOFF)/work/views.sdc: constraints/cnp.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	test $$(grep -c '^set_driving_cell ' $<) = 1 && ! grep -q set_driving_cell $@
 
-$(HANDOFF)/lib/cnp_%.lib: $(HANDOFF)/spef/cnp_%.spef $(HANDOFF)/work/views.sdc
+# timing model of each mode and corner, named cnp_<mode>_<corner>, one session each
+lib_mode = $(firstword $(subst _, ,$*))
+lib_corner = $(word 2,$(subst _, ,$*))
+$(HANDOFF)/lib/cnp_%.lib: $(HANDOFF_SPEFS) $(HANDOFF)/work/views.sdc
 	mkdir -p $(@D)
-	$(HANDOFF_ENV) CORNER=$(firstword $(subst _, ,$*)) CORNER_NAME=$* HANDOFF_SPEF=$< VIEW_SDC=$(HANDOFF)/work/views.sdc \
-	  HANDOFF_LIB=$(HANDOFF)/work/model_$*.lib openroad -no_init -exit -threads 2 flow/handoff_liberty.tcl \
+	test -n "$(filter $(lib_mode),$(HANDOFF_MODES))" -a -n "$(corner_$(lib_corner))" -a "$*" = "$(lib_mode)_$(corner_$(lib_corner))"
+	$(HANDOFF_ENV) MODE=$(lib_mode) CORNER=$(lib_corner) LIBRARY_NAME=cnp_$* \
+	  HANDOFF_SPEF=$(HANDOFF)/spef/cnp_$(corner_$(lib_corner)).spef VIEW_SDC=$(HANDOFF)/work/views.sdc \
+	  HANDOFF_MODE_SDC=$(HANDOFF)/work/views_$*.sdc HANDOFF_LIB=$(HANDOFF)/work/model_$*.lib \
+	  openroad -no_init -exit -threads 2 flow/handoff_liberty.tcl \
 	  > $(HANDOFF)/work/lib_$*.log 2>&1 || { tail -20 $(HANDOFF)/work/lib_$*.log; exit 1; }
-	python3 flow/liberty_supplies.py $(HANDOFF)/work/model_$*.lib $(HANDOFF)/work/pin_shapes.txt $@
+	python3 flow/liberty_supplies.py $(HANDOFF)/work/model_$*.lib $(HANDOFF)/work/pin_shapes.txt $(lib_mode) \
+	  $(HANDOFF)/work/views_$*.sdc $@
 	printf 'read_liberty $@\n' > $(HANDOFF)/work/read_lib_$*.tcl
 	openroad -no_init -exit $(HANDOFF)/work/read_lib_$*.tcl > $(HANDOFF)/work/read_lib_$*.log 2>&1
 	! grep -E '^\[(WARNING|ERROR)' $(HANDOFF)/work/read_lib_$*.log

@@ -23,12 +23,12 @@ from a named run.
 ======================================  ==============================================================
 File                                    Content
 ======================================  ==============================================================
-``cnp.gds``                             layout, fill included
+``cnp.gds``                             layout with filler cells, without metal fill
 ``cnp.def``                             DEF of the same database
 ``lef/cnp.lef``                         abstract, ``CLASS BLOCK``, ``SIZE 1771.2 BY 895.86``
-``lib/cnp_slow_1p08V_125C.lib``         timing model of the ``func`` mode at the slow corner
-``lib/cnp_typ_1p20V_25C.lib``           the same at the typical corner
-``lib/cnp_fast_1p32V_m40C.lib``         the same at the fast corner
+``lib/cnp_func_<corner>.lib``           timing model of the ``func`` mode at each corner
+``lib/cnp_shift_<corner>.lib``          the same for ``shift``
+``lib/cnp_capture_<corner>.lib``        the same for ``capture``
 ``netlist/cnp.v``                       routed netlist without physical cells and without supplies
 ``netlist/cnp.pg.v``                    the same with ``VDD`` and ``VSS``
 ``netlist/cnp.physical.pg.v``           every cell, fill and antenna diodes included, with supplies,
@@ -49,11 +49,28 @@ the fast SPEF by 0.88 in its ``C_UNIT``, as the sign-off command's parasitics do
 so read each SPEF with its own corner.
 
 The SDC files are written by ``write_sdc`` from ``constraints/cnp.sdc`` in each
-mode, with the routed clock tree in place. Each Liberty file is written by
-``write_timing_model`` in a session of its own from the ``func`` constraints with
-``set_driving_cell`` removed. ``make handoff`` ends with ``scripts/check_views.py``,
-which compares the ports of the LEF, the netlists and the Liberty files and the
-supplies of the netlists.
+mode, with the routed clock tree in place.
+
+The Liberty files cover ``func``, ``shift`` and ``capture``, each at the corners
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the library in
+each file is named as the file (for example ``cnp_shift_slow_1p08V_125C``). Each
+file is written by ``write_timing_model`` in a session of its own, from its mode's
+constraints with ``set_driving_cell`` removed, because the model would otherwise
+count that driver into every arc. Each clock pin carries its period in that mode as
+``min_period``, so your STA reports a faster clock as a minimum period violation.
+
+A Liberty file cannot hold a case analysis. Each view was written with ``test_mode``
+and ``scan_en`` held at the values in the table of test modes below, so neither pin
+has an arc, and the library ``comment`` names the values. Use the view of the mode
+that you time, and hold the same pins with ``set_case_analysis`` in your SDC. In
+``shift`` and ``capture``, ``ring_clk`` is no clock and the ring ports are timed
+against ``clk``.
+
+``make handoff`` ends with ``scripts/check_views.py``. It compares the ports of the
+LEF, the netlists and the nine Liberty files, the supplies of the netlists and the
+Liberty files, and the Liberty area with the LEF size. For each mode it checks the
+clocks, their periods and the held pins in the written SDC and in the three Liberty
+files against the table of test modes.
 
 The LEF abstract obstructs Metal1 to Metal5 over the whole die except each signal
 pin and its spacing, and TopMetal1 except the supply pins and their spacing. It
@@ -137,7 +154,7 @@ time that the chip takes from that clock edge to the block's pin, and an output
 budget is the time that the chip takes from the block's pin to its own capture,
 setup included. A minimum of 0 means that an input must not change before that
 edge, and that the outputs were timed to change no earlier than it. The Liberty
-files give the clock insertion delay of ``clk`` and ``ring_clk`` as
+files give the clock insertion delay of each clock of their mode as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 The ``func`` budgets are the specification's limits (``signoff/cnp.limits.toml``).
@@ -265,7 +282,7 @@ every output except ``ring_out``    10 fF
 ``ring_out``                        20 fF
 ==================================  =================================================
 
-The largest input pin capacitances in the slow Liberty of the hand-off run are
+The largest input pin capacitances in the slow ``func`` Liberty of the hand-off run are
 ``scan_en`` 227 fF (the root of its buffer tree), ``ring_clk`` 72 fF, ``rst_n`` and
 ``ring_rst_n`` 21 and 26 fF, ``clk`` 24 fF and ``test_mode`` 24 fF. Every other
 input is under 15 fF.
@@ -463,6 +480,17 @@ shape on it in the GDS of the release run, and the LEF has no obstruction on it,
 you can route TopMetal2 anywhere over the block. Its density (TM2.c, TM2.d) is
 judged at chip level, because the block adds none.
 
+Fill and density
+----------------
+
+The GDS holds filler cells in every free row site, but no metal or active fill. The
+kit's density rules are therefore the chip's, and you fill the block with the rest
+of the die. The sign-off timing, IR drop and the hand-off SPEF were made without
+fill, so fill adds coupling capacitance that none of them counts. The worst setup
+slack at the slow corner is +0.588 ns and the worst hold slack +0.029 ns, so time
+the chip with its fill extracted, or keep fill at the spacing that your fill rules
+give for timing-critical blocks.
+
 Open items
 ----------
 
@@ -495,8 +523,9 @@ them, were measured apart from them, or passed with little margin.
        ``shift`` mode.
      - release run
    * - Liberty modes
-     - ``func`` only. ``shift`` and ``capture`` exist as SDC with the netlist and
-       SPEF, and you time them flat.
+     - One view per mode and corner. ``test_mode`` and ``scan_en`` are held only by
+       the choice of view and your own case analysis, because Liberty has no place
+       for a case analysis. No chip-level run has used the ``shift`` or ``capture`` views.
      - hand-off views
    * - Liberty hold at the inputs
      - The Liberty counts hold from the edge at the ``clk`` port. At the slow corner

@@ -6,10 +6,19 @@ import re
 import sys
 
 CELL = "cnp"
-CORNERS = ["cnp_slow_1p08V_125C", "cnp_typ_1p20V_25C", "cnp_fast_1p32V_m40C"]
+MODES = ["func", "shift", "capture"]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+LIBRARIES = {f"cnp_{mode}_{corner}": mode for mode in MODES for corner in CORNERS}
 SIGNAL_LAYERS = {"Metal2", "Metal3"}
 SUPPLY_LAYER = "TopMetal1"
 TOLERANCE = 0.0005
+AREA_TOLERANCE = 0.01
+PERIOD_TOLERANCE = 0.0001
+
+# clock periods (ns) and held pins of each mode, as the integration notes give them
+MODE_CLOCKS = {"func": {"clk": 7.5, "ring_clk": 40.0}, "shift": {"clk": 50.0}, "capture": {"clk": 50.0}}
+MODE_HELD = {"func": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"},
+             "capture": {"test_mode": "1", "scan_en": "0"}}
 
 results = []
 
@@ -349,7 +358,45 @@ def read_liberty(path):
         raise ViewError(f"cell({CELL}) has no pins")
     voltages = {arguments[0]: arguments[1] for name, arguments in library["complex"]
                 if name == "voltage_map" and len(arguments) == 2}
-    return {"library": library["name"], "cells": cells, "pins": pins, "voltages": voltages}
+    return {"library": library["name"], "cells": cells, "pins": pins, "voltages": voltages,
+            "area": cell["attributes"].get("area"), "comment": library["attributes"].get("comment")}
+
+
+def arcs(pin):
+    found = [node["attributes"] for node in pin["groups"] if node["kind"] == "timing"]
+    for member in pin["groups"]:
+        if member["kind"] == "pin":
+            found += [node["attributes"] for node in member["groups"] if node["kind"] == "timing"]
+    return found
+
+
+# SDC reader, for the clocks and held pins that write_sdc gives
+
+SDC_CLOCK = re.compile(r"create_clock -name (\S+) -period ([\d.]+)(?: -waveform \{[^}]*\})? \[get_ports \{(\S+)\}\]")
+SDC_CASE = re.compile(r"set_case_analysis (0|1) \[get_ports \{(\S+)\}\]")
+
+
+def read_sdc(path):
+    clocks = {}
+    held = {}
+    with open_view(path) as lines:
+        for line_number, raw in enumerate(lines, 1):
+            line = raw.strip()
+            if line.startswith("create_clock"):
+                found = SDC_CLOCK.fullmatch(line)
+                if not found:
+                    raise ViewError(f"line {line_number} not understood: {line}")
+                if found.group(3) in clocks:
+                    raise ViewError(f"line {line_number}: second clock on port {found.group(3)}")
+                clocks[found.group(3)] = float(found.group(2))
+            elif line.startswith("set_case_analysis"):
+                found = SDC_CASE.fullmatch(line)
+                if not found:
+                    raise ViewError(f"line {line_number} not understood: {line}")
+                held[found.group(2)] = found.group(1)
+    if not clocks:
+        raise ViewError("no create_clock")
+    return {"clocks": clocks, "held": held}
 
 
 # DEF reader
@@ -414,9 +461,11 @@ def main(handoff):
         "pg netlist": "netlist/cnp.pg.v",
         "def": "cnp.def",
     }
-    paths.update({corner: f"lib/{corner}.lib" for corner in CORNERS})
+    paths.update({library: f"lib/{library}.lib" for library in LIBRARIES})
+    paths.update({f"sdc {mode}": f"sdc/cnp_{mode}.sdc" for mode in MODES})
     readers = {"lef": read_lef, "netlist": read_verilog, "pg netlist": read_verilog, "def": read_def}
-    readers.update({corner: read_liberty for corner in CORNERS})
+    readers.update({library: read_liberty for library in LIBRARIES})
+    readers.update({f"sdc {mode}": read_sdc for mode in MODES})
 
     # Read every view
     views = {}
@@ -432,8 +481,12 @@ def main(handoff):
             detail = f"MACRO {CELL}, {len(bits(view['ports']))} signal bits, supplies {supplies}"
         elif key == "def":
             detail = f"DIEAREA ({view[0]:g} {view[1]:g}) ({view[2]:g} {view[3]:g}) um"
-        elif key in CORNERS:
+        elif key in LIBRARIES:
             detail = f"library {view['library']}, cell {CELL}, {len(view['pins'])} pin and bus groups"
+        elif key.startswith("sdc "):
+            periods = ", ".join(f"{port} {period:g} ns" for port, period in sorted(view["clocks"].items()))
+            held = " ".join(f"{port} {value}" for port, value in sorted(view["held"].items()))
+            detail = f"clocks {periods}, case analysis {held or 'none'}"
         else:
             detail = f"module {CELL}, {len(view)} ports, {len(bits(view))} bits"
         report(True, f"read {relative}: {detail}")
@@ -453,10 +506,10 @@ def main(handoff):
         lambda: compare_ports(views["lef"]["ports"], views["netlist"], "lef/cnp.lef", "netlist/cnp.v", False))
 
     # Compare each Liberty with the netlist
-    for corner in CORNERS:
-        run(f"pins of lib/{corner}.lib against netlist/cnp.v", [corner, "netlist"],
-            lambda corner=corner: compare_ports(liberty_signals(views[corner], supply_names), views["netlist"],
-                                                f"lib/{corner}.lib", "netlist/cnp.v", True))
+    for library in LIBRARIES:
+        run(f"pins of lib/{library}.lib against netlist/cnp.v", [library, "netlist"],
+            lambda library=library: compare_ports(liberty_signals(views[library], supply_names), views["netlist"],
+                                                  f"lib/{library}.lib", "netlist/cnp.v", True))
 
     # Check supplies in the netlists
     def supplies_in_netlists():
@@ -485,25 +538,41 @@ def main(handoff):
         # as in the kit's macro views; a plain pin or a missing supply fails.
         pg_types = {"VDD": "primary_power", "VSS": "primary_ground"}
         differences = []
-        for corner in CORNERS:
-            pins = views[corner]["pins"]
+        for library in LIBRARIES:
+            pins = views[library]["pins"]
             for name in sorted(supply_names):
                 pin = pins.get(name)
                 if pin is None:
-                    differences.append(f"{name} missing from lib/{corner}.lib")
+                    differences.append(f"{name} missing from lib/{library}.lib")
                     continue
                 attributes = pin["attributes"]
                 if (pin["kind"] != "pg_pin" or attributes.get("voltage_name") != name
                         or attributes.get("pg_type") != pg_types.get(name)):
-                    differences.append(f"{name} in lib/{corner}.lib is no pg_pin of type {pg_types.get(name)}")
-                if name not in views[corner]["voltages"]:
-                    differences.append(f"lib/{corner}.lib has no voltage_map for {name}")
+                    differences.append(f"{name} in lib/{library}.lib is no pg_pin of type {pg_types.get(name)}")
+                if name not in views[library]["voltages"]:
+                    differences.append(f"lib/{library}.lib has no voltage_map for {name}")
             for name, pin in sorted(pins.items()):
                 if pin["kind"] == "pg_pin" and name not in supply_names:
-                    differences.append(f"lib/{corner}.lib has pg_pin({name}), which the LEF does not have")
+                    differences.append(f"lib/{library}.lib has pg_pin({name}), which the LEF does not have")
         return differences
 
-    run("supply pins in the Liberty files as pg_pin groups with voltage maps", ["lef"] + CORNERS, supplies_in_liberty)
+    run("supply pins in the Liberty files as pg_pin groups with voltage maps", ["lef"] + list(LIBRARIES),
+        supplies_in_liberty)
+
+    # Compare the Liberty area with the macro size
+    def liberty_area():
+        differences = []
+        width, height = views["lef"]["size"]
+        for library in LIBRARIES:
+            area = views[library]["area"]
+            try:
+                if abs(float(area) - width * height) > AREA_TOLERANCE:
+                    differences.append(f"lib/{library}.lib area {area} um2, LEF SIZE {width * height:.3f} um2")
+            except (TypeError, ValueError):
+                differences.append(f"lib/{library}.lib has area '{area}'")
+        return differences
+
+    run("Liberty cell area against LEF SIZE", ["lef"] + list(LIBRARIES), liberty_area)
 
     # Compare macro size and die area
     def size_against_die():
@@ -557,21 +626,92 @@ def main(handoff):
     run(f"LEF layers (no TopMetal2, signals on {'/'.join(sorted(SIGNAL_LAYERS))}, supplies on {SUPPLY_LAYER})",
         ["lef"], layers)
 
-    # Compare the Liberty corners
-    def corners_agree():
+    # Compare the Liberty files of every mode and corner
+    def libraries_agree():
         differences = []
-        reference = CORNERS[0]
-        for corner in CORNERS:
-            if views[corner]["cells"] != [CELL]:
-                differences.append(f"lib/{corner}.lib has cells {views[corner]['cells']}")
-        for corner in CORNERS[1:]:
+        reference = next(iter(LIBRARIES))
+        for library in LIBRARIES:
+            if views[library]["library"] != library:
+                differences.append(f"lib/{library}.lib holds library {views[library]['library']}")
+            if views[library]["cells"] != [CELL]:
+                differences.append(f"lib/{library}.lib has cells {views[library]['cells']}")
+        for library in list(LIBRARIES)[1:]:
             differences += compare_ports(
-                {name: (pin["direction"], pin["span"]) for name, pin in views[corner]["pins"].items()},
+                {name: (pin["direction"], pin["span"]) for name, pin in views[library]["pins"].items()},
                 {name: (pin["direction"], pin["span"]) for name, pin in views[reference]["pins"].items()},
-                f"lib/{corner}.lib", f"lib/{reference}.lib", True)
+                f"lib/{library}.lib", f"lib/{reference}.lib", True)
         return differences
 
-    run("Liberty cell name and pins across the three corners", CORNERS, corners_agree)
+    run("Liberty library names, cell name and pins across the modes and corners", list(LIBRARIES), libraries_agree)
+
+    # Check the clocks of each mode
+    def mode_clocks(mode):
+        differences = []
+        expected = MODE_CLOCKS[mode]
+        sdc = views[f"sdc {mode}"]["clocks"]
+        if sdc.keys() != expected.keys() or any(abs(sdc[port] - expected[port]) > PERIOD_TOLERANCE for port in sdc):
+            differences.append(f"sdc/cnp_{mode}.sdc has clocks {sdc}, expected {expected}")
+        for library in (library for library, own in LIBRARIES.items() if own == mode):
+            pins = views[library]["pins"]
+            clocks = sorted(name for name, pin in pins.items() if pin["attributes"].get("clock") == "true")
+            if clocks != sorted(expected):
+                differences.append(f"lib/{library}.lib has clock pins {clocks}, expected {sorted(expected)}")
+            for port, period in sorted(expected.items()):
+                if port not in pins:
+                    continue
+                attributes = pins[port]["attributes"]
+                try:
+                    if abs(float(attributes.get("min_period")) - period) > PERIOD_TOLERANCE:
+                        differences.append(f"{port} in lib/{library}.lib has min_period {attributes['min_period']} ns, "
+                                           f"the mode {period:g} ns")
+                except (TypeError, ValueError):
+                    differences.append(f"{port} in lib/{library}.lib has min_period '{attributes.get('min_period')}'")
+                tree = {arc.get("timing_type") for arc in arcs(pins[port])}
+                if not {"min_clock_tree_path", "max_clock_tree_path"} <= tree:
+                    differences.append(f"{port} in lib/{library}.lib lacks its clock tree path arcs")
+            for name, pin in sorted(pins.items()):
+                related = sorted({arc["related_pin"] for arc in arcs(pin) if "related_pin" in arc} - set(expected))
+                if related:
+                    differences.append(f"{name} in lib/{library}.lib has arcs related to {' '.join(related)}, "
+                                       f"no clock of {mode}")
+        return differences
+
+    # Check the pins that each mode holds constant
+    def mode_held(mode):
+        differences = []
+        expected = MODE_HELD[mode]
+        sdc = views[f"sdc {mode}"]["held"]
+        if sdc != expected:
+            differences.append(f"sdc/cnp_{mode}.sdc holds {sdc}, expected {expected}")
+        comment = f"Sistrum-CNP mode {mode}, case analysis " + " ".join(
+            f"{port} {value}" for port, value in sorted(expected.items()))
+        for library in (library for library, own in LIBRARIES.items() if own == mode):
+            pins = views[library]["pins"]
+            if views[library]["comment"] != comment:
+                differences.append(f"lib/{library}.lib has comment '{views[library]['comment']}', expected '{comment}'")
+            for port in sorted(expected):
+                pin = pins.get(port)
+                if pin is None:
+                    differences.append(f"{port} missing from lib/{library}.lib")
+                    continue
+                if pin["attributes"].get("clock") == "true":
+                    differences.append(f"{port} is a clock in lib/{library}.lib")
+                if arcs(pin):
+                    differences.append(f"{port} has {len(arcs(pin))} timing arcs in lib/{library}.lib")
+                related = sorted(name for name, other in pins.items()
+                                 if any(arc.get("related_pin") == port for arc in arcs(other)))
+                if related:
+                    differences.append(f"arcs of {' '.join(related)} in lib/{library}.lib are related to {port}")
+        return differences
+
+    for mode in MODES:
+        libraries = [library for library, own in LIBRARIES.items() if own == mode]
+        periods = ", ".join(f"{port} {period:g} ns" for port, period in sorted(MODE_CLOCKS[mode].items()))
+        held = ", ".join(f"{port} {value}" for port, value in sorted(MODE_HELD[mode].items()))
+        run(f"{mode} clocks in sdc/cnp_{mode}.sdc and lib/cnp_{mode}_*.lib ({periods})", [f"sdc {mode}"] + libraries,
+            lambda mode=mode: mode_clocks(mode))
+        run(f"{mode} held pins in sdc/cnp_{mode}.sdc and lib/cnp_{mode}_*.lib ({held}, no arcs)",
+            [f"sdc {mode}"] + libraries, lambda mode=mode: mode_held(mode))
 
     failures = results.count(False)
     print(f"check_views: {'PASS' if failures == 0 else 'FAIL'} {failures} of {len(results)} checks failing")

@@ -107,8 +107,9 @@ checks (`scripts/signoff.sh`). It fails when the command fails or an own check f
 `ECO_THREADS`), because a stage repeats its result exactly only at the same count.
 
 `make handoff` rebuilds `build/handoff` from the ECO's database: GDS, abstract LEF, Liberty
-at three corners, netlists, SPEF at each sign-off corner, SDC for each mode, timing reports
-at the slow and fast corners, the scan chain order and the lane register placement files.
+of the `func`, `shift` and `capture` modes at three corners each, netlists, SPEF at each
+sign-off corner, SDC for each mode, timing reports at the slow and fast corners, the scan
+chain order and the lane register placement files.
 It ends with `flow/handoff_summary.py`, which compares the reports with the sign-off report
 of the same database, and `scripts/check_views.py`. The integration notes describe the
 views.
@@ -129,7 +130,7 @@ Other targets:
 | `scripts/xprop_reset.sh` | four-state reset simulation in Icarus |
 | `make image` | picture of the placed database |
 | `python3 model/gen_cases.py` | regenerate the model's test cases |
-| `make check-views-fault` | the view check on five bad copies of the views, each of which must fail |
+| `make check-views-fault` | the view check on seven bad copies of the views, each of which must fail |
 | `make lane-registers` | the lane register list from the synthesized netlist |
 | `make place-lane-registers` | the lane register placement alone, on the floorplan database |
 | `make lane-registers-unknown` | the same with one register renamed, which must stop with FLW-0921 |
