@@ -608,14 +608,17 @@ Latency                        START at e1, RD at e2 + k, ACC of slot 31 at e40,
 Repair margin                  The flow repairs setup to 0.46 ns above zero.
                                Its estimates use layer RC fitted to the
                                sign-off extraction at the slow corner. On the
-                               20 worst sign-off paths of one routed database
-                               they read from 0.27 ns pessimistic to 0.46 ns
-                               optimistic against sign-off, because most of a
-                               long net's capacitance couples to neighbours
-                               that no layer value follows. The margin is the
-                               worst optimistic error. The paths are those of
-                               the correlation run record, on the routed
-                               database of ``9e7aac1``.
+                               20 worst sign-off paths of the routed database
+                               of ``9e7aac1`` they read from 0.27 ns
+                               pessimistic to 0.46 ns optimistic against
+                               sign-off, because most of a long net's
+                               capacitance couples to neighbours that no layer
+                               value follows. The margin is the worst
+                               optimistic error. On the 200 worst endpoints of
+                               release 1.0, which has no such long nets, the
+                               worst optimistic error is 0.24 ns, the value
+                               for the next layout change (correlation run
+                               record, release database).
 Reset length                   A reset reaches the other domain's synchronizer
                                at once and is released there after two
                                ``ring_clk`` edges (80 ns) or four ``clk`` edges

@@ -163,6 +163,81 @@ Note that the launch register's clock passes ten ``delaybuf_*_clk`` buffers ahea
 register tree, so it arrives 1.1 to 1.3 ns after the macros' clock in every view. The
 frame-to-macro paths lose that much to skew, and no RC file changes it.
 
+Release database
+----------------
+
+The same views were timed again on the databases of release 1.0 (the clean-checkout run of
+``10685cb``): the ECO's ``6_final.odb`` (sha256 ``d58ff554…``) with the sign-off command's
+slow SPEF of that run, the flow's ``6_final.spef`` of the ECO, global routes made again on
+that database, and global routes made again on the base variant's ``5_1_grt.odb``
+(``9a21ea31…``). The 20 worst sign-off endpoints are now register paths inside lane 1 and
+lane 0 (``s5_loop_gain`` to ``wb_word``, +0.588 to +0.821 ns). The long frame-to-macro nets
+of the first database are gone, because every path between a lane and the rest of the core
+is now registered. A second run took the 200 worst endpoints, down to +1.70 ns, which adds
+the ``s1_word`` loads from the macros, the sine synthesizer and the stream port.
+
+================================  ======  =======  =======  =======  =======  ===========
+Estimate against sign-off         Paths   Mean     Sigma    Min      Max      Within 0.15
+================================  ======  =======  =======  =======  =======  ===========
+new RC, ``5_1_grt``, 9e7aac1      20      -0.030   0.281    -0.391   +0.381   2
+new RC, ``6_final``, 9e7aac1      20      -0.000   0.177    -0.274   +0.459   13
+new RC, ``5_1_grt``, release      20      -0.044   0.039    -0.137   +0.026   20
+new RC, ``6_final``, release      20      -0.041   0.041    -0.130   +0.024   20
+flow SPEF, release                20      +0.174   0.012    +0.156   +0.202   0
+stock RC, ``5_1_grt``, release    200     -0.202   0.384    -0.686   +1.544   52
+new RC, ``5_1_grt``, release      200     -0.186   0.140    -0.603   +0.229   94
+new RC, ``6_final``, release      200     -0.181   0.139    -0.605   +0.237   93
+flow SPEF, release                200     +0.179   0.060    +0.020   +0.413   66
+================================  ======  =======  =======  =======  =======  ===========
+
+Errors are in ns, estimate minus sign-off, so a positive error is optimistic. On the
+release the corrected estimate is pessimistic on average, and its worst optimistic errors
+are on three paths from ``u_lane1.s5_valid`` to ``wb_word`` (+0.229, +0.223 and +0.167 ns at
+``5_1_grt``), where the valid bit fans out to the whole write-back word. The stock RC is
+still up to 1.5 ns optimistic on the same paths. The step from the flow's SPEF to sign-off
+stays the C scaling of 1.12 (+0.16 to +0.20 ns on the 20 worst).
+
+The 20 worst paths of the release:
+
+====  ===================================  =========  ===========  =======  ===========  =========  ========
+Path  From and to                          5_1 stock  6_final old  5_1 new  6_final new  flow SPEF  sign-off
+====  ===================================  =========  ===========  =======  ===========  =========  ========
+1     l1.s5_loop_gain[0] to wb_word[96]    +0.334     +0.285       +0.559   +0.581       +0.779     +0.588
+2     l1.s5_loop_gain[0] to wb_word[102]   +0.316     +0.279       +0.558   +0.572       +0.776     +0.607
+3     l1.s5_loop_gain[0] to wb_word[112]   +0.300     +0.249       +0.581   +0.576       +0.812     +0.628
+4     l1.s5_loop_gain[0] to wb_word[64]    +0.626     +0.616       +0.532   +0.539       +0.864     +0.669
+5     l1.s5_loop_gain[0] to wb_word[114]   +0.558     +0.425       +0.705   +0.728       +0.881     +0.704
+6     l1.s5_loop_gain[0] to wb_word[122]   +0.545     +0.494       +0.730   +0.729       +0.879     +0.705
+7     l1.s5_loop_gain[0] to wb_word[116]   +0.444     +0.393       +0.661   +0.660       +0.893     +0.716
+8     l1.s5_loop_gain[0] to wb_word[120]   +0.541     +0.429       +0.731   +0.746       +0.904     +0.734
+9     l0.s5_loop_gain[0] to wb_word[64]    +0.709     +0.699       +0.658   +0.665       +0.946     +0.744
+10    l0.s5_loop_gain[0] to wb_word[116]   +0.717     +0.653       +0.772   +0.768       +0.923     +0.746
+11    l1.s5_loop_gain[0] to wb_word[124]   +0.565     +0.516       +0.740   +0.736       +0.921     +0.753
+12    l1.s5_loop_gain[0] to wb_word[98]    +0.473     +0.435       +0.713   +0.723       +0.932     +0.758
+13    l1.s5_loop_gain[2] to wb_word[66]    +0.516     +0.501       +0.666   +0.667       +0.957     +0.772
+14    l1.s5_loop_gain[0] to wb_word[110]   +0.578     +0.527       +0.722   +0.723       +0.945     +0.775
+15    l1.s5_loop_gain[0] to wb_word[106]   +0.474     +0.459       +0.732   +0.719       +0.939     +0.782
+16    l0.s5_loop_gain[0] to wb_word[106]   +0.692     +0.628       +0.745   +0.738       +0.962     +0.788
+17    l1.s5_loop_gain[0] to wb_word[104]   +0.482     +0.432       +0.745   +0.742       +0.944     +0.788
+18    l0.s5_loop_gain[0] to wb_word[114]   +0.521     +0.531       +0.758   +0.732       +0.950     +0.791
+19    l1.s5_loop_gain[0] to wb_word[100]   +0.537     +0.489       +0.726   +0.741       +0.976     +0.808
+20    l1.s5_loop_gain[0] to wb_word[108]   +0.602     +0.551       +0.764   +0.763       +0.983     +0.821
+====  ===================================  =========  ===========  =======  ===========  =========  ========
+
+The margin derived on the release is 0.24 ns, the worst optimistic error of the corrected
+estimate over the 200 worst endpoints (+0.237 ns). The release was built with 0.46 ns, and
+``SETUP_SLACK_MARGIN`` stays at that value until the next change of the layout, which should
+take 0.24 ns. The 0.46 ns came from long coupled nets that the registered lane boundaries
+removed. A layout change that brings such nets back needs the correlation run again
+before the margin is lowered.
+
+The release views ran with ``CORR_ODB`` set to the ECO's ``6_final.odb`` or the base
+variant's ``5_1_grt.odb``, ``CORR_SPEF`` to the sign-off run's
+``parasitics/slow_1p08V_125C.spef`` or the ECO's ``6_final.spef``, and ``CORR_PATH_COUNT``
+at 20 and at 200. A path that starts at an input port (``m_axis_tready``) stopped the first
+200-path run with STA-2204, because the script looked for the port's net through a pin. It now
+takes the port's own net.
+
 Commands
 --------
 

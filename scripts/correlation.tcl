@@ -381,7 +381,12 @@ foreach pins $paths {
     } elseif {[regexp {^\s+(\S+)\s+(\S+)\s+(\S+)\s+[\^v]\s+(\S+)} $line -> slew delay arrival pin]} {
       puts $stage_out [join [list $index $pin "" "" $slew $delay $arrival] \t]
       if {$driver ne ""} {
-        set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+        # Take an input port's own net, because a path can start at a port.
+        if {[llength [get_pins -quiet $driver]]} {
+          set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+        } else {
+          set net [get_full_name [get_nets $driver]]
+        }
         lassign $driver_row fanout load driver_slew cell_delay
         # Give the stage as the driving cell's delay plus the wire's, and the slew at the load.
         lappend path_nets [list $index $net $fanout $load $slew [expr {$cell_delay + $delay}]]
