@@ -59,7 +59,9 @@ periods, the specification's minimum.
 The testbench feeds ``clk`` to ``dut`` through its own gate, which only the
 ``capture`` run closes. It opens and closes in the low phase of ``clk``, so
 the core sees whole cycles. The testbench keeps counting the edges of ``clk``
-while the gate is closed, so cycle numbers and times keep their relation.
+while the gate is closed, so cycle numbers and times keep their relation. A
+reset asserted while the gate is closed finds the core as it was at the last
+edge before the gate closed, and the reference takes it so.
 
 How the testbench checks
 ------------------------
@@ -91,6 +93,17 @@ DAC words             the expected words at each ``dac_strobe``, unchanged in
 The reference applies ring writes with the specification's window: a channel
 write becomes pending between one ring period plus two ``clk`` periods and
 three ring periods plus four ``clk`` periods after the end nibble is sampled.
+A lane acts on a write two edges after it became pending at the earliest, and
+the slot is free one edge after the lane has taken the write, so a write that
+arrives in that edge may find the slot taken or free.
+The testbench of release 1.0 let a lane act one edge after the write became
+pending and freed the slot at the edge of the take. The runs that sign-off and
+CI use (seed 1) passed with it, but ``capture`` failed at seeds 2, 3, 5, 6, 7
+and 8 and ``handshake`` at seed 4. With the timing above, ``capture`` and
+``handshake`` pass at seeds 1 to 16 and the other runs at seeds 1 to 12. The
+reference then keeps up to 52 open outcomes at once (``ring``, seeds 5 and 7),
+against its limit of 64.
+
 For timing that the specification does not state to the cycle, the
 testbench uses the bounds below and keeps both outcomes inside them.
 
@@ -108,7 +121,9 @@ four-phase handshake of a write          from five ring plus four ``clk``
                                          periods to ten ring plus eight
                                          ``clk`` periods
 ring reset that may still lose a write   up to three ring plus four ``clk``
-                                         periods after its end nibble
+                                         periods after its end nibble; in
+                                         ``capture`` until the core has
+                                         taken it
 direct write near a strobe               either order within two cycles
 status bit seen by a read                open from three ring plus three
                                          ``clk`` periods before the last
@@ -141,7 +156,9 @@ Figure                      Measurement
 Runs
 ----
 
-The twelve runs took 7.5 s together on RTL in the closure run.
+The twelve runs took 7.5 s together on RTL in the closure run. With the reset
+checks of the ``capture`` run and the reference's pending-write timing
+described above, they took 10.1 s in the sign-off tool's bench check.
 
 ==============  ============  ===================================================
 Run             Source        Content
@@ -201,8 +218,13 @@ Run             Source        Content
                               0) at a ``clk`` period of 40 ns: channel fields and
                               CONTROL written and read over the ring, which now
                               runs on ``clk``, a core reset with ``clk`` stopped
-                              during a frame (three slots), frames after it,
-                              CONTROL read after a ring reset
+                              at four points of a frame, frames after it, core
+                              resets with ``clk`` stopped while a write waits
+                              in the core's synchronizer, ring resets in each of
+                              the five ``clk`` cycles after a carrier write's
+                              end nibble with ``clk`` running and in cycles 2
+                              and 3 with ``clk`` stopped, CONTROL read after a
+                              ring reset
 ==============  ============  ===================================================
 
 The ``handshake`` run uses a slow ``clk`` on purpose. At 7.5 ns a write's
@@ -216,6 +238,32 @@ nibbles. Every reset synchronizer is bypassed in this mode, so a reset of
 the core with ``clk`` stopped reaches the core with no edge of ``clk`` in
 between. Before that reset the testbench writes a carrier into every word of
 lane 1 bank 0, so a word that the clearing misses shows on ``dac_carrier``.
+The four core resets stop ``clk`` 4, 9, 13 and 22 cycles after a strobe. At 9
+the frame before has loaded its sums at e41 and not yet its DAC words, so a
+``dac_strobe`` left over from before the reset would show after it.
+
+In this mode the node samples each nibble at the ``clk`` edge 10 ns before
+the testbench's ring edge. A write's request can leave the node one edge after
+the end nibble and takes one edge in each stage of the core's synchronizer,
+so the core can take the write at the fourth edge at the earliest, which is
+the first edge of the write's window. The specification has a ring reset in
+test mode clear a request that the core has not taken, so the reference
+drops the write unless the core can have taken it before the reset, or before
+``clk`` stopped. The run resets the ring in the low phase of each of the
+cycles 1 to 5 after a write's end nibble with ``clk`` running, and in cycles 2
+and 3 with ``clk`` stopped from just before the reset to just after its
+release. In cycle 2 the request sits in the synchronizer's first stage and in
+cycle 3 in its second. Each write changes one channel's carrier amplitude by
+0x1F00, and the other channels carry small amplitudes, so ``dac_carrier``
+never saturates and shows a write that lands. The run fails if a write lands
+in cycles 1 to 3. On the release RTL the writes of cycles 1 to 3 were lost
+and those of cycles 4 and 5 landed, which places the core's take at the
+fourth edge, as assumed above.
+
+Two core resets with ``clk`` stopped in cycles 2 and 3 check the same for the
+core's reset. The write does not appear after the clearing, and the next
+STATUS write and channel write are taken, not refused, so no request or
+acknowledge is left in the handshake.
 
 Design review findings
 ----------------------
@@ -270,12 +318,13 @@ The testbench checks only what the ports show. It does not check
 wins over a clear in the same cycle (the ring cannot place a clear on a given
 cycle), or the shift mode. ``scan_en`` is held at 0 in every run, and
 ``test_mode`` is 1 only in ``capture``. The bounds of the table above are
-those of ``func``. In ``capture`` the core leaves reset two cycles earlier,
-so that run sends no strobe and no write in the first 30 cycles after a
-reset. Frames with a command other than read or write are checked like any
-other frame, with the hop and check adjusted. The chains are shifted by the
-scan shift simulation below, on the netlist. A bound in the table above that
-is wider than the design needs makes the check weaker near it, not wrong.
+those of ``func``, apart from the ring reset in ``capture``. In ``capture``
+the core leaves reset two cycles earlier, so that run sends no strobe and no
+write in the first 30 cycles after a reset. Frames with a command other than
+read or write are checked like any other frame, with the hop and check
+adjusted. The chains are shifted by the scan shift simulation below, on the
+netlist. A bound in the table above that is wider than the design needs makes
+the check weaker near it, not wrong.
 
 Checks beside the testbench
 ---------------------------
@@ -317,13 +366,15 @@ Check                       What it holds                                       
                             ``CROSS_LIMIT`` it fails above it (a report in the  placed database of
                             sign-off run)                                       ``9e7aac1``, a missing
                                                                                 database
-``check_views.py``          the hand-off LEF, netlists and Liberty files agree  the five bad copies of
-                            on pins, directions and bus ranges, supplies are    ``make check-views-fault``
-                            ``pg_pin`` groups, the LEF's size is the die's,     (a pin removed, a
-                            pins lie on the die edge and use Metal2, Metal3     direction flipped, a bus
-                            and TopMetal1 only                                  narrowed, the size
-                                                                                changed, a plain supply
-                                                                                pin)
+``check_views.py``          the hand-off LEF, netlists and nine Liberty files   the seven bad copies of
+                            agree on pins, directions and bus ranges, supplies  ``make check-views-fault``
+                            are ``pg_pin`` groups, the LEF's size is the die's  (a pin removed, a
+                            and the Liberty area, pins lie on the die edge and  direction flipped, a bus
+                            use Metal2, Metal3 and TopMetal1 only, each mode's  narrowed, the size
+                            views carry its clocks, periods and held pins       changed, a plain supply
+                                                                                pin, a func view in
+                                                                                place of a shift view,
+                                                                                a wrong area)
 ``handoff_summary.py``      the hand-off reports' worst slacks and clock        a sign-off report of
                             arrivals agree with the sign-off command's on the   another database, a
                             same database within 5 ps                           report with one slack
@@ -371,29 +422,47 @@ chip-level timing run with the Liberty views.
 Surviving mutants
 -----------------
 
-The sign-off tool's mutants that no run catches are listed below with the
-draw that contains them (default draw, and ``--seed 2``). The default draw is
-that of the bench run of the RTL with the lane sums (``966e3ad``): 29 of 30
-caught and 19 of 20 control mutants caught, with survivors 13 and 112. The
-``--seed 2`` draw was taken on the frozen RTL before the stream FIFO's head
-register and the lane sums, and its survivors there were not drawn again;
-``u_comb.pair_valid`` no longer exists. For each, the reasoning after the table
-shows why no port can show it under the inputs that the specification allows,
-or why the specification allows both outcomes. No proof was run.
+The sign-off tool draws its mutants from the text of the RTL, so a draw stays
+the same while the RTL does. Both draws were run on the release RTL with this
+testbench, from a clean clone, each with a folder of its own as ``DIR``::
 
-=====  =======  ================================================================
-Draw   Number   Mutant
-=====  =======  ================================================================
-1      13       ``u_config.u_request_sync.sync_stage1`` is never reset
-1      112      ``u_lane0.u_sum.sum_slot[3]`` stuck at 1
-2      7        ``test_mode`` stuck at 0 as the condition in ``core_link_rst_n``
-2      8        ``u_lane0.u_synth_sine.s2_negate`` is never reset
-2      11       ``u_core_ring_reset.sync_stage2`` stuck at 1
-2      12       test enable of ``u_lane1.u_gate_s3`` stuck at 1
-2      90       ``u_comb.pair_valid`` is never reset (RTL before the lane sums)
-2      96       ``u_lane0.rd_dump`` is never reset
-2      106      ``u_config.acknowledge`` is never reset
-=====  =======  ================================================================
+    signoff run signoff/cnp.toml --only bench,coverage,mutants -j 4 --out DIR
+    signoff run signoff/cnp.toml --only mutants --seed 2 -j 4 --out DIR
+
+=========  ===============  ===============  ==================
+Draw       All mutants      Control          Survivors
+=========  ===============  ===============  ==================
+default    30 of 30 caught  19 of 20 caught  112
+seed 2     29 of 30 caught  18 of 20 caught  12, 107, 110
+=========  ===============  ===============  ==================
+
+In the first run all twelve testbench runs passed, and the runs together
+covered 100 % of the lines (626) and of the branches (228). With the
+testbench of the release, the default draw caught 29 of 30 in the release run
+(survivor 13), and the ``--seed 2`` draw, run on the same RTL, 27 of 30 and 18
+of 20 (survivors 6, 8, 12, 107 and 110). The ring resets of the ``capture``
+run now catch 13 (``u_config.u_request_sync.sync_stage1`` never reset) and 8
+(``test_mode`` stuck at 0 as the condition in ``core_link_rst_n``), and its
+core reset 9 cycles into a frame catches 6 (``u_comb.total_full`` never reset).
+The tool set aside mutants 9, 13 and 97 of the ``--seed 2`` draw (``s2_negate``
+and ``rd_dump`` without reset, and a clock gate's test enable stuck at 1),
+because they show only in scan mode, and drew others in their place. The
+earlier ``--seed 2`` draw was taken on the RTL before the stream FIFO's head
+register and the lane sums, and its numbers do not carry over.
+
+The survivors are listed below. For each, the reasoning after the table shows
+why no port can show it under the inputs that the specification allows. No
+proof was run.
+
+=======  =======  ==============================================================
+Draw     Number   Mutant
+=======  =======  ==============================================================
+default  112      ``u_lane0.u_sum.sum_slot[3]`` stuck at 1
+seed 2   12       ``u_core_ring_reset.sync_stage2`` stuck at 1
+seed 2   107      ``write_taken`` stuck at 0 in the ``~write_taken`` term of
+                  ``u_lane0.write_pending``
+seed 2   110      ``u_lane0.write_pending`` is never reset
+=======  =======  ==============================================================
 
 A lane's slot count
   With bit 3 of lane 0's ``sum_slot`` stuck at 1 the count reads 8 to 15 and
@@ -404,36 +473,6 @@ A lane's slot count
   No port changes. The mutated netlist carries no assertion, so an RTL
   assertion would not catch it either.
 
-Registers on a lane's gated clocks
-  ``s2_negate`` loads on the S2 clock gate and is read only by the table's
-  output register on the S3 gate. ``rd_dump`` loads on the RD gate and is
-  read only by ``s1_dump`` on the S1 gate. With ``scan_en`` at 0 the later
-  gate opens at an edge only when its valid bit is high, and that bit (which
-  is reset) rises only at an edge at which the earlier gate was open. Every
-  load of the reader therefore follows a load of the register since the last
-  reset, so its reset value is never read. Only ``scan_en`` = 1 opens a gate
-  on its own. That is the ``shift`` mode, in which the netlist's flip-flops
-  form scan chains that the RTL does not have, so no run applies it.
-
-  With the test enable of the S3 gate stuck at 1, S3 also loads in cycles
-  without a slot. S2 and the ADC copy load only in cycles that are followed
-  by an S3 load of the design, so such an extra load takes the values that
-  S3 already holds, or values that S4 does not read before S3 loads again.
-
-Ungated registers cleared by the clock
-  ``u_comb.pair_valid`` and ``u_config.acknowledge`` load at every ``clk``
-  edge, from a register that the same reset clears. Without their own reset
-  they are 0 after the first edge of a reset. In ``func`` the core leaves
-  reset two edges after ``rst_n`` rises, so they are 0 by then. In
-  ``capture`` a reset with ``clk`` stopped can leave either at 1 for the
-  first edge after it. A stale ``pair_valid`` adds zero terms (the term
-  registers are reset) and moves ``sum_slot`` to 1, which slot 0 of the
-  next frame reloads before ``dac_strobe`` can follow. A stale
-  ``acknowledge`` falls at that first edge, and the node sees it for two
-  edges. After a core reset a write in those edges is refused either way,
-  because the core still clears, and after a ring reset the node has 14
-  idle nibbles to see before it can take a write.
-
 Link reset of the write handshake
   A ring reset clears ``request`` at once. The core side needs no reset of
   its own for that, because ``request_sync`` and ``acknowledge`` follow the
@@ -441,30 +480,31 @@ Link reset of the write handshake
   the 14 idle nibbles after which it can raise ``request`` again. With the
   core's copy of the ring reset stuck inactive, a request already in the
   core's synchronizer is still taken, as in the design, whose two-edge delay
-  exists for that. With ``clk`` stopped the design's delayed reset does not
-  act either. So ``u_core_ring_reset.sync_stage2`` stuck at 1 changes no
-  port.
+  exists for that. In ``capture`` the copy is bypassed to the pin. So
+  ``u_core_ring_reset.sync_stage2`` stuck at 1 changes no port.
 
-  Without the reset of the request synchronizer's first stage, the stage
-  keeps sampling ``request`` during the core side's link reset, while the
-  second stage and the acknowledge stay cleared. It differs from the design
-  only at the first edge after that reset ends. In ``func`` a core reset
-  clears ``request`` at once, and the node can raise it again only after its
-  own reset synchronizer has released, at least one ``ring_clk`` period
-  after ``rst_n`` rises. The core's link reset ends four ``clk`` edges after
-  ``rst_n`` rises, 30 ns at 7.5 ns, so before that. At a slower ``clk`` the
-  mutant can see the request one edge early, while the core still clears,
-  so the write is refused either way, one ``clk`` period earlier. After a
-  ring reset the node raises no request before it has seen 14 idle nibbles,
-  long after the core's link reset has ended.
+  In ``capture`` the design also bypasses the two-edge delay, so a ring reset
+  loses a request that sits in the core's synchronizer, as the specification
+  states. A first stage without reset delivers the request when ``clk`` is
+  stopped during the reset, and ``test_mode`` stuck at 0 keeps the delay and
+  delivers it with ``clk`` running. The ``capture`` run's ring resets in
+  cycles 2 and 3 after the end nibble catch both, each of the two cycles on
+  its own.
 
-  In ``capture`` every reset reaches the link at its pin, and the design
-  also bypasses the two-edge delay of the ring reset into the core. A ring
-  reset then loses a request that sits in the core's synchronizer. Both
-  mutants of this group can deliver it instead: the first stage's lost reset
-  when ``clk`` is stopped during the reset, and ``test_mode`` stuck at 0,
-  which keeps the delay. In ``capture`` the specification has the request
-  cleared, and these mutants deliver it. The testbench accepts both outcomes
-  of a ring reset near a handshake in every mode, so it cannot tell them
-  apart, and this is a known weakness of the testbench. Both mutants otherwise move the handshake by one or two
-  ``clk`` edges, inside the timing that the specification gives.
+A lane's copy of the pending write
+  With ``write_taken`` stuck at 0 in lane 0's copy, the copy stays set for one
+  edge after the lane has taken the write, until the returned ``cfg_taken``
+  clears it. After a merge the next slot belongs to another channel and the
+  pipeline is busy, so the copy does nothing. After a direct write the lane
+  writes the same value into the same field once more, or nothing when a
+  frame starts, and returns ``cfg_taken`` a second time. The core's slot is
+  already free by then, and a write that arrives at that edge is still
+  loaded, because loading wins over the clear.
+
+  Without its reset the copy keeps its value through a core reset only when
+  ``clk`` is stopped, because otherwise it loads the cleared ``cfg_pending``
+  at the first edge. In ``capture`` it can then stay at 1 for the first edge
+  after the reset. The copy's channel, field and value are reset, so the lane
+  can at most write zero into the increment of channel 0, which the clearing
+  that follows writes anyway, and its extra ``cfg_taken`` clears a slot that
+  is already clear. No port changes for either mutant.

@@ -33,6 +33,7 @@ module cnp_tb;
   // The capture run stops the core clock around a reset. The bench keeps counting edges of clk
   // meanwhile, so its time base does not move.
   logic        clock_run = 1;
+  longint      clock_stop_ps = 0;
   wire         core_clk = clk & clock_run;
 
   cnp dut (
@@ -346,7 +347,8 @@ module cnp_tb;
     r.landed[write.number] = 1;
     if (trace) $display("trace: write %0d of %h = %h reaches the core at edge %0d (%s)", write.number, write.address, write.data, tick, r.story);
     if (write.address < 12'h100) begin
-      if (r.pending) begin
+      // a slot that a lane takes at this very edge is still held
+      if (r.pending || r.released_at > tick) begin
         if (trace) $display("trace: write %0d dropped, %h still pending", write.number, r.pending_address);
         status_set(r, CONFIG_OVERRUN, time_ps);
       end
@@ -433,7 +435,9 @@ module cnp_tb;
         end
 
         // merge the pending write at its channel's write-back
-        if (r.pending && r.pending_since < tick) begin
+        // The lane acts on its own copy, loaded one edge after the write became pending, and
+        // the core frees the slot one edge after the lane has taken the write.
+        if (r.pending && r.pending_since + 1 < tick) begin
           for (int f = frame_list.size() - 1; f >= 0 && frame_list[f].e0 >= tick - 45; f--) begin
             longint slot = tick - 8 - frame_list[f].e0;
             if (tick >= frame_list[f].cancel_edge || slot < 0 || slot > 31) continue;
@@ -443,25 +447,25 @@ module cnp_tb;
                 writes_over_nulling++;
               r.write_channel(r.pending_address, r.pending_data);
               r.pending = 0;
-              r.released_at = tick;
+              r.released_at = tick + 1;
             end
           end
         end
 
         // write directly when no frame is in flight
-        if (r.pending && r.pending_since < tick && !old_flight(tick)) begin
+        if (r.pending && r.pending_since + 1 < tick && !old_flight(tick)) begin
           if (start_near(tick)) begin
             Reference other = r.copy($sformatf("direct write at edge %0d", tick));
             other.write_channel(other.pending_address, other.pending_data);
             other.pending = 0;
-            other.released_at = tick;
+            other.released_at = tick + 1;
             group.push_back(other);
             forked = 1;
           end else begin
             if (trace) $display("trace: edge %0d writes %h = %h directly (%s)", tick, r.pending_address, r.pending_data, r.story);
             r.write_channel(r.pending_address, r.pending_data);
             r.pending = 0;
-            r.released_at = tick;
+            r.released_at = tick + 1;
           end
         end
 
@@ -566,11 +570,40 @@ module cnp_tb;
   // ring reset: write_refused clears, the CONTROL copy stays, and a write on its way may be lost
   task automatic ring_reset_outcomes(longint time_ps);
     Reference next[$];
+    // In test mode the reset reaches the core's side of the handshake at its pin, so a write
+    // that the core has not taken by the reset is lost. With clk stopped, the last edge is the
+    // one before the stop.
+    longint cut = last_edge_by(clock_run ? time_ps : clock_stop_ps);
     foreach (outcomes[i]) begin
       Reference r = outcomes[i];
       if (r.item_now(WRITE_REFUSED) != 0) r.set_item(WRITE_REFUSED, 0, time_ps, time_ps);
       r.busy_min_ps = time_ps;
       r.busy_max_ps = time_ps;
+      if (test_mode) begin
+        Reference group[$];
+        transit_t ahead[$] = r.transit;
+        r.transit = {};
+        group.push_back(r);
+        foreach (ahead[k]) begin
+          int members = group.size();
+          for (int j = 0; j < members; j++) begin
+            Reference member = group[j];
+            transit_t write = ahead[k];
+            if (write.first <= cut && cut > engine_edge) begin
+              Reference other = member.copy($sformatf("write %0d lost in ring reset before the core took it", write.number));
+              other.landed[write.number] = 0;
+              group.push_back(other);
+              if (write.last > cut) write.last = cut;
+              member.transit.push_back(write);
+            end else begin
+              if (trace) $display("trace: write %0d lost in ring reset, the core cannot have taken it by edge %0d", write.number, cut);
+              member.landed[write.number] = 0;
+            end
+          end
+        end
+        foreach (group[j]) next.push_back(group[j]);
+        continue;
+      end
       if (r.transit.size() > 0 && time_ps - r.transit[r.transit.size() - 1].decided_ps <= 3 * RING_PS + 4 * period_ps) begin
         Reference other = r.copy($sformatf("write %0d lost in ring reset", r.transit[r.transit.size() - 1].number));
         other.landed[other.transit[other.transit.size() - 1].number] = 0;
@@ -1925,6 +1958,7 @@ module cnp_tb;
   task automatic stop_core_clock();
     @(negedge clk);
     clock_run = 0;
+    clock_stop_ps = now_ps();
   endtask
 
   task automatic start_core_clock();
@@ -1932,8 +1966,90 @@ module cnp_tb;
     clock_run = 1;
   endtask
 
+  // Reset a number of clk edges after the node sampled a write's end nibble. In capture the
+  // node runs on clk and samples at the last clk edge before the bench's ring edge. Its request
+  // leaves one edge later at the earliest and then takes one edge in each synchronizer stage,
+  // so no edge before the first of the write's window can take it.
+  task automatic reset_after_write(bit ring, bit stopped, int edges, logic [11:0] address, logic [23:0] data,
+                                   output int number, output bit too_early);
+    longint start;
+    longint sample_edge;
+    ring_write(address, data);
+    @(write_decided);
+    number = write_count - 1;
+    sample_edge = last_edge_by(last_decision_ps);
+    too_early = sample_edge + edges < first_edge_from(last_decision_ps + RING_PS + 2 * period_ps);
+
+    // reset in the low phase after the edge, with clk stopped first where asked
+    wait_until_ps(core_time(sample_edge + edges) + 1000);
+    if (stopped) stop_core_clock();
+    else @(negedge clk);
+    #2;
+    start = now_ps();
+    if (ring) ring_reset_assert();
+    else core_reset_assert();
+    wait_until_ps(start + 8 * RING_PS);
+    if (ring) ring_reset_release();
+    else core_reset_release();
+    if (stopped) start_core_clock();
+  endtask
+
+  // a ring reset that meets a carrier write in the core's synchronizer or just after it
+  task automatic ring_reset_near_take(int channel, int edges, bit stopped);
+    int number;
+    bit too_early;
+    bit landed;
+    string result;
+    logic [15:0] amplitude;
+    settle_outcomes(8);
+    amplitude = outcomes[0].carrier[channel] ^ 16'h1F00;
+    if (stopped) quiet_core();
+    reset_after_write(1, stopped, edges, 12'h040 + 12'(channel), 24'(amplitude), number, too_early);
+    wait_ring_edges(18);
+    frames_on();
+    wait_edges(32 * 4);
+    settle_outcomes(8);
+
+    // Check the write itself too, so that the run also fails if the reference kept it by mistake.
+    foreach (outcomes[i]) begin
+      landed = outcomes[i].landed.exists(number) && outcomes[i].landed[number];
+      if (too_early && landed)
+        fail($sformatf("write %0d landed, but the ring reset came in clk cycle %0d after its end nibble, before the core could take it", number, edges));
+    end
+    landed = outcomes[0].landed.exists(number) && outcomes[0].landed[number];
+    if (outcomes.size() > 1) result = "still open";
+    else if (landed) result = "landed";
+    else if (too_early) result = "lost, as required";
+    else result = "lost";
+    $display("core edge %0d: ring reset in clk cycle %0d after the end nibble, clk %s: write %0d %s", core_edge, edges,
+             stopped ? "stopped" : "running", number, result);
+  endtask
+
+  // a core reset with clk stopped that meets a write in the core's synchronizer
+  task automatic core_reset_near_take(int channel, int edges);
+    int number;
+    bit too_early;
+    quiet_core();
+    reset_after_write(0, 1, edges, 12'h040 + 12'(channel), 24'h00FFFF, number, too_early);
+    $display("core edge %0d: core reset with clk stopped in clk cycle %0d after the end nibble of write %0d", core_edge, edges, number);
+    wait_edges(30);
+    frames_on();
+    wait_edges(32 * 4);
+
+    // the handshake is idle again: the next writes are taken, not refused
+    clear_status();
+    wait_edges(32);
+    ring_write(12'h040 + 12'(channel), 24'h001000);
+    write_settle();
+    wait_edges(32 * 3);
+    ring_read(12'h101);
+    ring_quiet();
+  endtask
+
   // capture mode: test_mode high, so the ring node runs on clk and every reset reaches its pin
   task automatic run_capture();
+    int stop_offset[4] = '{4, 13, 22, 9};
+    int target;
     adc_bits = 13;
     ring_gap = 8;
     wait_edges(30);
@@ -1951,9 +2067,11 @@ module cnp_tb;
     wait_edges(32 * 6);
     read_registers();
 
-    for (int round = 0; round < 3; round++) begin
+    // Stop 4, 13 and 22 cycles into a frame, and 9 cycles in, where the frame before has
+    // loaded its sums but not yet its DAC words.
+    foreach (stop_offset[round]) begin
       $display("core edge %0d: core reset with the clock stopped, frame in flight", core_edge);
-      wait_until_ps(core_time(last_accepted + 32 + 4 + 9 * round) - 3000);
+      wait_until_ps(core_time(last_accepted + 32 + stop_offset[round]) - 3000);
       frames_off();
       stop_core_clock();
       core_reset_assert();
@@ -1967,6 +2085,21 @@ module cnp_tb;
       wait_edges(32 * 4);
       read_registers();
     end
+
+    // Resets in test mode clear a request in the core's synchronizer, so these writes never land.
+    for (int edges = 2; edges <= 3; edges++) core_reset_near_take(random_below(64), edges);
+
+    $display("core edge %0d: ring resets around the core's take of a carrier write", core_edge);
+    target = random_below(64);
+    configure(3, 0);
+    ring_write(12'(target), 24'(random_word() | 1));
+    ring_write(12'h040 + 12'(target), 24'h002400);
+    write_settle();
+    frames_on();
+    wait_edges(32 * 2);
+    for (int edges = 1; edges <= 5; edges++) ring_reset_near_take(target, edges, 0);
+    for (int edges = 2; edges <= 3; edges++) ring_reset_near_take(target, edges, 1);
+    read_registers();
 
     $display("core edge %0d: writes and reads with frames running", core_edge);
     for (int n = 0; n < 8; n++) begin

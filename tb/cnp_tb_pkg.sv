@@ -291,7 +291,8 @@ package cnp_tb_pkg;
         if (overflow[c] != other.overflow[c]) return 0;
       end
       if (control != other.control || pending != other.pending) return 0;
-      if (pending && (pending_address != other.pending_address || pending_data != other.pending_data)) return 0;
+      // Twins whose write became pending at different edges may merge it in different frames.
+      if (pending && (pending_address != other.pending_address || pending_data != other.pending_data || pending_since != other.pending_since)) return 0;
       if (transit.size() != other.transit.size()) return 0;
       foreach (transit[i]) if (transit[i].number != other.transit[i].number) return 0;
       if (busy_min_ps != other.busy_min_ps || busy_max_ps != other.busy_max_ps) return 0;
