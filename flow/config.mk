@@ -102,7 +102,7 @@ export POST_DETAIL_PLACE_TCL = $(CNP_FLOW_DIR)/detail_place_hooks.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
-# The estimates read up to 0.46 ns optimistic against sign-off on the long coupled nets of
-# an earlier database, and up to 0.24 ns on release 1.0 (specification, Sizes and margins).
+# The estimates still read up to 0.46 ns optimistic against sign-off on long coupled nets
+# (doc/spec.rst, sizes and margins).
 export SETUP_SLACK_MARGIN = 0.46
 export TNS_END_PERCENT = 100

@@ -51,5 +51,9 @@ source $::env(CNP_FLOW_DIR)/clock_arrivals.tcl
 file mkdir $::env(REPORT_DIR)
 set ::cnp_report_file $::env(REPORT_DIR)/tree_timing_${::MODE}_$corner.rpt
 set ::cnp_report_corners $corner
-set ::cnp_report_parasitics $parasitics
 source $::env(CNP_FLOW_DIR)/report_tree_timing.tcl
+
+# Name the parasitics at the end of the report.
+set report [open $::cnp_report_file a]
+puts $report "\nParasitics: $parasitics"
+close $report
