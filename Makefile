@@ -29,7 +29,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(su
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
   lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE \
-  handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown
+  drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown
 all: place
 
 # the checks that continuous integration runs
@@ -148,6 +148,17 @@ eco: $(ECO_RESULTS)/6_final.gds
 # runs/signoff.csv)
 signoff: $(ECO_RESULTS)/6_final.gds
 	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record)
+
+# the kit's whole DRC deck, extra rules included, on the ECO's layout; make signoff leaves
+# the extra rules out for its run time
+DRC_FULL := $(CURDIR)/build/signoff/cnp-drc-full
+drc-full: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $(DRC_FULL))
+	signoff run signoff/cnp-drc-full.toml -D variant=$(ECO_VARIANT) --only drc -j $(NUM_CORES) --out $(DRC_FULL) \
+	  > $(DRC_FULL).log 2>&1; status=$$?; cat $(DRC_FULL).log; test $$status -eq 0
+	grep -qE '^PASS +drc ' $(DRC_FULL).log
+	python3 flow/drc_rule_counts.py $(DRC_FULL)/drc > $(DRC_FULL).rules.txt
+	head -n 12 $(DRC_FULL).rules.txt
 
 # hand-off views of the ECO's layout, rebuilt whole into build/handoff after make signoff
 HANDOFF := $(CURDIR)/build/handoff

@@ -1,0 +1,56 @@
+Whole DRC deck
+==============
+
+The kit's extra DRC rules had not run on the block before release 1.0.1, because
+``make signoff`` leaves them out for its run time, as the sign-off command does at a
+release of over 10,000 cells. This run checked the GDS of release 1.0 (the ECO's
+``6_final.gds`` of the clean-checkout run of ``10685cb``, database sha256 ``d58ff554…``)
+against the kit's main and extra rules together::
+
+  signoff run signoff/cnp-drc-full.toml --only drc -j 12 -v --out DIR
+
+``make drc-full`` runs the same command on the ECO's layout of the build folder, into
+``build/signoff/cnp-drc-full``, and writes the rule counts beside it.
+
+Result
+------
+
+::
+
+  PASS  drc          3 of 3 items passed, 5228 s
+          pass gds/wires: 0 shapes of the database are missing from the GDS
+          pass gds/cells: 0 cells differ between the GDS and the database
+          pass deck: ran 862 KLayout rules; markers in .../drc
+          note: density was not checked
+  figures: drc_violations=0
+
+The command split the extra deck into six parts and ran them beside the main deck, one
+KLayout process each. The latch-up rules set the run time:
+
+==========  =====  =======  ========
+Report      Rules  Markers  Time (s)
+==========  =====  =======  ========
+front       41     0        352
+back        540    0        351
+wells       9      0        215
+extra0      179    0        4,371
+extra1      1      0        677
+extra2      1      0        883
+extra3      1      0        723
+extra4      2      0        5,063
+extra5      88     0        389
+==========  =====  =======  ========
+
+``extra4`` holds LU.c and LU.c1, ``extra1`` to ``extra3`` LU.a, LU.d and LU.d1, and
+``extra5`` the slot, enclosure, area and fill-shape rules of the metals. Every rule of
+every report, with its marker count, is in ``drc-full-rules.txt``, written by
+``flow/drc_rule_counts.py`` from the run's reports. No rule has a marker, so nothing in the
+layout was changed.
+
+Not checked
+-----------
+
+The density rules were not run (``[decks] density`` is off). The GDS has filler cells but
+no metal or active fill, so the density of every layer is the chip's to meet once it fills
+the block, as the integration notes state. The macros are the kit's and were checked as
+black boxes.
