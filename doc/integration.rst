@@ -494,8 +494,9 @@ give for timing-critical blocks.
 Open items
 ----------
 
-The sign-off and the project's own checks passed. The items below lie outside
-them, were measured apart from them, or passed with little margin.
+The sign-off passed, and every project check but the register clock spread on the
+sign-off parasitics. The items below lie outside them, were measured apart from them,
+missed, or passed with little margin.
 
 .. list-table::
    :header-rows: 1

@@ -354,11 +354,15 @@ Check                       What it holds                                       
                             slot, on the placed and on the final database
 ``check_top_metal2.py``     no shape on TopMetal2 in the GDS, so the chip's     a GDS with one box added
                             rule TM2.bR holds trivially
-``make report-tree``        clock insertion delay, skew and the macros' lead,   (a report; it fails only
-                            each corner in a session of its own                 when it cannot run)
+``make report-tree``        clock insertion delay, skew and the macros' lead,   another database than the
+                            each corner in a session of its own, at the final   sign-off report's, a
+                            stage on the sign-off command's SPEF of the same    missing SPEF (otherwise a
+                            database                                            report)
 ``check_tree.py``           register arrivals of ``clk`` within 0.35 ns at the  the routed database of
                             slow corner in every mode, from the tree reports    ``9e7aac1`` (0.684 ns), a
-                                                                                missing report
+                                                                                missing report; it fails
+                                                                                on the release at 0.369 ns
+                                                                                (open)
 ``scan_enable_report.tcl``  ``scan_en`` reaches every scan enable pin through   a limit of 0.1 ns, a cut
                             a tree of fanout 8 within the 50 ns shift period    tree, a missing database
                             at the slow corner
@@ -414,10 +418,17 @@ The model's tests and ``signoff run --early`` on the placed database run in CI, 
 ``make signoff``. They ran on the release candidate in a CI run on a clean checkout of ``10685cb`` (7 of
 7 steps passed).
 
-Not run on the release: a simulation with annotated delays, the testbench in ``shift``
-mode (the scan shift simulation checks the chains without timing), the ``--seed 2`` draw
-of mutants, any proof of the two surviving mutants, the kit's extra DRC rules, and a
-chip-level timing run with the Liberty views.
+Release 1.0.1 keeps the layout of release 1.0 and changes the testbench. Its sign-off run
+(``runs/release-1.0.1.rst``) is ``make signoff`` with the files of the release 1.0.1
+candidate on the build of the release 1.0 run, whose stage inputs are unchanged, so no
+stage ran again. It repeated every row of the table above with the new testbench. The
+``--seed 2`` draw of mutants ran on the release RTL with the new testbench (see below),
+and ``make drc-full`` ran the kit's main and extra DRC rules on the release GDS.
+
+Not run on either release: a simulation with annotated delays, the testbench in
+``shift`` mode (the scan shift simulation checks the chains without timing), any proof of
+the surviving mutants, the kit's density rules, and a chip-level timing run with the
+Liberty views.
 
 Surviving mutants
 -----------------

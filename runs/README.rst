@@ -40,6 +40,7 @@ lane-boundaries, rebuffered  f26db99, TB 7  grt          +0.221     0          -
 closure, before the ECO      f26db99, TB 7  sign-off     +0.593     0          +0.027     0         0      -
 closure, ECO                 80a0902, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 release                      10685cb, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
+release 1.0.1                95eb5fb, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -61,7 +62,8 @@ Records:
 - ``first-signoff.rst``: the first full flow to GDS with the ECO, and the first full
   sign-off run, by check
 - ``correlation.rst``: the flow's estimates against the sign-off parasitics, and the
-  fitted layer RC (global route of the routed database of ``9e7aac1``)
+  fitted layer RC (global route of the routed database of ``9e7aac1``), with the same
+  views on the release database and the repair margin derived again
 - ``lane-boundaries.rst``: the RTL change at the lane boundaries, the lanes' gates held
   in their channels, and the global routes of three placements
 - ``scan-chains.rst``: chains that end in the core domain, the scan enable tree and the
@@ -71,6 +73,10 @@ Records:
   database exactly, and the release bars
 - ``handoff.rst``: the hand-off views of the release build, their timing against
   sign-off, the view check and the register placement script on a bad list
+- ``drc-full.rst``: the kit's main and extra DRC rules on the release GDS, with every
+  rule's marker count in ``drc-full-rules.txt``
+- ``release-1.0.1.rst``: the release 1.0.1 runs on the release build, what changed since
+  release 1.0, and the spread on the sign-off parasitics
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
 RC. ``routed.png`` shows the ECO's routed database of the closure run, which the release run

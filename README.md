@@ -14,9 +14,12 @@ The picture is the routed layout after the ECO: the eight macros in four rows, e
 cells in its channel between them, the shared units in the east strip and the east end of
 lane 0's channel, and the Metal5 and TopMetal1 straps.
 
-The block is signed off and released as **release 1.0**. Its figures come from one
-`make signoff` run on a clean checkout of the release candidate, commit 10685cb,
-recorded in `runs/release.rst` and `runs/signoff.csv`:
+The block is signed off and released as **release 1.0.1**. Its layout is that of release
+1.0, and the layout figures come from one `make signoff` run on a clean checkout of the
+release 1.0 candidate, commit 10685cb (`runs/release.rst`, `runs/signoff.csv`). The
+testbench, mutant, spread, hand-off and whole-deck DRC figures come from the release 1.0.1
+runs of the candidate 95eb5fb on that build (`runs/release-1.0.1.rst`,
+`runs/drc-full.rst`), which repeated the sign-off figures exactly:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -27,12 +30,12 @@ recorded in `runs/release.rst` and `runs/signoff.csv`:
 | Hold, every mode and corner | no negative slack | +0.029 ns worst (fast corner, every mode) | signoff slack |
 | Slew, load, fanout | Liberty's and the SDC's | no pin over (antenna diodes aside, as the command counts them) | signoff electrical |
 | Clock-pin slew at typical | 150 ps | 89.2 ps worst | signoff clocks |
-| Register clock spread, slow corner | 0.35 ns in every mode | 0.343 ns on the flow's extraction, 0.369 ns on the sign-off parasitics | `scripts/check_tree.py`, hand-off reports |
+| Register clock spread, slow corner | 0.35 ns in every mode | **open:** 0.369 ns in every mode on the sign-off parasitics (0.343 ns on the flow's extraction) | `make report-tree`, `scripts/check_tree.py` |
 | Static IR drop | 2% per rail | 0.095% VDD, 0.077% VSS | signoff ir |
 | Power | (reported) | 24.65 mW (typical corner, `workload`) | signoff power |
-| DRC, LVS, antennas, routing | clean | pass (the kit's extra DRC rules left out) | signoff drc, lvs, antenna, routing |
+| DRC, LVS, antennas, routing | clean | pass; the kit's main and extra DRC rules together: 862 rules, 0 markers | signoff drc, lvs, antenna, routing; `make drc-full` |
 | Coverage | 90% lines and branches | 100% and 100% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 13 and 112) | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 112); `--seed 2`: 29 of 30, 18 of 20 (survivors 12, 107, 110) | signoff mutants |
 | Gate-level bench | every run | 24 of 24 (synthesized and final netlist) | signoff gatesim |
 | Scan chains | eight, balanced | 8 of 428 or 429, every chain ends in the core domain, shift passes on the final netlist | `scripts/scan_shift.sh` |
 | Scan enable | within the 50 ns shift period | 2.358 ns worst arrival, 0.917 ns worst slew, 513 buffers, fanout at most 8 | `scripts/scan_enable_report.tcl` |
@@ -40,40 +43,61 @@ recorded in `runs/release.rst` and `runs/signoff.csv`:
 | Outline and utilization | about 2:1, from 53% | ratio 1.98, 60.5% used at the end (fill aside), 2 chain hops of 250 um or more (limit 16) | `scripts/check_floorplan.tcl` |
 | Four-state reset | no unknown control output | none | `scripts/xprop_reset.sh` |
 | TopMetal2 | empty | no shape | `scripts/check_top_metal2.py` |
-| Hand-off views | consistent, timed as signed off | view check passes, 20 of 20 report figures within 5 ps of sign-off | `make handoff` |
+| Hand-off views | consistent, timed as signed off | view check 39 of 39 (Liberty in three modes at three corners), 20 of 20 report figures within 5 ps of sign-off | `make handoff` |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit that adds the release run's records (`runs/release.rst`,
-`runs/handoff.rst`) to the release candidate 10685cb, on which the run was made. It
-differs from the candidate in documents and run records only.
+Release 1.0.1 is the commit that adds the run record `runs/release-1.0.1.rst`, this section
+and the documents' account of the runs (test plan, integration notes) to the candidate
+95eb5fb, on which the runs were made. It changes no RTL and no layout. What changed since release 1.0, and why:
+
+- **Whole DRC deck.** The kit's extra DRC rules had never run on the block. `make drc-full`
+  now runs them with the main rules (`signoff/cnp-drc-full.toml`), and on the GDS of
+  release 1.0 it found no marker in 862 rules (87 minutes at 12 cores). So the layout was
+  not changed. `make signoff` still leaves the extra rules out for its run time
+  (`signoff/cnp.toml`).
+- **Capture-mode reset test.** The `capture` testbench run now checks that a ring reset,
+  or a core reset with `clk` stopped, clears a write that waits in the core's
+  synchronizer, as the specification states for test mode. It catches mutant 13 of the
+  default draw and the `test_mode` mutant of the `--seed 2` draw, which survived before.
+  The testbench's reference now also follows the specification's pending-write timing,
+  which made `capture` fail at several seeds other than the one that sign-off uses.
+- **Spread on the sign-off parasitics.** `make report-tree` at the final stage, and with
+  it the spread check of `make signoff`, reads the sign-off command's SPEF of the same
+  database, the figure that an integrator sees. The spread reads 0.369 ns there against
+  the 0.35 ns target, and `signoff/pending` lists it as open. The tree was not changed,
+  because the layout had no other reason to change.
+- **Liberty in every mode.** `make handoff` writes `func`, `shift` and `capture` views at
+  the slow, typical and fast corners, and the view check covers them.
+- **Repair margin.** The correlation ran again on the release database
+  (`runs/correlation.rst`). Its worst optimistic estimate is 0.24 ns, which the
+  specification notes for the next layout change. The release keeps 0.46 ns.
 
 The sign-off tool is the installed `signoff` command, and only its `SIGNOFF PASS` counts
-as signed off. `make signoff` ended `SIGNOFF PASS` (28 checks passed, none open) with every
-own check passing (8 of 8), and `signoff/pending` is empty. `signoff run signoff/cnp.toml
---release` on the same build ended `SIGNOFF PASS` (29 checks passed, among them the
-recorded figures, within 2% of `runs/signoff.csv`). `make handoff` then built every view and
-report from the same database, and its view check and its comparison with the sign-off
-figures passed (`runs/handoff.rst`).
+as signed off. On the 1.0.1 candidate, `make signoff` ended `SIGNOFF PASS` (28 checks
+passed) with own checks 7 passed and 1 open (the spread), and `signoff run
+signoff/cnp.toml --release` ended `SIGNOFF PASS` (29 passed, the recorded figures among
+them). `make handoff` passed its view check (39 of 39) and its comparison with sign-off.
 
 The frozen RTL is that of e5b015d with `TABLE_BITS` 7, with two later changes whose
 reasons are in their commits: the stream FIFO's head register (6ef491b) and the lane
 boundary change (6d75302), which registers every path between a lane and the rest of the
 core. The outline is frozen at a core of 1,761.60 x 880.74 um (die 1,771.20 x 895.86 um).
 
-Open items and weak points, none of them a miss of the sign-off command or of an own
-check:
+Open items and weak points. Only the first is a miss, of an own check; none is a miss of
+the sign-off command:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Register clock spread on the sign-off parasitics | 0.369 ns at the slow corner against the 0.35 ns target | The target is measured by `make report-tree` on the flow's own extraction (0.343 ns). The sign-off parasitics carry 12% more C at the slow corner. |
-| The kit's extra DRC rules | not run | They took over an hour on the trial GDS, and the command leaves them out of a release of over 10,000 cells. |
-| Surviving mutants | 13 and 112 of the default draw | Argued unobservable from the RTL in the test plan, with no proof run. |
+| Register clock spread on the sign-off parasitics (open in `signoff/pending`) | 0.369 ns at the slow corner in every mode, against the 0.35 ns target | The tree was balanced on the flow's own extraction, where it reads 0.343 ns. The sign-off parasitics carry 12% more C at the slow corner, which delays the latest registers most. |
+| Density and fill | the kit's density rules not run | The GDS has filler cells but no metal fill, so the chip fills the block and meets density. Timing was signed off without fill. |
+| Surviving mutants | 112 of the default draw, 12, 107 and 110 of `--seed 2` | Argued unobservable at the ports in the test plan, with no proof run. |
 | Scan return into the core | no lockup latch | Its hold rests on the flow's repair and on the command's `shift` mode. |
-| Repair margin | up to 0.46 ns optimistic estimates | Measured on the routed database of 9e7aac1 only (`runs/correlation.rst`). |
+| Repair margin | 0.24 ns measured on the release, 0.46 ns used | The release was built with the margin of 9e7aac1, whose long coupled nets the lane boundary change removed. |
 | Nets between the lane channels | 125 on the placed database of f26db99 | Most run register to register (`runs/lane-boundaries.rst`). |
-| Liberty views | `func` mode only | `shift` and `capture` are handed over as SDC with the netlist and SPEF. |
+| Liberty views | no chip-level run with them | `test_mode` and `scan_en` are held by the choice of view, because Liberty has no case analysis. |
 | Port drivers, loads and test budgets | not in the locked limits | `signoff/cnp.toml` adds them from the specification. |
+| Not run | annotated-delay simulation, testbench in `shift` mode | The scan shift simulation checks the chains without timing. |
 
 The integration notes (`doc/integration.rst`) give the chip team the pins, budgets,
 protocols, power straps and these items.
@@ -99,11 +123,13 @@ outside CI:
 
     make signoff NUM_CORES=12    # RECORD=1 also renews runs/signoff.csv
     make handoff                 # the hand-off views, after make signoff
+    make drc-full NUM_CORES=12   # the kit's whole DRC deck, after make signoff
 
 It builds every stage to GDS at 6 threads, runs the ECO stage at 12 threads on the routed
 database, then `signoff run signoff/cnp.toml` on the ECO's layout and the project's own
 checks (`scripts/signoff.sh`). It fails when the command fails or an own check fails that
-`signoff/pending` does not list. The thread counts are fixed (`FLOW_THREADS`,
+`signoff/pending` does not list. The final tree report, and the spread check on it, read
+the sign-off command's parasitics of the same database. The thread counts are fixed (`FLOW_THREADS`,
 `ECO_THREADS`), because a stage repeats its result exactly only at the same count.
 
 `make handoff` rebuilds `build/handoff` from the ECO's database: GDS, abstract LEF, Liberty
@@ -113,6 +139,11 @@ chain order and the lane register placement files.
 It ends with `flow/handoff_summary.py`, which compares the reports with the sign-off report
 of the same database, and `scripts/check_views.py`. The integration notes describe the
 views.
+
+`make drc-full` runs `signoff run signoff/cnp-drc-full.toml --only drc` on the ECO's layout,
+which adds the kit's extra DRC rules to the main ones, into `build/signoff/cnp-drc-full`,
+and writes every rule's marker count beside it. It took 87 minutes at 12 cores on the
+release GDS, most of it in the latch-up rules. `make signoff` leaves the extra rules out.
 
 Other targets:
 
