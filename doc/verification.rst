@@ -419,11 +419,12 @@ The model's tests and ``signoff run --early`` on the placed database run in CI, 
 7 steps passed).
 
 Release 1.0.1 keeps the layout of release 1.0 and changes the testbench. Its sign-off run
-(``runs/release-1.0.1.rst``) is ``make signoff`` with the files of the release 1.0.1
-candidate on the build of the release 1.0 run, whose stage inputs are unchanged, so no
-stage ran again. It repeated every row of the table above with the new testbench. The
-``--seed 2`` draw of mutants ran on the release RTL with the new testbench (see below),
-and ``make drc-full`` ran the kit's main and extra DRC rules on the release GDS.
+(``runs/release-1.0.1.rst``) is one ``make signoff`` on a clean checkout of the release
+1.0.1 candidate ``687c22d`` with an empty build folder. It rebuilt every stage, gave the
+databases of release 1.0 byte for byte, and repeated every row of the table above with the
+new testbench. The ``--seed 2`` draw of mutants ran on the release RTL with the new
+testbench (see below), ``make drc-full`` ran the kit's main and extra DRC rules on the
+rebuilt GDS, and CI passed on a clean checkout of ``687c22d`` (7 of 7 steps).
 
 Not run on either release: a simulation with annotated delays, the testbench in
 ``shift`` mode (the scan shift simulation checks the chains without timing), any proof of

@@ -40,7 +40,7 @@ lane-boundaries, rebuffered  f26db99, TB 7  grt          +0.221     0          -
 closure, before the ECO      f26db99, TB 7  sign-off     +0.593     0          +0.027     0         0      -
 closure, ECO                 80a0902, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 release                      10685cb, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
-release 1.0.1                95eb5fb, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
+release 1.0.1                687c22d, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -75,7 +75,7 @@ Records:
   sign-off, the view check and the register placement script on a bad list
 - ``drc-full.rst``: the kit's main and extra DRC rules on the release GDS, with every
   rule's marker count in ``drc-full-rules.txt``
-- ``release-1.0.1.rst``: the release 1.0.1 runs on the release build, what changed since
+- ``release-1.0.1.rst``: the release 1.0.1 runs on a clean checkout, what changed since
   release 1.0, and the spread on the sign-off parasitics
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum

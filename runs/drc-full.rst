@@ -47,6 +47,31 @@ every report, with its marker count, is in ``drc-full-rules.txt``, written by
 ``flow/drc_rule_counts.py`` from the run's reports. No rule has a marker, so nothing in the
 layout was changed.
 
+The make target
+---------------
+
+``make drc-full NUM_CORES=12`` ran in the release 1.0.1 run (``release-1.0.1.rst``), on a
+clean checkout of ``687c22d`` whose ``make signoff`` had rebuilt the ECO's database with the
+same sha256 (``d58ff554…``)::
+
+  PASS  drc          3 of 3 items passed, 2658 s
+  drc_rule_counts: back: 540 rules, 0 markers
+  drc_rule_counts: extra0: 179 rules, 0 markers
+  drc_rule_counts: extra1: 1 rules, 0 markers
+  drc_rule_counts: extra2: 1 rules, 0 markers
+  drc_rule_counts: extra3: 1 rules, 0 markers
+  drc_rule_counts: extra4: 2 rules, 0 markers
+  drc_rule_counts: extra5: 88 rules, 0 markers
+  drc_rule_counts: front: 41 rules, 0 markers
+  drc_rule_counts: wells: 9 rules, 0 markers
+
+Its rule list and counts are those of ``drc-full-rules.txt``, line for line (compared with
+``diff``, the header line aside). The target took 44 minutes in all. The reports' times,
+from the first and last lines of their logs, were 190 s (front), 158 s (back), 154 s
+(wells), 2,118 s (extra0), 296, 369 and 383 s (extra1 to extra3), 2,563 s (extra4) and
+224 s (extra5). The same command took twice as long in the run above, on the machine of
+that session; the cause of the difference was not measured.
+
 Not checked
 -----------
 

@@ -3,18 +3,28 @@ Release 1.0.1
 
 Release 1.0.1 keeps the layout of release 1.0. The whole DRC deck found no marker on its
 GDS (``drc-full.rst``), so no stage of the flow was changed, and every stage input hashes
-as in release 1.0. The runs below used the files of the release candidate ``95eb5fb`` on
-the build folder of the release 1.0 run (a clean checkout of ``10685cb``), copied whole.
-Make found every stage up to date and ran none of them again, so the databases are those
-of release 1.0 (ECO ``6_final.odb`` sha256 ``d58ff554…``)::
+as in release 1.0.
 
-  make signoff NUM_CORES=8 RECORD=1
+The runs below were made on a clean checkout of the release candidate ``687c22d``, in a
+fresh clone with an empty build folder on a machine whose build folders were all empty::
+
+  make signoff NUM_CORES=12 RECORD=1
   signoff run signoff/cnp.toml -D variant=base_eco --release -j 8 --out build/signoff_release
   make handoff HANDOFF_JOBS=4
   make check-views-fault
   make lane-registers-unknown
   make place-lane-registers
-  make drc-full NUM_CORES=8
+  make drc-full NUM_CORES=12
+
+``make signoff`` rebuilt every stage from the RTL, and the databases came out byte for
+byte those of release 1.0 (sha256 of ``base/3_place.odb`` ``14404235…``, ``base/6_final.odb``
+``550e0e5c…`` and the ECO's ``6_final.odb`` ``d58ff554…``, as in ``release.rst``). The
+layout figures are therefore those of the release 1.0 run, repeated.
+
+An earlier set of the same runs used the files of ``95eb5fb`` on a copy of the release 1.0
+build folder, where no stage ran again. It gave the same figures as below, except that its
+``make drc-full`` was stopped by a restart of the machine before it ended and has no
+result; the whole-deck figures come from this run and from ``drc-full.rst``.
 
 What changed since release 1.0 and why:
 
@@ -44,11 +54,15 @@ Result
   (--release) PASS  record       19 of 19 items passed
   (--release) SIGNOFF PASS cnp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-``make signoff`` took 16.5 minutes, because no stage ran, and ``--release`` 13 minutes.
-The sign-off figures are equal to those of release 1.0 (setup +0.588 ns, hold +0.029 ns,
-24.65 mW, cell area 534,749 um2, wire 1.867 m), and ``--record`` left ``runs/signoff.csv``
-as it was. The lock check is not applicable in a clone outside the project's folder; it
-passed with ``--only lock`` in the project's own checkout.
+``make signoff`` took 44 minutes, every stage included, and
+``--release`` 8 minutes. The sign-off figures are equal to those of release 1.0 (setup
++0.588 ns, hold +0.029 ns, 24.65 mW, cell area 534,749 um2, wire 1.867 m), and ``--record``
+left ``runs/signoff.csv`` as it was. The lock check is not applicable in a clone outside
+the project's folder; it passed with ``--only lock`` in the project's own checkout.
+
+``make drc-full NUM_CORES=12`` on the rebuilt GDS ended ``PASS drc 3 of 3 items passed``
+in 44 minutes (the ``drc`` check 2,658 s): 862 rules and 0 markers, with the same rules
+and counts as ``drc-full-rules.txt`` (``drc-full.rst``).
 
 The one open item is the project's own spread check. The tree of release 1.0 was balanced
 on the flow's own extraction, where the spread is 0.343 ns. The sign-off parasitics carry
@@ -77,7 +91,7 @@ the release RTL and this testbench, in a clone of its own.
 Hand-off
 --------
 
-``make handoff`` took 157 s at four jobs and wrote the nine Liberty views
+``make handoff`` took 74 s at four jobs and wrote the nine Liberty views
 (``lib/cnp_<mode>_<corner>.lib``) with the other views of release 1.0::
 
   handoff summary: PASS 0 disagreements or missing figures

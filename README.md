@@ -15,11 +15,12 @@ cells in its channel between them, the shared units in the east strip and the ea
 lane 0's channel, and the Metal5 and TopMetal1 straps.
 
 The block is signed off and released as **release 1.0.1**. Its layout is that of release
-1.0, and the layout figures come from one `make signoff` run on a clean checkout of the
-release 1.0 candidate, commit 10685cb (`runs/release.rst`, `runs/signoff.csv`). The
-testbench, mutant, spread, hand-off and whole-deck DRC figures come from the release 1.0.1
-runs of the candidate 95eb5fb on that build (`runs/release-1.0.1.rst`,
-`runs/drc-full.rst`), which repeated the sign-off figures exactly:
+1.0. Its figures come from the release 1.0.1 runs on a clean checkout of the candidate
+687c22d (`runs/release-1.0.1.rst`, `runs/drc-full.rst`): one `make signoff`, which rebuilt
+every stage from an empty build folder and gave the databases of release 1.0 byte for byte,
+`signoff run --release`, `make handoff` and `make drc-full`. The layout figures are
+therefore those of the release 1.0 run (`runs/release.rst`, `runs/signoff.csv`), repeated
+exactly:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,14 +48,15 @@ runs of the candidate 95eb5fb on that build (`runs/release-1.0.1.rst`,
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that adds the run record `runs/release-1.0.1.rst`, this section
-and the documents' account of the runs (test plan, integration notes) to the candidate
-95eb5fb, on which the runs were made. It changes no RTL and no layout. What changed since release 1.0, and why:
+Release 1.0.1 is the commit that adds the records of the release runs
+(`runs/release-1.0.1.rst`, `runs/drc-full.rst`) and this account of them to the candidate
+687c22d, on which the runs were made. It changes no RTL and no layout. What changed since
+release 1.0, and why:
 
 - **Whole DRC deck.** The kit's extra DRC rules had never run on the block. `make drc-full`
   now runs them with the main rules (`signoff/cnp-drc-full.toml`), and on the GDS of
-  release 1.0 it found no marker in 862 rules (87 minutes at 12 cores). So the layout was
-  not changed. `make signoff` still leaves the extra rules out for its run time
+  release 1.0 it found no marker in 862 rules (44 minutes at 12 cores in the release
+  run). So the layout was not changed. `make signoff` still leaves the extra rules out for its run time
   (`signoff/cnp.toml`).
 - **Capture-mode reset test.** The `capture` testbench run now checks that a ring reset,
   or a core reset with `clk` stopped, clears a write that waits in the core's
@@ -118,8 +120,8 @@ detailed placement, `signoff run --early` on the placed database, the
 floorplan and scan check and the register slot check, and ends with a line
 `ci: N passed, N failed`.
 
-The full sign-off, which took 83 minutes on a clean checkout in the release run and runs
-outside CI:
+The full sign-off, which took 44 minutes on a clean checkout in the release 1.0.1 run (83
+minutes in the release 1.0 run) and runs outside CI:
 
     make signoff NUM_CORES=12    # RECORD=1 also renews runs/signoff.csv
     make handoff                 # the hand-off views, after make signoff
@@ -142,8 +144,9 @@ views.
 
 `make drc-full` runs `signoff run signoff/cnp-drc-full.toml --only drc` on the ECO's layout,
 which adds the kit's extra DRC rules to the main ones, into `build/signoff/cnp-drc-full`,
-and writes every rule's marker count beside it. It took 87 minutes at 12 cores on the
-release GDS, most of it in the latch-up rules. `make signoff` leaves the extra rules out.
+and writes every rule's marker count beside it. It took 44 minutes at 12 cores on the
+release GDS in the release 1.0.1 run, most of it in the latch-up rules. `make signoff`
+leaves the extra rules out.
 
 Other targets:
 
@@ -168,8 +171,9 @@ Other targets:
 
 A stage runs again when the content of its inputs changes.
 
-`make ci` passed on a clean checkout of the release candidate 10685cb with `CI=true` and
-an empty home folder (7 passed, 0 failed, 14 minutes on 15 cores).
+`make ci` passed on a clean checkout of the release 1.0.1 candidate 687c22d with `CI=true`
+and an empty home folder (`bash .ci/run`: 7 passed, 0 failed, 9 minutes on 15 cores; 14
+minutes for the release 1.0 candidate 10685cb).
 
 ## Layout of the repository
 
