@@ -21,15 +21,28 @@ MACRO := RM_IHPSG13_1P_64x64_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANE_REGISTERS ?= $(CURDIR)/flow/lane_registers.txt
 
+# flow variants: base is release 1.0.1's layout; sized takes base's placement and builds the
+# sized clock tree (flow/config_sized.mk)
+ifeq ($(FLOW_VARIANT),sized)
+DESIGN_CONFIG := $(CURDIR)/flow/config_sized.mk
+PLACE_FROM := base
+CTS_VARIANT_FILES := flow/cts_hooks_sized.tcl flow/clock_gates_place.tcl flow/clock_leaves.tcl flow/clock_leaf_balance.tcl
+else
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+PLACE_FROM :=
+CTS_VARIANT_FILES :=
+endif
+
 # Hold a lock per variant, so that two makes never run the same stage at once.
-ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
   RTL_FILES="$(abspath $(RTL_FILES))" LANE_REGISTERS=$(LANE_REGISTERS)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
   lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE \
-  drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown
+  drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
+  clock-power clock-power-estimate
 all: place
 
 # the checks that continuous integration runs
@@ -52,7 +65,7 @@ HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tc
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
 HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
-  $(call config_section,clock tree)
+  $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
 HASH_route = cat flow/global_route_hooks.tcl; $(call config_section,routing)
 HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc
 
@@ -92,8 +105,21 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
 place-gp: $(RESULTS)/3_3_place_gp.odb
 
 # resizing and detailed placement
+ifeq ($(PLACE_FROM),)
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+else
+# A variant that starts from another's placement builds that one and copies its results up
+# to the placement; a file is copied only when its content differs, so that the later stages
+# rerun only then.
+PLACE_FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(PLACE_FROM)
+$(RESULTS)/3_place.odb: FORCE
+	$(MAKE) --no-print-directory place FLOW_VARIANT=$(PLACE_FROM)
+	mkdir -p $(RESULTS)
+	cd $(PLACE_FROM_RESULTS) && for file in 1_* 2_* 3_* clock_period.txt mem.json scan_chains.txt; do \
+	  cmp -s $$file $(RESULTS)/$$file || cp -p $$file $(RESULTS)/$$file || exit 1; \
+	done
+endif
 
 place: $(RESULTS)/3_place.odb
 
@@ -306,6 +332,26 @@ report-tree: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
 	    $(if $(TREE_SIGNOFF),TREE_SPEF=$(dir $(SIGNOFF_REPORT))parasitics/$$corner_name.spef) \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/report_tree.tcl || exit 1; \
 	done; done
+
+# clock network power by part, from the sign-off command's power check of the judged database
+clock-power: | $(MACRO_LIBS)
+	python3 flow/judged_database.py $(SIGNOFF_REPORT) $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(REPORTS)
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_TABLE=$(REPORTS)/clock_network.tsv \
+	  openroad -no_init -exit flow/clock_network.tcl > $(REPORTS)/clock_network.log 2>&1 \
+	  || { tail -20 $(REPORTS)/clock_network.log; exit 1; }
+	python3 scripts/clock_power.py $(REPORTS)/clock_network.tsv $(dir $(SIGNOFF_REPORT))power \
+	  $(dir $(SIGNOFF_REPORT))parasitics/$(corner_typ).spef $(dir $(SIGNOFF_REPORT))layout/final.def \
+	  $(REPORTS)/clock_power.rst
+	cat $(REPORTS)/clock_power.rst
+
+# power estimate of the tree stage (TREE_STAGE=4_cts) or the global route (5_1_grt), with the
+# switching activity of the sign-off run in build/signoff
+clock-power-estimate: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
+	ESTIMATE_ODB=$< ACTIVITY=$(dir $(SIGNOFF_REPORT))activity/activity.tcl MACRO_LIB_DIR=$(WORK_HOME)/kit \
+	  FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
+	  GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/clock_power_estimate.tcl
 
 # constraints and taps before routing
 early: $(RESULTS)/3_place.odb

@@ -539,6 +539,55 @@ between the macro columns, and one beside each ``A_CLK`` pin. Delay cells ahead 
 branch bring its lead under 0.95 ns, and hold repair makes up any hold that the lead
 leaves. ``ring_clk`` drives the ring node's 121 flip-flops in the east strip.
 
+Sized clock tree
+~~~~~~~~~~~~~~~~
+
+Release 1.0.1 spends 9.79 mW of its 24.65 mW in the clock network (sign-off power check,
+typical corner, ``workload``). The clock power run record splits it: the tree builder's
+1,116 buffers, every one a ``sg13g2_buf_16`` (17 fF of input), take 8.13 mW, of which
+5.24 mW is their own internal power; their nets carry 161 mm of wire and 26.1 pF. The
+leaf clusters hold five sinks on average, not eight, because the lane registers sit in
+rows at a pitch of 11.24 um, so that eight neighbours span 78.7 um and a 60 um cluster
+takes five or six of them. The post-tree balance cells (134 ``sg13g2_buf_4`` and 21
+delay cells, 0.84 mW) sit ahead of the clock gates and switch at the full clock rate.
+
+The sized tree (flow variant ``sized``, ``flow/config_sized.mk``) keeps the floorplan,
+the placement and the planned trunk, and sizes the rest for its loads. Targets: at most
+6.5 mW in the clock group and 22.0 mW in all, a register clock spread of at most
+0.35 ns at the slow corner in every mode on the sign-off parasitics, a macro lead of 0.8
+to 1.0 ns at the slow corner, and at most 150 ps of slew at every clock pin at the
+typical corner, the macros' included.
+
+=================  ==========================================================================
+Part               Plan
+=================  ==========================================================================
+Trunk              Root, spine and channel taps as released (``sg13g2_buf_16``): each drives
+                   a few hundred micrometres of wire, and together they take 0.24 mW.
+Leaves             Clusters of at most 8 sinks (the kit's fanout limit) and at most 90 um
+                   across, so that eight neighbouring slots of a register row share a leaf.
+                   A ``sg13g2_buf_4`` drives each: 8 clock pins of 2.94 fF and about 90 um
+                   of wire at 0.16 fF/um (the release's leaf nets: 14.7 pF on 91 mm) make
+                   about 40 fF, which it drives well under 150 ps at the typical corner.
+Branches           The tree builder's levels above the leaves and its roots behind the
+                   clock gates: ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. A level drives
+                   two to four buffer inputs of 3.7 fF and up to 100 um of wire, 20 to
+                   40 fF; the root buffer (``sg13g2_buf_8``) takes the whole tree off the
+                   clock gate's output.
+Balance cells      Delay cells for the coarse steps and ``sg13g2_buf_2`` for the fine ones.
+Macro branch       Sized for the lead: the branch is tried from the release's buffers
+                   towards smaller ones (root, row, pin), and the first set that brings the
+                   lead under 0.95 ns stays. Delay cells follow only if none does.
+Repair margin      0.24 ns, the worst optimistic error of the estimate on the 200 worst
+                   endpoints of release 1.0 (sizes and margins).
+=================  ==========================================================================
+
+Each plan is judged at the tree stage and at global route on the clock group's power
+(``flow/clock_power_estimate.tcl`` with the release's switching activity), the insertion
+delay, the spread, the lead, the hold buffers and the worst paths, before it is routed.
+The spread is judged at the slow corner on the flow's layer RC, which is fitted to the
+sign-off extraction of that corner, and finally on the sign-off parasitics. The clock
+power run record keeps each plan with its figures.
+
 Signals route on Metal1 to Metal5. The power grid has Metal1 followpins,
 horizontal Metal5 straps that cross the macros' Metal4 supply pins
 (``VDDARRAY!`` joins ``VDD``), and vertical TopMetal1 straps at about 75 um

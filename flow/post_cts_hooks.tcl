@@ -5,6 +5,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# A flow variant may bring far sinks back to a nearer leaf first (CNP_LEAF_REACH).
+if {[info exists ::env(CNP_LEAF_REACH)]} {
+  source $::env(CNP_FLOW_DIR)/clock_leaves.tcl
+}
+
 # Balance the register groups
 # The tree builder leaves the listed nets unbalanced against each other. Each entry pin heads
 # one group of registers (a clock gate, a channel's ungated registers, the ring registers or
@@ -83,8 +88,14 @@ proc cnp_group_arrivals {} {
 }
 
 # Count each delay cell at the top of its range, so that no group passes the latest one and
-# the rounds close in from below.
+# the rounds close in from below. A flow variant may give its own cells and steps in
+# CNP_BALANCE_CELLS.
 set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_4 0.15}
+if {[info exists ::env(CNP_BALANCE_CELLS)]} {
+  set delay_cells $::env(CNP_BALANCE_CELLS)
+}
+# CNP_BALANCE_AFTER_GATE = 1 puts a clock gate's cells behind the gate instead of ahead of it.
+set ::cnp_balance_after_gate [expr {[info exists ::env(CNP_BALANCE_AFTER_GATE)] && $::env(CNP_BALANCE_AFTER_GATE)}]
 set padded 0
 for {set round 0} {$round < 5} {incr round} {
   set groups [cnp_group_arrivals]
@@ -103,14 +114,33 @@ for {set round 0} {$round < 5} {incr round} {
       set count [expr {int($deficit / $step)}]
       set deficit [expr {$deficit - $count * $step}]
       for {set index 0} {$index < $count} {incr index} {
-        set upstream [$pin getNet]
-        $pin disconnect
-        set net [odb::dbNet_create $block clock_balance$padded]
-        $net setSigType CLOCK
-        set buffer [odb::dbInst_create $block [$db findMaster $master] clock_balance${padded}_buffer]
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm X] connect $net
-        $pin connect $net
+        set gate_output [[$pin getInst] findITerm GCLK]
+        if {$::cnp_balance_after_gate && $gate_output ne "NULL"} {
+          # Delay a clock gate's group behind the gate, where the clock switches only while
+          # the gate is enabled: the buffer takes every load of the gated net.
+          set gated [$gate_output getNet]
+          set net [odb::dbNet_create $block clock_balance$padded]
+          $net setSigType CLOCK
+          set buffer [odb::dbInst_create $block [$db findMaster $master] clock_balance${padded}_buffer]
+          foreach load [$gated getITerms] {
+            if {![$load isOutputSignal]} {
+              $load disconnect
+              $load connect $net
+            }
+          }
+          [$buffer findITerm A] connect $gated
+          [$buffer findITerm X] connect $net
+          lassign [$gate_output getAvgXY] found x y
+        } else {
+          set upstream [$pin getNet]
+          $pin disconnect
+          set net [odb::dbNet_create $block clock_balance$padded]
+          $net setSigType CLOCK
+          set buffer [odb::dbInst_create $block [$db findMaster $master] clock_balance${padded}_buffer]
+          [$buffer findITerm A] connect $upstream
+          [$buffer findITerm X] connect $net
+          $pin connect $net
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr padded
@@ -129,6 +159,10 @@ for {set round 0} {$round < 5} {incr round} {
 lassign [cnp_register_arrivals clk] mean low high count
 puts [format "post cts hooks: %d balance cells, registers %.3f to %.3f ns, spread %.3f ns" \
   $padded $low $high [expr {$high - $low}]]
+# A flow variant may balance the leaves as well (CNP_LEAF_PAD).
+if {[info exists ::env(CNP_LEAF_PAD)]} {
+  source $::env(CNP_FLOW_DIR)/clock_leaf_balance.tcl
+}
 
 # Hang the macros on a branch from the clock port: a buffer at the pin, one buffer per macro
 # row in the gap between the macro columns, and one beside each A_CLK pin. The pins lie
@@ -143,6 +177,20 @@ set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_
 [$root_buffer findITerm X] connect $trunk_net
 $root_buffer setLocation [expr {round($gap_x * $dbu)}] [expr {round(12.0 * $dbu)}]
 $root_buffer setPlacementStatus PLACED
+# A flow variant may hang the branch on a net of the register trunk instead of the clock pin
+# (CNP_MACRO_SOURCE), with the root buffer beside that net's driver, so that the branch
+# shares the trunk with the registers and needs less delay for its lead.
+if {[info exists ::env(CNP_MACRO_SOURCE)]} {
+  set source_net [$block findNet $::env(CNP_MACRO_SOURCE)]
+  [$root_buffer findITerm A] disconnect
+  [$root_buffer findITerm A] connect $source_net
+  foreach pin [$source_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lassign [[$pin getInst] getLocation] source_x source_y
+      $root_buffer setLocation $source_x [expr {$source_y + round(8.0 * $dbu)}]
+    }
+  }
+}
 
 set rows {}
 foreach macro $::cnp_macros {
@@ -150,6 +198,8 @@ foreach macro $::cnp_macros {
   dict lappend rows $pin_y $macro
 }
 set index 0
+set row_buffers {}
+set pin_buffers {}
 dict for {pin_y macros} $rows {
   set row_net [odb::dbNet_create $block macro_clock_row$index]
   $row_net setSigType CLOCK
@@ -158,6 +208,7 @@ dict for {pin_y macros} $rows {
   [$row_buffer findITerm X] connect $row_net
   $row_buffer setLocation [expr {round($gap_x * $dbu)}] $pin_y
   $row_buffer setPlacementStatus PLACED
+  lappend row_buffers $row_buffer
   foreach macro $macros {
     set pin [$macro findITerm A_CLK]
     lassign [$pin getAvgXY] found pin_x
@@ -169,6 +220,7 @@ dict for {pin_y macros} $rows {
     [$leaf_buffer findITerm X] connect $leaf_net
     $leaf_buffer setLocation $pin_x $pin_y
     $leaf_buffer setPlacementStatus PLACED
+    lappend pin_buffers $leaf_buffer
     $pin connect $leaf_net
   }
   incr index
@@ -194,8 +246,34 @@ proc cnp_macro_lead {} {
 lassign [cnp_macro_lead] lead registers macros
 puts [format "post cts hooks: registers %.3f ns mean (%.3f to %.3f, %d), macros %.3f ns, lead %.3f ns" \
   {*}$registers [lindex $macros 0] $lead]
+# A flow variant may size the branch for the lead instead: CNP_MACRO_SIZES lists sets of
+# {root row pin} buffers, each slower than the one before, and the first set that brings the
+# lead under 0.95 ns (or CNP_MACRO_LEAD_MAX) stays. Delay cells follow only if none does.
+set lead_max 0.95
+if {[info exists ::env(CNP_MACRO_LEAD_MAX)]} {
+  set lead_max $::env(CNP_MACRO_LEAD_MAX)
+}
+if {[info exists ::env(CNP_MACRO_SIZES)]} {
+  foreach sizes $::env(CNP_MACRO_SIZES) {
+    if {$lead <= $lead_max} {
+      break
+    }
+    lassign $sizes root_master row_master pin_master
+    $root_buffer swapMaster [$db findMaster $root_master]
+    foreach buffer $row_buffers {
+      $buffer swapMaster [$db findMaster $row_master]
+    }
+    foreach buffer $pin_buffers {
+      $buffer swapMaster [$db findMaster $pin_master]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [cnp_macro_lead] lead registers macros
+    puts [format "post cts hooks: branch %s, lead %.3f ns" $sizes $lead]
+  }
+}
 set delays 0
-while {$lead > 0.95 && $delays < 8} {
+while {$lead > $lead_max && $delays < 8} {
   set excess [expr {$lead - 0.9}]
   set master [expr {$excess > 0.75 ? "sg13g2_dlygate4sd3_1" : $excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
   set delay_net [odb::dbNet_create $block macro_clock_delay$delays]

@@ -66,6 +66,7 @@ check slots env CHECK_ODB="${final}/6_final.odb" openroad -no_init -exit scripts
 check top_metal2 env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" "${PYTHON_EXE:-python3}" scripts/check_top_metal2.py "${final}/6_final.gds"
 check clock_tree make --no-print-directory report-tree FLOW_VARIANT="${variant}_eco" TREE_STAGE=6_final
 check tree_spread python3 scripts/check_tree.py "build/flow/reports/ihp-sg13g2/cnp/${variant}_eco/6_final"
+check macro_lead python3 scripts/check_tree.py --lead "build/flow/reports/ihp-sg13g2/cnp/${variant}_eco/6_final"
 check scan_enable env SCAN_ENABLE_ODB="${final}/6_final.odb" MACRO_LIB_DIR=build/flow/kit \
   openroad -no_init -exit scripts/scan_enable_report.tcl
 

@@ -26,6 +26,16 @@ name = "capture"
 sdc = ["constraints/cnp.sdc"]
 vars = { MODE = "capture" }
 
+# Release 1.1 targets of the sized clock tree: the clock network's power and the whole
+# block's at the typical corner on the workload (specification, clock, power and layers).
+[[goal]]
+figure = "clock_power_mw"
+max = 6.5
+
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
 # Ports: drivers and loads as the specification assumes. The locked limits give the port
 # budgets for func only; shift and capture carry the same budgets in the SDC.
 [[timing.port]]

@@ -1,0 +1,132 @@
+# Far sinks of the tree builder's leaves
+#
+# The tree builder's clustering can leave a register in a cluster whose buffer stands far
+# away: one lane register 530 um from its leaf buffer in the first sized tree. Each register
+# clock pin more than CNP_LEAF_REACH um (Manhattan) from the buffer that drives it moves to
+# the nearest leaf of the same tree with a free place under the fanout limit of 8, if one
+# stands within that reach; the others get a leaf buffer of their own. Sourced by
+# flow/post_cts_hooks.tcl.
+
+set reach [expr {$::env(CNP_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+
+# the net at the top of a tree builder's tree: follow the drivers while they are its buffers
+proc cnp_tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc cnp_register_clock_pin {pin} {
+  set inst [$pin getInst]
+  return [expr {![$pin isOutputSignal] && [[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"
+    && ![[$inst getMaster] isBlock]}]
+}
+
+# leaf nets: driven by a tree builder's buffer and loading register clock pins
+set leaves {}
+foreach net [$block getNets] {
+  set driver NULL
+  set registers 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {[cnp_register_clock_pin $pin]} {
+      incr registers
+    }
+  }
+  if {$driver ne "NULL" && $registers > 0 && [string match clkbuf* [[$driver getInst] getName]]} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net $x $y [cnp_tree_root $net]]
+  }
+}
+
+set moved 0
+set kept 0
+set far_sinks [dict create]
+foreach leaf $leaves {
+  lassign $leaf net x y root
+  foreach pin [$net getITerms] {
+    if {![cnp_register_clock_pin $pin]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found px py
+    if {abs($px - $x) + abs($py - $y) <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance $reach
+    foreach other $leaves {
+      lassign $other other_net ox oy other_root
+      if {$other_root ne $root || $other_net eq $net} {
+        continue
+      }
+      set distance [expr {abs($px - $ox) + abs($py - $oy)}]
+      if {$distance <= $best_distance && [llength [$other_net getITerms]] <= 8} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      dict lappend far_sinks $net $pin
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+}
+
+# Give the far sinks that found no nearer leaf a leaf buffer of their own, at the same depth:
+# a sg13g2_buf_4 beside them, driven from the net that drives their leaf's buffer. Sinks within
+# the reach of each other share one.
+set added 0
+dict for {net pins} $far_sinks {
+  set driver NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  set parent [[$driver findITerm A] getNet]
+  while {$pins ne {}} {
+    set pins [lassign $pins first]
+    lassign [$first getAvgXY] found fx fy
+    set group [list $first]
+    set rest {}
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found px py
+      if {abs($px - $fx) + abs($py - $fy) <= $reach && [llength $group] < 8} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set pins $rest
+    set leaf_net [odb::dbNet_create $block clock_reach$added]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_reach${added}_buffer]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf_net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    $buffer setLocation [expr {round($fx)}] [expr {round($fy)}]
+    $buffer setPlacementStatus PLACED
+    incr added
+    incr kept [llength $group]
+  }
+}
+if {$added > 0} {
+  detailed_placement
+}
+puts "clock leaves: [llength $leaves] leaf nets, $moved far sinks moved to a nearer leaf, $kept given $added new leaves"

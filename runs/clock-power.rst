@@ -1,0 +1,99 @@
+Clock power
+===========
+
+This record splits the clock network's power of release 1.0.1 into its parts, plans a tree
+sized for its loads from that measure, and keeps each tree plan that was tried with its
+figures.
+
+Measure of release 1.0.1
+------------------------
+
+Run: ``make clock-power`` on the release build of a clean checkout of ``687c22d``
+(``make signoff NUM_CORES=12 RECORD=1``, whose databases are byte for byte release 1.0's).
+``flow/clock_network.tcl`` walks the routed ECO database from the ``clk`` and ``ring_clk``
+pins and lists every cell that carries a clock, with its level, its driver and its sinks;
+``scripts/clock_power.py`` joins that list with the sign-off power check's per-instance
+power (``power/instances.tsv``, typical corner, ``workload``) and groups
+(``power/clocks.log``), the typical SPEF's net capacitance and the DEF's routed length. The
+1,515 cells of the table are exactly the sign-off command's clock group (9.794 mW of
+24.649 mW).
+
+====================  =====  ============================================================  =====  ========  =========  =======  =======
+Part                  cells  by size                                                       mW     internal  switching  wire mm  wire pF
+====================  =====  ============================================================  =====  ========  =========  =======  =======
+planned trunk         8      8 buf_16                                                      0.238  0.155     0.082      1.78     0.27
+gated-clock split     1      1 buf_16                                                      0.004  0.004     0.001      0.01     0.00
+clock gates           55     54 slgcp_1, 1 mux2_2                                          0.132  0.112     0.019      0.61     0.10
+tree builder, upper   468    468 buf_16                                                    4.532  2.772     1.759      69.47    11.39
+tree builder, leaves  648    648 buf_16                                                    3.602  2.463     1.139      91.20    14.71
+dummy loads           163    119 inv_1, 15 inv_4, 11 buf_16, 9 buf_8, 8 inv_2, 1 buf_1     0.090  0.090     0.000      0.00     0.00
+balance cells         155    134 buf_4, 21 dlygate4sd3_1                                   0.841  0.677     0.164      1.60     0.27
+leaf fixes            0      -                                                             0.000  0.000     0.000      0.00     0.00
+macro branch          17     8 buf_8, 5 buf_16, 2 buf_4, 1 dlygate4sd1_1, 1 dlygate4sd3_1  0.355  0.194     0.161      4.29     0.64
+all                   1515   -                                                             9.794  6.467     3.325      168.97   27.38
+====================  =====  ============================================================  =====  ========  =========  =======  =======
+
+"Internal" is the cells' own power and "switching" the power of the nets that they drive,
+register clock pins included; the register's own clock-pin power is the sequential group's.
+The tree builder's buffers by tree, from the same table (power in mW):
+
+=================================  =======  =====  ==========================================
+Tree (root net)                    buffers  mW     sinks
+=================================  =======  =====  ==========================================
+``clock_gates0`` and ``1``         38       1.350  the 54 clock gates and the test clock mux,
+                                                   full clock rate
+``clock_registers0`` and ``1``     42       1.268  78 ungated registers, full clock rate
+12 lane stage clocks (s1 to s6)    716      5.117  2,304 registers, each clock enabled about
+                                                   a quarter of the cycles
+42 other gated clocks and the      320      0.399  1,046 lane, stream, comb and ring
+ring clock                                         registers, rarely enabled
+=================================  =======  =====  ==========================================
+
+Why 3,226 core registers took 1,116 buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **The buffer choice.** ``CTS_ARGS`` gave no buffer list, so the tree builder took the
+  strongest buffer, ``sg13g2_buf_16``, as root, tree and sink buffer. Its internal energy is
+  0.077 pJ a rising edge against 0.019 for ``sg13g2_buf_4`` (typical Liberty), and its input
+  is 17.05 fF against 3.70. Internal power is 5.24 mW of the tree builder's 8.13 mW.
+- **The cluster diameter.** The lane registers stand in rows at the macros' data-pin pitch of
+  11.24 um, so eight neighbours span 78.7 um; with 60 um a cluster took five or six of them.
+  The leaves drive 5.3 registers on average (3,428 register clock pins on 648 leaves), not 8.
+- **One tree per gated clock, across the whole channel.** Each lane stage clock reaches
+  registers from x = 42 to 1,634 um, and the placer left its gate 300 to 600 um east of their
+  middle. Each of the 12 stage clocks gets its own H-tree over the channel, and the tree from
+  the channel tap to the gates (``clock_gates0`` and ``1``) crosses the channel too.
+- **The 100 um buffer distance.** Segments longer than 100 um get a buffer every 100 um: the
+  upper levels hold one buffer for 148 um of their 69 mm of wire.
+- **Balancing buffers** (155) stand ahead of the clock gates and switch at the full clock rate.
+
+The mean register insertion delay at the slow corner is 2.708 ns on the sign-off parasitics
+(``make report-tree`` at ``6_final``), the spread 0.369 ns and the macro lead 1.014 ns. The
+245 hold buffers take 0.033 mW.
+
+Power estimate before routing
+-----------------------------
+
+``make clock-power-estimate`` (``flow/clock_power_estimate.tcl``) applies the sign-off run's
+switching activity (``activity/activity.tcl``) to every pin of a database at the tree stage
+or at global route that has the same name, lets the timer propagate it to the rest (new
+clock buffers), and sums the sign-off command's groups at the typical corner. On the release's
+own databases it reads:
+
+=================  ==========  ========  ========
+Database           parasitics  clock mW  total mW
+=================  ==========  ========  ========
+base ``4_cts``     placement   9.916     24.704
+base ``5_1_grt``   global      10.190    25.375
+sign-off           extracted   9.794     24.649
+=================  ==========  ========  ========
+
+so it reads 1% to 4% high, and the plans below are compared with 9.92 mW at the tree stage.
+
+Tree plans
+----------
+
+Every plan starts from the released ``3_place`` (``make cts FLOW_VARIANT=sized``, 6 threads)
+and keeps the floorplan and the trunk. Figures at the tree stage come from the stage's own
+report (``4_cnp_tree_timing.rpt``: placement parasitics, slow corner) and the estimate above.
+
