@@ -27,10 +27,13 @@ ifeq ($(FLOW_VARIANT),sized)
 DESIGN_CONFIG := $(CURDIR)/flow/config_sized.mk
 PLACE_FROM := base
 CTS_VARIANT_FILES := flow/cts_hooks_sized.tcl flow/clock_gates_place.tcl flow/clock_leaves.tcl flow/clock_leaf_balance.tcl
+# the repair margin of this layout change (specification, sizes and margins)
+ECO_MARGIN := ECO_SETUP_MARGIN=0.24
 else
 DESIGN_CONFIG := $(CURDIR)/flow/config.mk
 PLACE_FROM :=
 CTS_VARIANT_FILES :=
+ECO_MARGIN :=
 endif
 
 # Hold a lock per variant, so that two makes never run the same stage at once.
@@ -67,7 +70,8 @@ HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tc
 HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
   $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
 HASH_route = cat flow/global_route_hooks.tcl; $(call config_section,routing)
-HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc
+HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc; \
+  echo "$(ECO_MARGIN)"
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -159,7 +163,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_OUTPUT=$(ECO_RESULTS) \
 	  MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ECO_MARGIN) \
 	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)/6_0_eco.log
 	test -f $@
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -346,9 +350,10 @@ clock-power: | $(MACRO_LIBS)
 	cat $(REPORTS)/clock_power.rst
 
 # power estimate of the tree stage (TREE_STAGE=4_cts) or the global route (5_1_grt), with the
-# switching activity of the sign-off run in build/signoff
-clock-power-estimate: $(RESULTS)/$(TREE_STAGE).odb | $(MACRO_LIBS)
-	ESTIMATE_ODB=$< ACTIVITY=$(dir $(SIGNOFF_REPORT))activity/activity.tcl MACRO_LIB_DIR=$(WORK_HOME)/kit \
+# switching activity of the sign-off run in build/signoff; it builds nothing
+clock-power-estimate: | $(MACRO_LIBS)
+	test -f $(RESULTS)/$(TREE_STAGE).odb
+	ESTIMATE_ODB=$(RESULTS)/$(TREE_STAGE).odb ACTIVITY=$(dir $(SIGNOFF_REPORT))activity/activity.tcl MACRO_LIB_DIR=$(WORK_HOME)/kit \
 	  FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
 	  GLOBAL_ROUTE=$(if $(filter 5_1_%,$(TREE_STAGE)),1,0) \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/clock_power_estimate.tcl

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The design was reviewed twice by reading it against the requirements. Each
-finding below gives the failing case, its severity, the fix that the
-specification took, and the test or run that covers it. A finding stays open
-until its test exists and passes. The bench runs named here passed in the
-sign-off command's bench check of the closure run.
+The design was reviewed twice by reading it against the requirements, and the clock
+power work added its own findings. Each finding below gives the failing case, its
+severity, the fix that the specification took, and the test or run that covers it. A
+finding stays open until its test exists and passes. The bench runs named here passed in
+the sign-off command's bench check of the closure run.
 
 First review
 ------------
@@ -222,3 +222,54 @@ written.
      - model test ``test_write_pending_at_the_frame_end_frees_after_the_lane_copy``
      - closed
 
+
+Clock power findings
+--------------------
+
+Findings of the clock power work of release 1.1 (clock power run record), each with the
+run that now checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 36 30 14 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R20
+     - medium
+     - The tree settings gave the tree builder no buffer list, so it took the strongest
+       buffer, ``sg13g2_buf_16``, for all of its 1,116 buffers. The clock network took
+       9.79 of the block's 24.65 mW, and the 60 um clusters held 5.3 registers, not 8,
+       because eight neighbouring register slots span 78.7 um.
+     - The sized tree (flow variant ``sized``): ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with
+       clusters of 8 within 90 um, clock gates at the middle of their registers, far
+       registers given nearer leaves, and balance cells behind the gates. The power targets
+       stand as goals of the sign-off configuration.
+     - ``make signoff``: the sign-off command's goals ``clock_power_mw`` (at most 6.5) and
+       ``power_mw`` (at most 22.0); ``make clock-power`` splits the clock group
+     - open
+   * - R21
+     - medium
+     - The register clock spread was judged on the flow's own extraction, where it read
+       0.343 ns against 0.35, while the sign-off parasitics, with 12% more capacitance at
+       the slow corner, gave 0.369 ns.
+     - The spread check reads the sign-off command's SPEF of the judged database, and each
+       tree plan is judged at global route on layer RC fitted to that extraction, which read
+       the release's spread within 0.02 ns of sign-off.
+     - own check ``tree_spread`` in ``make signoff`` (``make report-tree`` at ``6_final``,
+       ``scripts/check_tree.py``)
+     - open
+   * - R22
+     - low
+     - The macro lead was set on placement parasitics: delay cells stopped at 0.940 ns at
+       the tree stage, and routing took it to 1.014 ns at sign-off, over the
+       specification's 0.8 to 1.0 ns. No check read the lead after routing.
+     - ``make signoff`` checks the lead on the sign-off parasitics in every mode. The sized
+       tree hangs the macro branch on the channel tap and sizes it for a lead under 0.92 ns
+       at the tree stage.
+     - own check ``macro_lead`` in ``make signoff`` (``scripts/check_tree.py --lead``)
+     - open

@@ -552,7 +552,9 @@ takes five or six of them. The post-tree balance cells (134 ``sg13g2_buf_4`` and
 delay cells, 0.84 mW) sit ahead of the clock gates and switch at the full clock rate.
 
 The sized tree (flow variant ``sized``, ``flow/config_sized.mk``) keeps the floorplan,
-the placement and the planned trunk, and sizes the rest for its loads. Targets: at most
+the placement and the planned trunk, and sizes the rest for its loads. The first plan, the
+buffer sizes alone, cut the estimate by 37% but deepened the tree; the plan below adds what
+the clock power run record found behind that. Targets: at most
 6.5 mW in the clock group and 22.0 mW in all, a register clock spread of at most
 0.35 ns at the slow corner in every mode on the sign-off parasitics, a macro lead of 0.8
 to 1.0 ns at the slow corner, and at most 150 ps of slew at every clock pin at the
@@ -563,20 +565,35 @@ Part               Plan
 =================  ==========================================================================
 Trunk              Root, spine and channel taps as released (``sg13g2_buf_16``): each drives
                    a few hundred micrometres of wire, and together they take 0.24 mW.
+Clock gates        Each gate more than 50 um from the middle of its registers' bounding box
+                   moves there before the tree is built. The lane stage gates stood 300 to
+                   600 um east of it, so that the tree from the tap to the gates crossed the
+                   channel and the tree under each gate ran from one end.
 Leaves             Clusters of at most 8 sinks (the kit's fanout limit) and at most 90 um
                    across, so that eight neighbouring slots of a register row share a leaf.
                    A ``sg13g2_buf_4`` drives each: 8 clock pins of 2.94 fF and about 90 um
                    of wire at 0.16 fF/um (the release's leaf nets: 14.7 pF on 91 mm) make
-                   about 40 fF, which it drives well under 150 ps at the typical corner.
+                   about 40 fF, which it drives in about 60 ps at the typical corner. A
+                   register more than 150 um from its leaf buffer moves to a nearer leaf of
+                   its tree with room, or gets a ``sg13g2_buf_4`` leaf of its own at the
+                   same depth.
 Branches           The tree builder's levels above the leaves and its roots behind the
-                   clock gates: ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. A level drives
-                   two to four buffer inputs of 3.7 fF and up to 100 um of wire, 20 to
-                   40 fF; the root buffer (``sg13g2_buf_8``) takes the whole tree off the
-                   clock gate's output.
-Balance cells      Delay cells for the coarse steps and ``sg13g2_buf_2`` for the fine ones.
-Macro branch       Sized for the lead: the branch is tried from the release's buffers
-                   towards smaller ones (root, row, pin), and the first set that brings the
-                   lead under 0.95 ns stays. Delay cells follow only if none does.
+                   clock gates: ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only, with a buffer
+                   every 200 um, where 200 um of wire (about 32 fF) and the next input
+                   (8.6 fF) leave a ``sg13g2_buf_8`` near 50 ps of slew.
+Balance cells      The groups (a gate's registers, a channel's ungated registers, the ring
+                   registers) are brought to the latest group's middle arrival by delay cells
+                   and ``sg13g2_buf_2``, behind each clock gate where the clock switches
+                   only while the gate is enabled. Each leaf more than 0.10 ns under that
+                   middle then gets ``sg13g2_buf_2`` steps of 0.15 ns ahead of its buffer,
+                   because no buffer of the kit steps by less than 0.13 ns at the slow
+                   corner.
+Macro branch       Hung on the lower channel's tap, so that it shares the trunk with the
+                   registers, and sized for the lead: its root, row and pin buffers are tried
+                   from the release's sizes down to ``sg13g2_buf_2``, and the first set that
+                   brings the lead under 0.92 ns on placement parasitics stays (routing
+                   added 0.074 ns to the release's lead). Delay cells follow only if none
+                   does.
 Repair margin      0.24 ns, the worst optimistic error of the estimate on the 200 worst
                    endpoints of release 1.0 (sizes and margins).
 =================  ==========================================================================

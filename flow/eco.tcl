@@ -87,8 +87,13 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup to the flow's margin of 0.46 ns, by which the estimate still reads some long
-# coupled paths optimistic against the extraction.
-repair_timing -setup -setup_margin 0.46
+# coupled paths optimistic against the extraction. A flow variant of a later layout gives its
+# own in ECO_SETUP_MARGIN.
+set setup_margin 0.46
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin
 
 # Buffer each pin that the sign-off parasitics put over its slew or load limit, since the
 # estimate reads a few of them just inside it (0.618 ns against 0.595 at a macro's data pin,

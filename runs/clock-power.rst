@@ -97,3 +97,89 @@ Every plan starts from the released ``3_place`` (``make cts FLOW_VARIANT=sized``
 and keeps the floorplan and the trunk. Figures at the tree stage come from the stage's own
 report (``4_cnp_tree_timing.rpt``: placement parasitics, slow corner) and the estimate above.
 
+========================  ==========  =========  =========  =========  ==========
+At the tree stage         release     plan 1     plan 2     plan 3     plan 4
+========================  ==========  =========  =========  =========  ==========
+clock mW (estimate)       9.916       6.256      5.011      5.335      see below
+total mW (estimate)       24.704      20.997     19.751     20.079
+clock cells               1,515       1,516      1,265      1,693
+insertion, mean (ns)      2.630       2.769      2.404      2.410
+register spread (ns)      0.245       0.313      0.329      0.201
+macro lead (ns)           0.940       0.865      0.894      0.731
+delay cells on the        4           3          3          1
+macro branch
+worst clock-pin slew      -           214.8      214.8      134.2
+(ps, slow)
+hold buffers              182         158        157        153
+setup / hold, slow (ns)   +0.656      +0.645     +0.679     +0.666
+                          / +0.199    / +0.159   / +0.132   / +0.189
+========================  ==========  =========  =========  =========  ==========
+
+Plan 1: buffers sized for their loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``-buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 -sink_clustering_buffer
+sg13g2_buf_4``, clusters of 8 within 90 um, 100 um buffer distance as released, balance
+steps of a delay cell and ``sg13g2_buf_2``. The tree builder took ``sg13g2_buf_8`` for 972
+of its buffers, and the clock estimate fell by 37%. It also showed the structure's cost:
+the mean insertion delay rose to 2.77 ns, because a lane stage register's clock passes 18
+cells, seven ``sg13g2_buf_8`` in a row between the channel tap and the clock gate (an
+H-tree over the channel with a buffer every 100 um, to gates 300 to 600 um east of the
+middle of their registers) and six more below the gate. One register stood 530 um from
+its leaf buffer (``u_lane0.wb_word[38]``, 214.8 ps at the slow corner, 141.1 ps at the
+typical one on placement parasitics), because the clustering ran out of room.
+
+Plan 2: gates at the middle of their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan 1 with the 37 clock gates that stood more than 50 um from the middle of their
+registers moved there before the tree (``flow/clock_gates_place.tcl``; the lane stage
+gates moved 470 to 660 um, to the gap between the macro columns), a buffer every 200 um,
+registers more than 100 um from their leaf moved to a nearer leaf of the same tree with
+room, and a gate's balance cells behind the gate. The estimate fell to 5.01 mW and the
+insertion to 2.40 ns, four ``sg13g2_buf_8`` from tap to gate. The spread stayed at
+0.329 ns: 316 registers stood more than 100 um from their leaf buffer and found no nearer
+leaf with room, the far register among them, and the tree builder's leaves inside one
+gate's tree spread by up to 0.234 ns (``u_lane1.u_gate_s4``). The group balancing steps
+by a whole buffer, 0.14 to 0.16 ns at the slow corner for every size (the slow Liberty),
+so the group middles stood up to 0.15 ns apart.
+
+Plan 3: leaves balanced and far registers given leaves of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan 2 with a reach of 150 um (86% of the registers stood within 100 um of their leaf
+buffer in plan 2, 4% beyond 150, up to 530): 56 far registers moved to a nearer leaf and
+142 got 68 new ``sg13g2_buf_4`` leaves driven from their old leaf's driver, at the same
+depth (``flow/clock_leaves.tcl``). After the group balancing, every leaf whose mean arrival
+lay more than 0.10 ns under the latest group middle got ``sg13g2_buf_2`` steps of 0.15 ns
+ahead of its leaf buffer (``flow/clock_leaf_balance.tcl``): 346 of 686 leaves. The macro
+branch hangs on the lower channel's tap, which the registers' clock passes too. The spread
+fell to 0.201 ns and the worst clock-pin slew to 134.2 ps at the slow corner, for 0.32 mW
+more than plan 2. The branch, sized from the release's buffers down to ``sg13g2_buf_4``,
+``sg13g2_buf_4`` and ``sg13g2_buf_2``, left a lead of 0.954 ns against the stop at 0.95, and
+the one delay cell that followed took it to 0.731 ns, under the window.
+
+At global route (``5_1_grt``, func mode, slow corner, ``flow/report_tree.tcl`` with
+``GLOBAL_ROUTE=1``), against the release's own global route:
+
+========================  ==========  =========
+At global route           release     plan 3
+========================  ==========  =========
+clock mW (estimate)       10.190      5.549
+total mW (estimate)       25.375      20.676
+hold buffers              245         167
+insertion, mean (ns)      2.741       2.531
+register spread (ns)      0.353       0.236
+macro lead (ns)           1.005       0.820
+worst clock-pin slew      113.4       151.8
+(ps, slow)
+setup / hold (ns)         +0.524      +0.314
+                          / +0.203    / +0.209
+========================  ==========  =========
+
+The release's global-route figures lie within 0.04 ns of its sign-off ones (spread 0.369,
+insertion 2.708, lead 1.014), so plan 3 meets the spread with about 0.11 ns to spare. The
+worst clock-pin slew at the typical corner was 100.9 ps. The release's estimate at global
+route read 4% high in the clock group and 3% in all, which puts plan 3 near 5.3 and
+20.1 mW at sign-off.
+
