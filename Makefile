@@ -7,7 +7,7 @@ NUM_CORES ?= 8
 # A stage repeats its result exactly only at the same count, so keep these fixed.
 FLOW_THREADS ?= 6
 ECO_THREADS ?= 12
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= sized
 PYTHON_EXE ?= python3
 export TMPDIR ?= /tmp
 
@@ -21,12 +21,13 @@ MACRO := RM_IHPSG13_1P_64x64_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANE_REGISTERS ?= $(CURDIR)/flow/lane_registers.txt
 
-# flow variants: base is release 1.0.1's layout; sized takes base's placement and builds the
-# sized clock tree (flow/config_sized.mk)
-ifeq ($(FLOW_VARIANT),sized)
+# flow variants: base is release 1.0.1's layout; sized (and any name that starts so, for a
+# trial beside it) takes base's placement and builds the sized clock tree (flow/config_sized.mk)
+ifneq ($(filter sized%,$(FLOW_VARIANT)),)
 DESIGN_CONFIG := $(CURDIR)/flow/config_sized.mk
 PLACE_FROM := base
-CTS_VARIANT_FILES := flow/cts_hooks_sized.tcl flow/clock_gates_place.tcl flow/clock_leaves.tcl flow/clock_leaf_balance.tcl
+CTS_VARIANT_FILES := flow/cts_hooks_sized.tcl flow/clock_gates_place.tcl flow/clock_leaves.tcl flow/clock_leaf_balance.tcl \
+  flow/macro_lead_trim.tcl
 # the repair margin of this layout change (specification, sizes and margins)
 ECO_MARGIN := ECO_SETUP_MARGIN=0.24
 else
@@ -45,7 +46,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(su
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
   lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
-  clock-power clock-power-estimate
+  clock-power clock-power-estimate image-routed
 all: place
 
 # the checks that continuous integration runs
@@ -376,6 +377,12 @@ image: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/layout_image.py -rd design=$(RESULTS)/3_place.def \
 	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(MACRO).lef" \
 	  -rd png=$(CURDIR)/runs/placed.png
+
+# picture of the routed layout after the ECO
+image-routed: $(ECO_RESULTS)/6_final.gds
+	klayout -zz -r flow/layout_image.py -rd design=$(ECO_RESULTS)/6_final.def \
+	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(MACRO).lef" \
+	  -rd png=$(CURDIR)/runs/routed.png
 
 # supply feed points for the sign-off command's drop analysis
 power-sources: $(RESULTS)/2_floorplan.odb

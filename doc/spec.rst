@@ -589,11 +589,17 @@ Balance cells      The groups (a gate's registers, a channel's ungated registers
                    because no buffer of the kit steps by less than 0.13 ns at the slow
                    corner.
 Macro branch       Hung on the lower channel's tap, so that it shares the trunk with the
-                   registers, and sized for the lead: its root, row and pin buffers are tried
-                   from the release's sizes down to ``sg13g2_buf_2``, and the first set that
-                   brings the lead under 0.92 ns on placement parasitics stays (routing
-                   added 0.074 ns to the release's lead). Delay cells follow only if none
-                   does.
+                   registers, with its root in the gap halfway between the lowest and the
+                   highest macro row. At the tree stage the root, row and pin buffers are
+                   tried from the release's sizes down, and the first set that brings the
+                   lead under 0.92 ns on placement parasitics stays. At global route, where
+                   the estimate read the release's lead within 0.01 ns of sign-off, the
+                   sets are tried again with row buffers of ``sg13g2_buf_4`` or larger, which
+                   keep the macros within 0.1 ns of each other, and the one nearest a lead
+                   of 0.87 ns in the flow's mode (about 0.90 ns in func at sign-off) stays.
+                   If it is still over by more than 0.02 ns, dummy loads on the root's
+                   output (``sg13g2_inv_4``, about 0.03 ns each) take it down. No delay
+                   cell stands in the branch unless no set reaches the window.
 Repair margin      0.24 ns, the worst optimistic error of the estimate on the 200 worst
                    endpoints of release 1.0 (sizes and margins).
 =================  ==========================================================================

@@ -9,8 +9,10 @@
 
 set reach [expr {$::env(CNP_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
 
-# the net at the top of a tree builder's tree: follow the drivers while they are its buffers
+# the net at the top of a tree builder's tree and the number of its buffers above a net:
+# follow the drivers while they are its buffers
 proc cnp_tree_root {net} {
+  set depth 0
   while {1} {
     set driver NULL
     foreach pin [$net getITerms] {
@@ -19,10 +21,15 @@ proc cnp_tree_root {net} {
       }
     }
     if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
-      return [$net getName]
+      return [list [$net getName] $depth]
     }
     set net [[$driver findITerm A] getNet]
+    incr depth
   }
+}
+
+proc cnp_loads {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
 }
 
 proc cnp_register_clock_pin {pin} {
@@ -33,6 +40,7 @@ proc cnp_register_clock_pin {pin} {
 
 # leaf nets: driven by a tree builder's buffer and loading register clock pins
 set leaves {}
+set tree_nets [dict create]
 foreach net [$block getNets] {
   set driver NULL
   set registers 0
@@ -43,9 +51,14 @@ foreach net [$block getNets] {
       incr registers
     }
   }
-  if {$driver ne "NULL" && $registers > 0 && [string match clkbuf* [[$driver getInst] getName]]} {
+  if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
     lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $x $y [cnp_tree_root $net]]
+    lassign [cnp_tree_root $net] root depth
+    # every net of a tree by its root and depth, for a new leaf's driver
+    dict lappend tree_nets [list $root $depth] [list $net $x $y]
+    if {$registers > 0} {
+      lappend leaves [list $net $x $y $root]
+    }
   }
 }
 
@@ -86,9 +99,11 @@ foreach leaf $leaves {
 }
 
 # Give the far sinks that found no nearer leaf a leaf buffer of their own, at the same depth:
-# a sg13g2_buf_4 beside them, driven from the net that drives their leaf's buffer. Sinks within
-# the reach of each other share one.
+# a sg13g2_buf_4 beside them, driven from the net of the same tree and depth as the one that
+# drives their leaf's buffer, the nearest one with fewer than 8 loads. Sinks within the reach
+# of each other share one. Sinks for which no such net is left stay where they are.
 set added 0
+set left 0
 dict for {net pins} $far_sinks {
   set driver NULL
   foreach pin [$net getITerms] {
@@ -97,6 +112,7 @@ dict for {net pins} $far_sinks {
     }
   }
   set parent [[$driver findITerm A] getNet]
+  set parent_key [cnp_tree_root $parent]
   while {$pins ne {}} {
     set pins [lassign $pins first]
     lassign [$first getAvgXY] found fx fy
@@ -111,10 +127,26 @@ dict for {net pins} $far_sinks {
       }
     }
     set pins $rest
+    set source ""
+    set source_distance inf
+    if {[dict exists $tree_nets $parent_key]} {
+      foreach candidate [dict get $tree_nets $parent_key] {
+        lassign $candidate candidate_net cx cy
+        set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
+        if {[cnp_loads $candidate_net] < 8 && $distance < $source_distance} {
+          set source $candidate_net
+          set source_distance $distance
+        }
+      }
+    }
+    if {$source eq ""} {
+      incr left [llength $group]
+      continue
+    }
     set leaf_net [odb::dbNet_create $block clock_reach$added]
     $leaf_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_reach${added}_buffer]
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $leaf_net
     foreach pin $group {
       $pin disconnect
@@ -129,4 +161,4 @@ dict for {net pins} $far_sinks {
 if {$added > 0} {
   detailed_placement
 }
-puts "clock leaves: [llength $leaves] leaf nets, $moved far sinks moved to a nearer leaf, $kept given $added new leaves"
+puts "clock leaves: [llength $leaves] leaf nets, $moved far sinks moved to a nearer leaf, $kept given $added new leaves, $left left for want of a driver net with room"

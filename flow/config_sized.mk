@@ -31,15 +31,28 @@ export CNP_BALANCE_AFTER_GATE = 1
 # ahead of their leaf buffer (flow/clock_leaf_balance.tcl).
 export CNP_LEAF_PAD = sg13g2_buf_2 0.15 0.10
 
-# Macro branch: hung on the lower channel's tap, which the registers' path passes too, and
-# sized for the lead, fastest first, before any delay cell.
+# Macro branch: hung on the lower channel's tap, which the registers' path passes too, with
+# its root in the gap halfway between the lowest and highest macro row, and sized for the
+# lead, fastest first, before any delay cell. The row buffers stay sg13g2_buf_4 or larger:
+# sg13g2_buf_2 rows spread the macros' arrivals by 0.49 ns at sign-off (plan 4). The lead
+# stops at 0.92 ns on placement parasitics, because in release 1.0.1 routing added 0.074 ns
+# to it (0.940 at the tree stage, 1.014 at sign-off).
 export CNP_MACRO_SOURCE = clock_channel0
-# The lead stops at 0.92 ns on placement parasitics, because in release 1.0.1 routing added
-# 0.074 ns to it (0.940 at the tree stage, 1.014 at sign-off).
-export CNP_MACRO_SIZES = {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} \
-  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2} \
-  {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
+export CNP_MACRO_SIZES = {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} \
+  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
 export CNP_MACRO_LEAD_MAX = 0.92
+# At global route the branch is sized again, because routing moved the lead by up to 0.09 ns
+# from the tree stage. The stage times the flow's mode, which read the lead 0.02 ns under the
+# func mode, and the release's lead rose 0.01 ns from global route to sign-off, so 0.87 here
+# aims at 0.90, the middle of the window. The sets below are tried in turn; they step the
+# lead by 0.15 to 0.19 ns (from 0.800 ns with rows of sg13g2_buf_4 to 0.941 with rows of
+# sg13g2_buf_8, root sg13g2_buf_2, in plan 5), and rows of mixed sizes spread the macros by
+# 0.24 ns, so dummy loads on the root take the lead the rest of the way down
+# (flow/macro_lead_trim.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(CNP_FLOW_DIR)/macro_lead_trim.tcl
+export CNP_MACRO_LEAD_TARGET = 0.87
+export CNP_MACRO_TRIM_SIZES = {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_2} \
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 
 # Repair margin for this layout change: the worst optimistic error of the estimate on the 200
 # worst endpoints of release 1.0 (specification, sizes and margins).

@@ -178,18 +178,16 @@ set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_
 $root_buffer setLocation [expr {round($gap_x * $dbu)}] [expr {round(12.0 * $dbu)}]
 $root_buffer setPlacementStatus PLACED
 # A flow variant may hang the branch on a net of the register trunk instead of the clock pin
-# (CNP_MACRO_SOURCE), with the root buffer beside that net's driver, so that the branch
-# shares the trunk with the registers and needs less delay for its lead.
+# (CNP_MACRO_SOURCE), so that the branch shares the trunk with the registers and needs less
+# delay for its lead. The root buffer then stands in the gap halfway between the lowest and
+# the highest macro row, so that the rows see equal wire from it.
 if {[info exists ::env(CNP_MACRO_SOURCE)]} {
   set source_net [$block findNet $::env(CNP_MACRO_SOURCE)]
   [$root_buffer findITerm A] disconnect
   [$root_buffer findITerm A] connect $source_net
-  foreach pin [$source_net getITerms] {
-    if {[$pin isOutputSignal]} {
-      lassign [[$pin getInst] getLocation] source_x source_y
-      $root_buffer setLocation $source_x [expr {$source_y + round(8.0 * $dbu)}]
-    }
-  }
+  set row_ys [lmap macro $::cnp_macros {lindex [[$macro findITerm A_CLK] getAvgXY] 2}]
+  $root_buffer setLocation [expr {round($gap_x * $dbu)}] \
+    [expr {round(([tcl::mathfunc::min {*}$row_ys] + [tcl::mathfunc::max {*}$row_ys]) / 2.0)}]
 }
 
 set rows {}

@@ -100,19 +100,19 @@ report (``4_cnp_tree_timing.rpt``: placement parasitics, slow corner) and the es
 ========================  ==========  =========  =========  =========  ==========
 At the tree stage         release     plan 1     plan 2     plan 3     plan 4
 ========================  ==========  =========  =========  =========  ==========
-clock mW (estimate)       9.916       6.256      5.011      5.335      see below
-total mW (estimate)       24.704      20.997     19.751     20.079
-clock cells               1,515       1,516      1,265      1,693
-insertion, mean (ns)      2.630       2.769      2.404      2.410
-register spread (ns)      0.245       0.313      0.329      0.201
-macro lead (ns)           0.940       0.865      0.894      0.731
-delay cells on the        4           3          3          1
+clock mW (estimate)       9.916       6.256      5.011      5.335      5.305
+total mW (estimate)       24.704      20.997     19.751     20.079     20.050
+clock cells               1,515       1,516      1,265      1,693      1,692
+insertion, mean (ns)      2.630       2.769      2.404      2.410      2.399
+register spread (ns)      0.245       0.313      0.329      0.201      0.181
+macro lead (ns)           0.940       0.865      0.894      0.731      0.779
+delay cells on the        4           3          3          1          0
 macro branch
-worst clock-pin slew      -           214.8      214.8      134.2
+worst clock-pin slew      -           214.8      214.8      134.2      -
 (ps, slow)
-hold buffers              182         158        157        153
-setup / hold, slow (ns)   +0.656      +0.645     +0.679     +0.666
-                          / +0.199    / +0.159   / +0.132   / +0.189
+hold buffers              182         158        157        153        153
+setup / hold, slow (ns)   +0.656      +0.645     +0.679     +0.666     +0.666
+                          / +0.199    / +0.159   / +0.132   / +0.189   / +0.226
 ========================  ==========  =========  =========  =========  ==========
 
 Plan 1: buffers sized for their loads
@@ -182,4 +182,36 @@ insertion 2.708, lead 1.014), so plan 3 meets the spread with about 0.11 ns to s
 worst clock-pin slew at the typical corner was 100.9 ps. The release's estimate at global
 route read 4% high in the clock group and 3% in all, which puts plan 3 near 5.3 and
 20.1 mW at sign-off.
+
+Plan 4: the macro branch sized down to its lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan 3 with two more branch sets (root, rows and pins of ``sg13g2_buf_4``,
+``sg13g2_buf_2`` and ``sg13g2_buf_2``, and all ``sg13g2_buf_2``) and the stop at 0.92 ns.
+The second of them left 0.779 ns at the tree stage with no delay cell. This plan went
+through detailed route, the ECO (``make eco``, margin 0.24 ns) and the sign-off command's
+extraction. On the sign-off parasitics of the routed database, before the ECO
+(``flow/report_tree.tcl`` with the sign-off slow SPEF, func mode):
+
+========================  ==========  =========  =========
+Plan 4                    tree stage  global     sign-off
+                                      route      SPEF
+========================  ==========  =========  =========
+insertion, mean (ns)      2.399       2.518      2.472
+register spread (ns)      0.181       0.257      0.269
+macro lead (ns)           0.779       0.798      0.771
+macros' own arrivals      -           0.074      0.490
+(max - min, ns)
+worst clock-pin slew      -           147.4      145.2
+(ps, slow)
+setup / hold (ns)         +0.666      +0.325     +0.496
+                          / +0.226    / +0.194   / +0.020
+========================  ==========  =========  =========
+
+The spread met the target with 0.08 ns to spare, but the lead fell under the window, and the
+macros' own arrivals spread by 0.49 ns: each ``sg13g2_buf_2`` row buffer drove 400 um of
+wire each way, and the rows stood 150 to 590 um from the root at the lower channel's tap.
+The routed wire of those weak nets moved the lead by 0.03 ns from global route. So the
+branch needs rows of ``sg13g2_buf_4`` or larger, a root that sees the rows alike, and its
+last sizing where the lead can be read close to sign-off.
 

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-DEFAULT_GDS = "build/flow/results/ihp-sg13g2/cnp/base/6_final.gds"
+DEFAULT_GDS = "build/flow/results/ihp-sg13g2/cnp/sized_eco/6_final.gds"
 
 
 def fail(message):

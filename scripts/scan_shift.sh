@@ -6,7 +6,7 @@
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${repo}/build/flow/results/ihp-sg13g2/cnp/base/6_final.v
+netlist=${repo}/build/flow/results/ihp-sg13g2/cnp/sized/6_final.v
 chains=""
 out=${repo}/build/scan_shift
 seed=1

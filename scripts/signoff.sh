@@ -13,7 +13,7 @@ if [ "${1:-}" = "--record" ]; then
   record="--record"
 fi
 jobs=${NUM_CORES:-8}
-variant=${FLOW_VARIANT:-base}
+variant=${FLOW_VARIANT:-sized}
 base=build/flow/results/ihp-sg13g2/cnp/${variant}
 final=build/flow/results/ihp-sg13g2/cnp/${variant}_eco
 out=build/signoff

@@ -2,9 +2,10 @@
 include = ["signoff/cnp.limits.toml", "signoff/cnp.power.toml"]
 design = "design.json"
 
-# The flow variant to judge (signoff run ... -D variant=NAME): the ECO's by default.
+# The flow variant to judge (signoff run ... -D variant=NAME): the sized tree's ECO by default
+# (release 1.1); base_eco is release 1.0.1's.
 [vars]
-variant = "base_eco"
+variant = "sized_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/cnp/base/1_2_yosys.v"
