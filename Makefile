@@ -27,7 +27,7 @@ ifneq ($(filter sized%,$(FLOW_VARIANT)),)
 DESIGN_CONFIG := $(CURDIR)/flow/config_sized.mk
 PLACE_FROM := base
 CTS_VARIANT_FILES := flow/cts_hooks_sized.tcl flow/clock_gates_place.tcl flow/clock_leaves.tcl flow/clock_leaf_balance.tcl \
-  flow/macro_lead_trim.tcl
+  flow/macro_lead_trim.tcl flow/global_route_post_sized.tcl
 # the repair margin of this layout change (specification, sizes and margins)
 ECO_MARGIN := ECO_SETUP_MARGIN=0.24
 else

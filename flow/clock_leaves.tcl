@@ -99,11 +99,13 @@ foreach leaf $leaves {
 }
 
 # Give the far sinks that found no nearer leaf a leaf buffer of their own, at the same depth:
-# a sg13g2_buf_4 beside them, driven from the net of the same tree and depth as the one that
-# drives their leaf's buffer, the nearest one with fewer than 8 loads. Sinks within the reach
-# of each other share one. Sinks for which no such net is left stay where they are.
+# a sg13g2_buf_4 beside them, driven from the net that drives their leaf's buffer if it has
+# fewer than 8 loads, or else from the nearest net of the same tree and depth that has, if
+# its driver stands within the reach. Sinks within the reach of each other share one. Sinks
+# for which no such net is found stay on their leaf, and its buffer is made sg13g2_buf_8.
 set added 0
 set left 0
+set upsized 0
 dict for {net pins} $far_sinks {
   set driver NULL
   foreach pin [$net getITerms] {
@@ -128,8 +130,12 @@ dict for {net pins} $far_sinks {
     }
     set pins $rest
     set source ""
-    set source_distance inf
-    if {[dict exists $tree_nets $parent_key]} {
+    if {[cnp_loads $parent] < 8} {
+      set source $parent
+    } elseif {[dict exists $tree_nets $parent_key]} {
+      # The parent is full: the nearest net of the same tree and depth with room, if its
+      # driver stands within the reach of the sinks.
+      set source_distance [expr {$reach + 1}]
       foreach candidate [dict get $tree_nets $parent_key] {
         lassign $candidate candidate_net cx cy
         set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
@@ -140,7 +146,13 @@ dict for {net pins} $far_sinks {
       }
     }
     if {$source eq ""} {
+      # No driver with room: the sinks stay on their leaf, whose buffer is made
+      # sg13g2_buf_8 to drive the longer wire.
       incr left [llength $group]
+      if {[[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr upsized
+      }
       continue
     }
     set leaf_net [odb::dbNet_create $block clock_reach$added]
@@ -158,7 +170,7 @@ dict for {net pins} $far_sinks {
     incr kept [llength $group]
   }
 }
-if {$added > 0} {
+if {$added > 0 || $upsized > 0} {
   detailed_placement
 }
-puts "clock leaves: [llength $leaves] leaf nets, $moved far sinks moved to a nearer leaf, $kept given $added new leaves, $left left for want of a driver net with room"
+puts "clock leaves: [llength $leaves] leaf nets, $moved far sinks moved to a nearer leaf, $kept given $added new leaves, $left left for want of a driver net with room on $upsized leaves made sg13g2_buf_8"

@@ -42,15 +42,15 @@ export CNP_MACRO_SIZES = {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} {sg13g2_buf_
   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
 export CNP_MACRO_LEAD_MAX = 0.92
 # At global route the branch is sized again, because routing moved the lead by up to 0.09 ns
-# from the tree stage. The stage times the flow's mode, which read the lead 0.02 ns under the
-# func mode, and the release's lead rose 0.01 ns from global route to sign-off, so 0.87 here
-# aims at 0.90, the middle of the window. The sets below are tried in turn; they step the
+# from the tree stage. The release's lead rose 0.01 ns from global route to sign-off, and in
+# plan 6 the trim's own reading (the flow's mode, on the stage's routes) lay 0.04 ns over a
+# func-mode report on a fresh global route, so 0.90 here aims at 0.86 to 0.90 at sign-off. The sets below are tried in turn; they step the
 # lead by 0.15 to 0.19 ns (from 0.800 ns with rows of sg13g2_buf_4 to 0.941 with rows of
 # sg13g2_buf_8, root sg13g2_buf_2, in plan 5), and rows of mixed sizes spread the macros by
 # 0.24 ns, so dummy loads on the root take the lead the rest of the way down
 # (flow/macro_lead_trim.tcl).
-export POST_GLOBAL_ROUTE_TCL = $(CNP_FLOW_DIR)/macro_lead_trim.tcl
-export CNP_MACRO_LEAD_TARGET = 0.87
+export POST_GLOBAL_ROUTE_TCL = $(CNP_FLOW_DIR)/global_route_post_sized.tcl
+export CNP_MACRO_LEAD_TARGET = 0.90
 export CNP_MACRO_TRIM_SIZES = {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_2} \
   {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 

@@ -215,3 +215,35 @@ The routed wire of those weak nets moved the lead by 0.03 ns from global route. 
 branch needs rows of ``sg13g2_buf_4`` or larger, a root that sees the rows alike, and its
 last sizing where the lead can be read close to sign-off.
 
+Plan 5: the branch sized again at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan 4 with three changes (a variant named ``sizedb``, taken from the same placement):
+
+- the macro branch's root stands in the gap halfway between the lowest and the highest
+  macro row, and at the tree stage the branch keeps rows of ``sg13g2_buf_4`` or larger;
+- ``flow/macro_lead_trim.tcl`` runs after global route (``POST_GLOBAL_ROUTE_TCL``): it tries
+  sets of root, row and pin buffers with the changed nets routed again, and keeps the one
+  nearest a lead of 0.87 ns in the flow's mode among those that hold the macros within
+  0.1 ns of each other; dummy loads on the root (``sg13g2_inv_4``) take the rest;
+- a far register's new leaf never makes its driver's net exceed 8 loads: when that net is
+  full, the new leaf hangs on the nearest net of the same tree and depth with room.
+
+The trim read, with the root in the middle: root ``sg13g2_buf_2``, rows ``sg13g2_buf_8``,
+pins ``sg13g2_buf_4``: 0.941 to 1.006 ns; rows ``sg13g2_buf_4``, pins ``sg13g2_buf_2``: 0.800
+to 0.865 ns; rows of mixed sizes (``sg13g2_buf_8`` on the two outer rows) 0.900 to 0.939 ns,
+but with the macros spread by 0.24 ns. It kept rows of ``sg13g2_buf_4`` at 0.865 ns, macros
+within 0.049 ns. On the same global-routed database, run alone, the dummy loads took the
+lead from 0.874 to 0.781 ns in three steps, with the macros within 0.047 ns.
+
+But the register spread at global route (func, slow) was 0.366 ns (2.437 to 2.803 ns): two
+leaves of lane 0's ``s6`` tree under one ``sg13g2_buf_8`` with eight leaves came out
+0.15 ns later than the rest, against 0.252 ns at the tree stage. A second balancing at global
+route (``clock_leaf_trim.tcl``: each tree buffer whose leaves all lay over the 95th
+percentile made one size larger, then every leaf padded up to the latest one) brought the
+leaves within 0.149 ns, but with 33 buffers made ``sg13g2_buf_16``, 1,050 pads and the
+insertion delay 0.4 ns longer, because the larger buffers loaded their drivers and raised the
+latest leaf. It was not kept. With the far registers that found no driver net with room
+left on their leaf (17 registers on 2 leaves), the tree stage's spread came back to
+0.253 ns, with the latest register at 2.600 ns.
+
