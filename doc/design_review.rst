@@ -250,8 +250,9 @@ run that now checks it.
        registers given nearer leaves, and balance cells behind the gates. The power targets
        stand as goals of the sign-off configuration.
      - ``make signoff``: the sign-off command's goals ``clock_power_mw`` (at most 6.5) and
-       ``power_mw`` (at most 22.0); ``make clock-power`` splits the clock group
-     - open
+       ``power_mw`` (at most 22.0), 4.76 and 19.55 mW in the release 1.1 run;
+       ``make clock-power`` splits the clock group
+     - closed
    * - R21
      - medium
      - The register clock spread was judged on the flow's own extraction, where it read
@@ -261,8 +262,8 @@ run that now checks it.
        tree plan is judged at global route on layer RC fitted to that extraction, which read
        the release's spread within 0.02 ns of sign-off.
      - own check ``tree_spread`` in ``make signoff`` (``make report-tree`` at ``6_final``,
-       ``scripts/check_tree.py``)
-     - open
+       ``scripts/check_tree.py``): 0.252 ns in every mode in the release 1.1 run
+     - closed
    * - R22
      - low
      - The macro lead was set on placement parasitics: delay cells stopped at 0.940 ns at
@@ -271,5 +272,6 @@ run that now checks it.
      - ``make signoff`` checks the lead on the sign-off parasitics in every mode. The sized
        tree hangs the macro branch on the channel tap and sizes it for a lead under 0.92 ns
        at the tree stage.
-     - own check ``macro_lead`` in ``make signoff`` (``scripts/check_tree.py --lead``)
-     - open
+     - own check ``macro_lead`` in ``make signoff`` (``scripts/check_tree.py --lead``),
+       which failed on release 1.0.1 (1.014 ns): 0.822 ns in the release 1.1 run
+     - closed

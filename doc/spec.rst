@@ -523,21 +523,23 @@ Clock, power and layers
 ``clk`` enters at the south edge under the gap. The registers' tree is built from the
 floorplan: a root buffer at the ``clk`` pin, a spine up the gap and a tap for each
 channel. Each register joins the tap of its channel, and the strips' and the gap's
-registers join the nearest. The flow's tree builder builds only the leaves, with at most
-eight sinks a net because the kit's fanout limit of 8 binds clock nets too, and delay
-cells after the tree balance the groups. The register insertion delay is 2.66 ns at the
-slow corner in the closure run.
+registers join the nearest. The flow's tree builder builds only the levels below the taps
+and the clock gates, with at most eight sinks a net because the kit's fanout limit of 8
+binds clock nets too, and balance cells after the tree align the groups. The sized tree
+below is release 1.1's; release 1.0.1's (flow variant ``base``) used ``sg13g2_buf_16``
+throughout, with a register insertion delay of 2.708 ns at the slow corner on the
+sign-off parasitics, against 2.468 ns in release 1.1.
 
-The macros' ``A_CLK`` pins are clocked 0.8 to 1.0 ns ahead of the lane registers (0.991 ns
-at the slow corner in the closure run). The
+The macros' ``A_CLK`` pins are clocked 0.8 to 1.0 ns ahead of the lane registers, on the
+mean of the eight macros at the slow corner (0.822 ns in the release 1.1 run). The
 macro's clock-to-output is 5.2 to 5.4 ns at the slow corner, and its data, mask and
 address pins need 0.85 to 1.06 ns of hold there, so the lead serves both the read path to
 S1 and the hold of every write. The tree builder would balance the macros with the
 registers, so their pins are taken off the clock net before the tree is built and hang
-on a branch of their own: a buffer at the clock pin, one for each macro row in the gap
-between the macro columns, and one beside each ``A_CLK`` pin. Delay cells ahead of the
-branch bring its lead under 0.95 ns, and hold repair makes up any hold that the lead
-leaves. ``ring_clk`` drives the ring node's 121 flip-flops in the east strip.
+on a branch of their own: a root buffer, one buffer for each macro row in the gap
+between the macro columns, and one beside each ``A_CLK`` pin. The branch is sized for its
+lead (below), and hold repair makes up any hold that the lead leaves. ``ring_clk`` drives
+the ring node's 121 flip-flops in the east strip.
 
 Sized clock tree
 ~~~~~~~~~~~~~~~~
@@ -553,12 +555,12 @@ delay cells, 0.84 mW) sit ahead of the clock gates and switch at the full clock 
 
 The sized tree (flow variant ``sized``, ``flow/config_sized.mk``) keeps the floorplan,
 the placement and the planned trunk, and sizes the rest for its loads. The first plan, the
-buffer sizes alone, cut the estimate by 37% but deepened the tree; the plan below adds what
-the clock power run record found behind that. Targets: at most
-6.5 mW in the clock group and 22.0 mW in all, a register clock spread of at most
-0.35 ns at the slow corner in every mode on the sign-off parasitics, a macro lead of 0.8
-to 1.0 ns at the slow corner, and at most 150 ps of slew at every clock pin at the
-typical corner, the macros' included.
+buffer sizes alone, cut the estimate by 37% but deepened the tree; the plan below, the
+sixth, adds what the clock power run record found behind that. Targets: at most 6.5 mW in
+the clock group and 22.0 mW in all, a register clock spread of at most 0.35 ns at the slow
+corner in every mode on the sign-off parasitics, a macro lead of 0.8 to 1.0 ns at the slow
+corner, and at most 150 ps of slew at every clock pin at the typical corner, the macros'
+included. The release 1.1 run measured 4.76 and 19.55 mW, 0.252 ns, 0.822 ns and 112.1 ps.
 
 =================  ==========================================================================
 Part               Plan
@@ -601,7 +603,7 @@ Macro branch       Hung on the lower channel's tap, so that it shares the trunk 
                    output (``sg13g2_inv_4``, about 0.03 ns each) take it down. No delay
                    cell stands in the branch unless no set reaches the window.
 Repair margin      0.24 ns, the worst optimistic error of the estimate on the 200 worst
-                   endpoints of release 1.0 (sizes and margins).
+                   endpoints of release 1.0 (sizes and margins), in the flow and the ECO.
 =================  ==========================================================================
 
 Each plan is judged at the tree stage and at global route on the clock group's power
@@ -677,20 +679,22 @@ Output ports                   ``dac_*`` leave 7.5 - 3.4 - 0.225 = 3.9 ns for
 Latency                        START at e1, RD at e2 + k, ACC of slot 31 at e40,
                                SUM at e41 and the DAC registers at e42:
                                42 cycles.
-Repair margin                  The flow repairs setup to 0.46 ns above zero.
-                               Its estimates use layer RC fitted to the
-                               sign-off extraction at the slow corner. On the
-                               20 worst sign-off paths of the routed database
-                               of ``9e7aac1`` they read from 0.27 ns
-                               pessimistic to 0.46 ns optimistic against
-                               sign-off, because most of a long net's
+Repair margin                  The flow repairs setup to 0.24 ns above zero in
+                               release 1.1 (0.46 ns in release 1.0.1, flow
+                               variant ``base``). Its estimates use layer RC
+                               fitted to the sign-off extraction at the slow
+                               corner. On the 20 worst sign-off paths of the
+                               routed database of ``9e7aac1`` they read from
+                               0.27 ns pessimistic to 0.46 ns optimistic
+                               against sign-off, because most of a long net's
                                capacitance couples to neighbours that no layer
                                value follows. The margin is the worst
                                optimistic error. On the 200 worst endpoints of
                                release 1.0, which has no such long nets, the
-                               worst optimistic error is 0.24 ns, the value
-                               for the next layout change (correlation run
-                               record, release database).
+                               worst optimistic error is 0.24 ns, the margin
+                               that release 1.1 took. On those of release 1.1
+                               it is 0.32 ns, the value for the next layout
+                               change (correlation run record).
 Reset length                   A reset reaches the other domain's synchronizer
                                at once and is released there after two
                                ``ring_clk`` edges (80 ns) or four ``clk`` edges

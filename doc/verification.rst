@@ -360,9 +360,13 @@ Check                       What it holds                                       
                             database                                            report)
 ``check_tree.py``           register arrivals of ``clk`` within 0.35 ns at the  the routed database of
                             slow corner in every mode, from the tree reports    ``9e7aac1`` (0.684 ns), a
-                                                                                missing report; it fails
-                                                                                on the release at 0.369 ns
-                                                                                (open)
+                                                                                missing report; it failed
+                                                                                on release 1.0.1 at
+                                                                                0.369 ns
+``check_tree.py --lead``    the macros' mean clock arrival leads the ``clk``    release 1.0.1 (1.014 ns),
+                            registers' by 0.8 to 1.0 ns at the slow corner in   a report with one mode's
+                            every mode, from the same reports                   lead set to 0.912 (the
+                                                                                other two still fail)
 ``scan_enable_report.tcl``  ``scan_en`` reaches every scan enable pin through   a limit of 0.1 ns, a cut
                             a tree of fanout 8 within the 50 ns shift period    tree, a missing database
                             at the slow corner
@@ -426,7 +430,14 @@ new testbench. The ``--seed 2`` draw of mutants ran on the release RTL with the 
 testbench (see below), ``make drc-full`` ran the kit's main and extra DRC rules on the
 rebuilt GDS, and CI passed on a clean checkout of ``687c22d`` (7 of 7 steps).
 
-Not run on either release: a simulation with annotated delays, the testbench in
+Release 1.1 keeps the RTL and the testbench of release 1.0.1 and builds a new clock tree
+(``runs/release-1.1.rst``). Its sign-off run is one ``make signoff`` on a clean checkout of
+the release 1.1 candidate ``28dba67`` with an empty build folder; it repeated every row of
+the table above, with the macro lead check added, and every own check passed. The
+``--seed 2`` draw of mutants was not run again, because neither the RTL nor the testbench
+changed.
+
+Not run on any release: a simulation with annotated delays, the testbench in
 ``shift`` mode (the scan shift simulation checks the chains without timing), any proof of
 the surviving mutants, the kit's density rules, and a chip-level timing run with the
 Liberty views.

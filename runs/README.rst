@@ -41,6 +41,9 @@ closure, before the ECO      f26db99, TB 7  sign-off     +0.593     0          +
 closure, ECO                 80a0902, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 release                      10685cb, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
 release 1.0.1                687c22d, TB 7  sign-off     +0.588     0          +0.029     0         0      534,749
+clock-power, plan 6          28dba67, TB 7  clock tree   +0.666     0          +0.050     -         -      -
+clock-power, plan 6          28dba67, TB 7  grt (5_1)    +0.321     0          -          0         -      -
+release 1.1                  28dba67, TB 7  sign-off     +0.496     0          +0.047     0         0      504,548
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -77,8 +80,13 @@ Records:
   rule's marker count in ``drc-full-rules.txt``
 - ``release-1.0.1.rst``: the release 1.0.1 runs on a clean checkout, what changed since
   release 1.0, and the spread on the sign-off parasitics
+- ``clock-power.rst``: the clock network's power of release 1.0.1 by part, the six tree
+  plans of the sized clock tree with their figures at the tree stage, global route and
+  sign-off, and the measure of release 1.1
+- ``release-1.1.rst``: the release 1.1 runs on a clean checkout, and its figures against
+  release 1.0.1's
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
-RC. ``routed.png`` shows the ECO's routed database of the closure run, which the release run
-built again byte for byte. ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
+RC. ``routed.png`` shows the ECO's routed database of the release 1.1 run
+(``make image-routed``). ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
 grid and the TopMetal1 straps.

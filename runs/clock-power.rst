@@ -247,3 +247,113 @@ latest leaf. It was not kept. With the far registers that found no driver net wi
 left on their leaf (17 registers on 2 leaves), the tree stage's spread came back to
 0.253 ns, with the latest register at 2.600 ns.
 
+Plan 6: far registers kept on their leaf, the lead aimed at 0.90 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan 5 with two changes, the plan of release 1.1 (commit ``28dba67``):
+
+- A far register's new leaf hangs on its old leaf's driver net while that net has fewer
+  than 8 loads, else on the nearest net of the same tree and depth within 150 um that has;
+  else the register stays on its leaf, and that leaf's buffer becomes ``sg13g2_buf_8``
+  (17 registers on 2 leaves). Hanging such a leaf one level higher instead read 0.281 ns at
+  the tree stage, leaving the registers on weak leaves 0.253 ns, and this rule 0.188 ns.
+- The global-route trim aims at 0.90 ns: in the trial of this plan its reading (0.876 ns
+  with two dummy loads) lay 0.04 ns over a func-mode report on a fresh global route.
+
+Figures of the release run (a clean checkout of ``28dba67``, ``make signoff``): at the tree
+stage the stage's own report; at global route ``flow/report_tree.tcl`` with
+``GLOBAL_ROUTE=1`` (a fresh global route, func mode), and the trim's own log.
+
+========================  ==========  =========
+Plan 6 (release 1.1)      tree stage  global
+                                      route
+========================  ==========  =========
+clock mW (estimate)       5.347       -
+total mW (estimate)       20.091      -
+clock cells               1,657       -
+insertion, mean (ns)      2.400       2.516
+register spread (ns)      0.204       0.281
+macro lead (ns)           0.829       0.912
+macros' own arrivals      0.007       0.020
+(max - min, ns)
+worst clock-pin slew      -           152.1 (slow),
+(ps)                                  105.6 (typ)
+hold buffers              153         -
+setup / hold (ns)         +0.666      +0.321
+                          / +0.248    / +0.205
+========================  ==========  =========
+
+The tree stage kept the branch at root ``sg13g2_buf_2``, rows ``sg13g2_buf_8`` and pins
+``sg13g2_buf_4`` (0.828 ns in the flow's mode); the global-route trim read it at 0.947 ns,
+tried the other four sets, came back to it and added one dummy load: 0.912 ns, the macros
+within 0.024 ns of each other.
+
+At sign-off (the release run's ``make signoff``, on the ECO's database):
+
+========================  ==========
+Plan 6 (release 1.1)      sign-off
+========================  ==========
+clock mW                  4.762
+total mW                  19.548
+insertion, mean (ns)      2.468
+register spread (ns)      0.252 (every mode)
+macro lead (ns)           0.822 (every mode)
+macros' own arrivals      0.165
+(max - min, ns)
+worst clock-pin slew      171.2 (slow),
+(ps)                      112.1 (typ)
+hold buffers              166
+setup / hold (ns)         +0.496 / +0.047
+========================  ==========
+
+From global route to sign-off the spread moved by -0.03 ns, as the release's did (+0.016),
+but the lead fell from 0.912 to 0.822 ns and the macros spread from 0.020 to 0.165 ns: the
+branch's root is a ``sg13g2_buf_2`` that drives the trunk to four rows, and its routed wire
+slowed the farther rows. The lead stays in the window on the mean, with 0.022 ns to spare;
+the latest macro leads by 0.750 ns. A stronger root with the dummy loads as the fine step
+would have kept the rows together; it was not tried, because the release run had already
+started.
+
+Measure of release 1.1
+----------------------
+
+``make clock-power`` on the release run's build (commit ``28dba67``), against the table of
+release 1.0.1 above:
+
+====================  =====  ==============================================  =====  ========  =========  =======  =======
+Part                  cells  by size                                         mW     internal  switching  wire mm  wire pF
+====================  =====  ==============================================  =====  ========  =========  =======  =======
+planned trunk         8      8 buf_16                                        0.253  0.156     0.097      2.31     0.38
+gated-clock split     1      1 buf_16                                        0.004  0.004     0.000      0.00     0.00
+clock gates           55     54 slgcp_1, 1 mux2_2                            0.114  0.109     0.005      0.44     0.08
+tree builder, upper   248    248 buf_8                                       1.672  0.719     0.954      68.07    10.91
+tree builder, leaves  621    484 buf_8, 137 buf_4                            1.919  1.009     0.910      75.41    12.33
+dummy loads           154    121 inv_1, 10 buf_4, 9 inv_4, 8 inv_2, 6 buf_8  0.043  0.043     0.000      0.00     0.00
+balance cells         178    156 buf_2, 22 dlygate4sd3_1                     0.106  0.074     0.032      2.04     0.35
+leaf fixes            379    318 buf_2, 61 buf_4                             0.408  0.253     0.156      3.78     0.59
+macro branch          14     8 buf_4, 4 buf_8, 1 inv_4, 1 buf_2              0.242  0.084     0.158      4.14     0.71
+all                   1658   -                                               4.762  2.450     2.311      156.19   25.35
+====================  =====  ==============================================  =====  ========  =========  =======  =======
+
+The clock network's own power fell from 9.79 to 4.76 mW, nearly all of it the buffers'
+internal power (6.47 to 2.45 mW): the tree builder's buffers are ``sg13g2_buf_8`` and
+``sg13g2_buf_4`` (internal energy 0.038 and 0.019 pJ a rising edge against 0.077), there are
+869 of them instead of 1,116, and the balance cells switch behind the gates (0.84 to
+0.11 mW). The clock wire fell only from 169 to 156 mm: each lane stage clock still has a
+tree of its own across the channel. The tree builder drove most leaves with
+``sg13g2_buf_8`` although the sink buffer was given as ``sg13g2_buf_4``. The leaf fixes
+(balancing pads and the far registers' leaves) cost 0.41 mW. The hold buffers fell from
+245 to 166.
+
+Summary
+-------
+
+================================  ==============  ==============  ==============
+Target                            release 1.0.1   release 1.1     limit
+================================  ==============  ==============  ==============
+clock network power (mW)          9.79            4.76            at most 6.5
+power (mW)                        24.65           19.55           at most 22.0
+register spread, slow (ns)        0.369           0.252           at most 0.35
+macro lead, slow (ns)             1.014           0.822           0.8 to 1.0
+clock-pin slew, typical (ps)      89.2            112.1           at most 150
+================================  ==============  ==============  ==============

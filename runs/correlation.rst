@@ -238,6 +238,32 @@ at 20 and at 200. A path that starts at an input port (``m_axis_tready``) stoppe
 200-path run with STA-2204, because the script looked for the port's net through a pin. It now
 takes the port's own net.
 
+Release 1.1 database
+--------------------
+
+Release 1.1 changed the layout (the sized clock tree) and was built with the 0.24 ns
+margin. The correlation ran again on the release run's databases (clean checkout of
+``28dba67``): the sign-off view on the ECO's ``sized_eco/6_final.odb`` (``2ecbff19…``) with
+the sign-off command's slow SPEF of that run, and the fitted estimate (``flow/set_rc.tcl``)
+on global routes made again on ``sized/5_1_grt.odb`` and on the ECO's database, over the
+200 worst endpoints (sign-off slack +0.496 to +1.611 ns). ``scripts/correlation_stats.py``
+gives the errors:
+
+================================  ======  =======  =======  =======  =======  ===========
+Estimate against sign-off         Paths   Mean     Sigma    Min      Max      Within 0.15
+================================  ======  =======  =======  =======  =======  ===========
+new RC, ``5_1_grt``, release 1.1  200     -0.158   0.208    -0.596   +0.321   76
+new RC, ``6_final``, release 1.1  200     -0.162   0.209    -0.620   +0.318   78
+================================  ======  =======  =======  =======  =======  ===========
+
+The worst optimistic error is again a path from ``u_lane1.s5_valid`` to ``wb_word``
+(+0.321 ns at ``5_1_grt``, +0.229 on release 1.0), where the valid bit fans out to the whole
+write-back word. The next ones (+0.22 to +0.25 ns) are macro reads to ``s1_word``, where the
+estimate puts the macros' clock 0.07 to 0.10 ns early and the capturing registers' clock
+0.05 to 0.08 ns late against sign-off: the macro branch's weak root and its routed trunk
+are slower than the estimate. The margin for the next layout change is therefore 0.32 ns.
+Release 1.1 itself signed off at +0.496 ns.
+
 Commands
 --------
 

@@ -209,7 +209,7 @@ def main():
                   f"{all_record['wire_um'] / 1e3:.2f}", f"{all_record['wire_pf']:.2f}"))
     write_table(write, header, table)
     write()
-    write("Tree builder's buffers by level below their gate or tap (level 1 is the first)")
+    write("Tree builder's buffers by level below the nearest cell that is not its own (a gate, tap, balance cell or pad; level 1 is the first)")
     write()
     header = ("Level", "cells", "by size", "mW", "sinks", "register sinks", "wire mm")
     table = []
