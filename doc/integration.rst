@@ -7,8 +7,8 @@ bolometer readout chip. It is a flat digital block in IHP SG13G2 with eight
 configuration ring on ``ring_clk``. The die is 1,771.20 x 895.86 um around a
 core of 1,761.60 x 880.74 um. Signals route on Metal1 to Metal5, the supply
 pins are vertical TopMetal1 straps, and TopMetal2 is left to the chip. The
-block is signed off (``SIGNOFF PASS``, 28 checks) in the release run of
-``runs/release.rst``. What that sign-off does not cover is listed under open
+block is signed off (``SIGNOFF PASS``, 28 checks) in the release 1.1 run of
+``runs/release-1.1.rst``. What that sign-off does not cover is listed under open
 items below. The function, the registers and the ring protocol are in the
 specification and the interface description.
 
@@ -192,7 +192,7 @@ these exceptions when you merge the SDC into the chip's constraints.
 Clock arrival and results of the hand-off run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the hand-off run recorded in ``runs/handoff.rst``, read
+The figures below are from the hand-off run of release 1.1 (``runs/release-1.1.rst``), read
 from ``reports/timing_<mode>_<corner>.rpt`` (sections "Clock latency at each clock
 port" and "Clock arrival at register clock pins"). The mean register arrival is the
 clock latency that your tree must account for at each clock port. The spread is that of the late arrival at the
@@ -211,59 +211,59 @@ register clock pins, clock gates and macros aside.
      - Spread, fast (ns)
    * - ``clk``
      - ``func``
-     - ``u_frame.elapsed[4]$_DFF_PN0_/CLK``
-     - 2.579
-     - 1.139
-     - 0.369
-     - 0.206
+     - ``u_lane1.s4_phase[17]$_DFF_P_/CLK``
+     - 2.350
+     - 0.982
+     - 0.252
+     - 0.131
    * - ``ring_clk``
      - ``func``
      - ``u_ring.u_acknowledge_sync.sync_stage1$_DFF_PN0_/CLK``
-     - 1.470
-     - 0.613
-     - 0.086
-     - 0.042
+     - 1.403
+     - 0.572
+     - 0.190
+     - 0.070
    * - ``clk``
      - ``shift``
-     - ``u_lane0.u_multiply_carrier.product[7]$_DFF_P_/CLK``
-     - 2.577
-     - 1.138
-     - 0.369
-     - 0.206
+     - ``u_lane1.s1_slot[4]$_DFF_PN0_/CLK``
+     - 2.350
+     - 0.982
+     - 0.252
+     - 0.131
    * - ``clk``
      - ``capture``
-     - ``u_lane0.u_multiply_carrier.product[7]$_DFF_P_/CLK``
-     - 2.577
-     - 1.138
-     - 0.369
-     - 0.206
+     - ``u_lane1.s1_slot[4]$_DFF_PN0_/CLK``
+     - 2.350
+     - 0.982
+     - 0.252
+     - 0.131
 
 Worst slack of the same run, per mode and corner, and per port group in ``func``:
 
 ===========  ======  ==========  =========
 Mode         Corner  Setup (ns)  Hold (ns)
 ===========  ======  ==========  =========
-``func``     slow    0.588       0.196
-``func``     fast    2.639       0.029
-``shift``    slow    2.787       0.196
-``shift``    fast    5.791       0.029
-``capture``  slow    2.787       0.196
-``capture``  fast    5.791       0.029
+``func``     slow    0.496       0.201
+``func``     fast    2.511       0.047
+``shift``    slow    3.528       0.201
+``shift``    fast    5.958       0.047
+``capture``  slow    3.528       0.201
+``capture``  fast    5.958       0.047
 ===========  ======  ==========  =========
 
 ==============  ==========  =========  ==========  =========
 ``func`` group  Setup,      Hold,      Setup,      Hold,
                 slow (ns)   slow (ns)  fast (ns)   fast (ns)
 ==============  ==========  =========  ==========  =========
-``adc_in``      2.743       0.505      3.669       0.164
-``stream_in``   1.207       0.325      2.639       0.100
-``ring_in``     15.259      1.179      17.533      0.240
-``scan_in``     3.879       0.364      5.065       0.086
-``reset_in``    6.965       none       7.295       none
-``dac_out``     3.203       0.407      3.630       0.120
-``stream_out``  2.827       0.400      3.262       0.122
-``ring_out``    17.457      0.540      18.302      0.053
-``scan_out``    4.193       0.711      5.157       0.230
+``adc_in``      2.434       0.432      3.517       0.120
+``stream_in``   0.859       0.337      2.511       0.068
+``ring_in``     15.814      1.044      17.697      0.206
+``scan_in``     3.978       0.274      5.084       0.051
+``reset_in``    6.964       none       7.294       none
+``dac_out``     3.184       0.417      3.603       0.148
+``stream_out``  2.843       0.339      3.224       0.126
+``ring_out``    17.638      0.558      18.365      0.051
+``scan_out``    4.224       0.716      5.181       0.232
 ==============  ==========  =========  ==========  =========
 
 Drivers and loads
@@ -282,10 +282,10 @@ every output except ``ring_out``    10 fF
 ``ring_out``                        20 fF
 ==================================  =================================================
 
-The largest input pin capacitances in the slow ``func`` Liberty of the hand-off run are
-``scan_en`` 227 fF (the root of its buffer tree), ``ring_clk`` 72 fF, ``rst_n`` and
-``ring_rst_n`` 21 and 26 fF, ``clk`` 24 fF and ``test_mode`` 24 fF. Every other
-input is under 15 fF.
+The largest input pin capacitances in the slow ``func`` Liberty of the release 1.1
+hand-off run are ``scan_en`` 214 fF (the root of its buffer tree), ``ring_clk`` 78 fF,
+``rst_n`` and ``ring_rst_n`` 22 and 26 fF, ``clk`` 23 fF and ``test_mode`` 22 fF. Every
+other input is at most 18 fF.
 
 Clocks, resets and test
 -----------------------
@@ -456,21 +456,21 @@ Two rules bound the width you choose:
 Drop and current
 ~~~~~~~~~~~~~~~~
 
-Figures of the release run, from the sign-off command's IR and power checks at the
+Figures of the release 1.1 run, from the sign-off command's IR and power checks at the
 typical corner with the bench run ``workload``:
 
 =======================  ===============================================
 Figure                   Value
 =======================  ===============================================
-power                    24.65 mW at 1.2 V, about 20.5 mA
-static IR drop, VDD      0.095% (1.14 mV)
-static IR drop, VSS      0.077% (0.92 mV)
+power                    19.55 mW at 1.2 V, about 16.3 mA
+static IR drop, VDD      0.097% (1.17 mV)
+static IR drop, VSS      0.068% (0.81 mV)
 limit, each rail         2%
 =======================  ===============================================
 
 Of the 2% on each rail, the block uses the share above, from the feed points to its
-cells. The chip's own grid gets the rest up to the feed points, 1.905% on VDD and
-1.923% on VSS.
+cells. The chip's own grid gets the rest up to the feed points, 1.903% on VDD and
+1.932% on VSS.
 
 TopMetal2
 ---------
@@ -487,16 +487,15 @@ The GDS holds filler cells in every free row site, but no metal or active fill. 
 kit's density rules are therefore the chip's, and you fill the block with the rest
 of the die. The sign-off timing, IR drop and the hand-off SPEF were made without
 fill, so fill adds coupling capacitance that none of them counts. The worst setup
-slack at the slow corner is +0.588 ns and the worst hold slack +0.029 ns, so time
+slack at the slow corner is +0.496 ns and the worst hold slack +0.047 ns, so time
 the chip with its fill extracted, or keep fill at the spacing that your fill rules
 give for timing-critical blocks.
 
 Open items
 ----------
 
-The sign-off passed, and every project check but the register clock spread on the
-sign-off parasitics. The items below lie outside them, were measured apart from them,
-missed, or passed with little margin.
+The sign-off passed, and every project check. The items below lie outside them, were
+measured apart from them, or passed with little margin.
 
 .. list-table::
    :header-rows: 1
@@ -505,14 +504,18 @@ missed, or passed with little margin.
    * - Item
      - Figure
      - Source
-   * - Register clock spread at the slow corner
-     - 0.369 ns in every mode on the sign-off's slow parasitics (C x1.12), against
-       the project's own 0.35 ns target, which ``make signoff`` now judges on those
-       parasitics and lists as open. The tree was balanced on the flow's own
-       extraction, where it reads 0.343 ns.
-     - release run, ``signoff/pending``
+   * - Macro lead
+     - 0.822 ns on the mean of the eight macros at the slow corner, 0.022 ns over the
+       window's floor of 0.8 ns. The macros' own arrivals spread by 0.165 ns, so the
+       latest macro leads the registers' mean by 0.750 ns and the earliest by
+       0.915 ns. Every macro pin meets setup and hold at sign-off.
+     - release 1.1 run, ``make report-tree``
+   * - Clock-pin slew
+     - 112.1 ps at the typical corner against 150 ps, and 171.2 ps at the slow corner,
+       at one lane register 487 um from its leaf buffer.
+     - release 1.1 run
    * - Density and fill
-     - The kit's main and extra DRC rules (862 rules) found no marker on the released
+     - The kit's main and extra DRC rules (862 rules) found no marker on the release 1.1
        GDS, but the density rules were not run, because the GDS has no metal fill.
        The chip fills the block and meets density.
      - ``runs/drc-full.rst``
@@ -532,9 +535,9 @@ missed, or passed with little margin.
      - hand-off views
    * - Liberty hold at the inputs
      - The Liberty counts hold from the edge at the ``clk`` port. At the slow corner
-       it asks ``adc_data`` to hold 1.49 to 1.55 ns, ``adc_strobe`` 1.62 to 1.70 ns,
-       ``m_axis_tready`` 1.81 to 1.90 ns and ``scan_in`` 1.04 to 1.85 ns after that
-       edge (0.58 to 0.87 ns at the fast corner). A chip tree that balances its
+       it asks ``adc_data`` to hold 1.29 to 1.35 ns, ``adc_strobe`` 1.49 to 1.57 ns,
+       ``m_axis_tready`` 1.59 to 1.69 ns and ``scan_in`` 0.88 to 1.73 ns after that
+       edge (0.42 to 0.76 ns at the fast corner), in the release 1.1 views. A chip tree that balances its
        launching registers with the block's registers should meet this, as the
        block's SDC assumes, but the case was not timed at chip level.
      - hand-off run's Liberty
@@ -548,8 +551,8 @@ missed, or passed with little margin.
      - ``signoff/cnp.toml``
    * - Repair margin
      - The flow's estimates read some long coupled nets of an earlier database up to
-       0.46 ns optimistic against sign-off, and the 200 worst endpoints of the
-       release up to 0.24 ns. The release was built with 0.46 ns.
+       0.46 ns optimistic against sign-off, and the 200 worst endpoints of release 1.0
+       up to 0.24 ns. Release 1.1 was built with 0.24 ns.
      - ``runs/correlation.rst``
    * - Nets between the lane channels
      - 125 nets join the two lane channels on the placed database of f26db99, most of them

@@ -575,7 +575,9 @@ Leaves             Clusters of at most 8 sinks (the kit's fanout limit) and at m
                    across, so that eight neighbouring slots of a register row share a leaf.
                    A ``sg13g2_buf_4`` drives each: 8 clock pins of 2.94 fF and about 90 um
                    of wire at 0.16 fF/um (the release's leaf nets: 14.7 pF on 91 mm) make
-                   about 40 fF, which it drives in about 60 ps at the typical corner. A
+                   about 40 fF, which it drives in about 60 ps at the typical corner (the
+                   tree builder still took ``sg13g2_buf_8`` for 484 of the 621 leaves of
+                   release 1.1). A
                    register more than 150 um from its leaf buffer moves to a nearer leaf of
                    its tree with room, or gets a ``sg13g2_buf_4`` leaf of its own at the
                    same depth.

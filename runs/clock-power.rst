@@ -345,6 +345,16 @@ tree of its own across the channel. The tree builder drove most leaves with
 (balancing pads and the far registers' leaves) cost 0.41 mW. The hold buffers fell from
 245 to 166.
 
+Registers clocked with their enable low
+---------------------------------------
+
+From the same power check of release 1.1, the registers that hold their value through an
+enable on a free-running clock (Yosys's ``$_DFFE_`` registers, outside any clock gate) are
+78 and take 0.14 mW of the registers' 6.67 mW: the two lanes' ``overflow_flags`` (32 each,
+0.045 mW each bank), the stream FIFO's indices (3 each, 0.016 mW) and single control bits.
+Gating the largest bank would save a few hundredths of a milliwatt, so the RTL was not
+changed.
+
 Summary
 -------
 

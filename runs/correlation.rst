@@ -262,7 +262,9 @@ write-back word. The next ones (+0.22 to +0.25 ns) are macro reads to ``s1_word`
 estimate puts the macros' clock 0.07 to 0.10 ns early and the capturing registers' clock
 0.05 to 0.08 ns late against sign-off: the macro branch's weak root and its routed trunk
 are slower than the estimate. The margin for the next layout change is therefore 0.32 ns.
-Release 1.1 itself signed off at +0.496 ns.
+Release 1.1 itself signed off at +0.496 ns. ``scripts/correlation_stats.py`` stops on a view
+that lacks a path or holds a slack that is not a number; it did so on a copy of the
+``5_1_grt`` view cut to 50 paths and on one with a slack replaced by text.
 
 Commands
 --------

@@ -72,6 +72,18 @@ from the first and last lines of their logs, were 190 s (front), 158 s (back), 1
 224 s (extra5). The same command took twice as long in the run above, on the machine of
 that session; the cause of the difference was not measured.
 
+Release 1.1
+-----------
+
+``make drc-full NUM_CORES=12`` ran on the GDS of the release 1.1 run (a clean checkout of
+``28dba67``, ``sized_eco/6_final.gds``), beside ``signoff run --release``, ``make handoff`` and
+a CI run::
+
+  PASS  drc          3 of 3 items passed, 3173 s
+
+862 rules in 9 reports and 0 markers; the rule list and counts equal ``drc-full-rules.txt``
+line for line, the header line aside. The target took 53 minutes in all.
+
 Not checked
 -----------
 

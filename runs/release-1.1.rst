@@ -84,4 +84,19 @@ sign-off report's within 5 ps, and the view check passed 39 of 39. ``make check-
 failed every bad copy, ``make lane-registers-unknown`` stopped with FLW-0921 and
 ``make place-lane-registers`` placed 512 of 512.
 
-The release bars and the whole DRC deck are recorded below as they ended.
+Release bars
+------------
+
+``signoff run signoff/cnp.toml --release -j 8`` on the same build took 6.5 minutes::
+
+  PASS  goals        7 of 7 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS cnp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Whole DRC deck
+--------------
+
+``make drc-full NUM_CORES=12`` on the rebuilt GDS, beside the runs above and CI, ended
+``PASS drc 3 of 3 items passed`` (the ``drc`` check 3,173 s, the target 53 minutes): 862
+rules in 9 reports and 0 markers. The rule list and counts are those of
+``drc-full-rules.txt`` line for line, the header line aside (``drc-full.rst``).
