@@ -83,6 +83,10 @@ spares_fault() {
   bash scripts/check_spares_fault.sh "$(make -s --no-print-directory print-placed-odb)" build/ci/spares_fault
 }
 
+correlation_fault() {
+  bash scripts/correlation_stats_fault.sh build/ci/correlation_fault
+}
+
 step model model
 step xprop xprop
 step bench bench
@@ -92,6 +96,7 @@ step floorplan floorplan
 step slots slots
 step spares spares
 step spares_fault spares_fault
+step correlation_fault correlation_fault
 
 echo "ci: missed: ${missed[*]:-none}"
 echo "ci: ${passed} passed, ${failed} failed"

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Scan shift simulation
 
-# Run as: scripts/scan_shift.sh [--netlist FILE] [--chains FILE] [--out DIR] [--seed N]
+# Run as: scripts/scan_shift.sh [--netlist FILE] [--chains FILE] [--out DIR] [--seed N] [--change TABLE]...
 # The chain list defaults to scan_chains.txt beside the netlist. Exits 1 on any failure.
+# The spare flip-flops of each ECO change table may stay off the chains.
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +11,7 @@ netlist=${repo}/build/flow/results/ihp-sg13g2/cnp/sized/6_final.v
 chains=""
 out=${repo}/build/scan_shift
 seed=1
+changes=()
 chain_count=8
 
 fail() {
@@ -34,6 +36,7 @@ while [ $# -gt 0 ]; do
     --chains) chains=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --change) changes+=(--change "$2"); shift 2 ;;
     *) fail_all "unknown argument $1" ;;
   esac
 done
@@ -69,7 +72,7 @@ cp "${netlist}" "${out}/netlist.v" && cp "${chains}" "${out}/scan_chains.txt" ||
 
 # check the chain list against the netlist and wrap the flip-flops
 python3 "${prepare}" --netlist "${out}/netlist.v" --chains "${out}/scan_chains.txt" \
-  --write-netlist "${out}/netlist_delayed.v" --write-lengths "${out}/lengths.txt"
+  --write-netlist "${out}/netlist_delayed.v" --write-lengths "${out}/lengths.txt" "${changes[@]}"
 listed=$?
 case ${listed} in
   0) ;;

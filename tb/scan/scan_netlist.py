@@ -10,6 +10,12 @@ FLOP = re.compile(r"sg13g2_s?df\w*$")
 LATCH = re.compile(r"sg13g2_dl[hl]r?q?_\d+$")
 WRAPPED = {"sg13g2_sdfrbpq_1": "cnp_scan_sdfrbpq_1", "sg13g2_sdfrbpq_2": "cnp_scan_sdfrbpq_2"}
 INSTANCE = re.compile(r"^(\s*)(sg13g2_\w+|RM_\w+)(\s+)(\\\S+|[A-Za-z_]\w*)(\s*\()")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
+SPARE_FLOP = re.compile(r"spare_[a-z0-9]+_flop_\d+$")
+TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
+# Unused spare flip-flop ties, from the spare cell plan
+SPARE_TIES = {"D": "low", "SCD": "low", "SCE": "low", "RESET_B": "high"}
+SPARE_OUTPUTS = ("Q",)
 
 
 def plain(name):
@@ -18,6 +24,59 @@ def plain(name):
 
 def kind(cell):
     return re.sub(r"_\d+$", "", cell)
+
+
+def read_instances(lines):
+    cells = {}
+    pins = {}
+    name = None
+    for line in lines:
+        match = INSTANCE.match(line)
+        if match:
+            name = plain(match.group(4))
+            cells[name] = match.group(2)
+            pins[name] = {}
+            line = line[match.end():]
+        if name is None:
+            continue
+        for pin, net in CONNECTION.findall(line):
+            if net:
+                pins[name][pin] = plain(net)
+        if line.rstrip().endswith(");"):
+            name = None
+    return cells, pins
+
+
+def spare_use(name, pins, ties):
+    departures = []
+    for pin, level in SPARE_TIES.items():
+        net = pins[name].get(pin)
+        if net is None:
+            departures.append(f"{pin} open")
+        elif ties.get(net) != level:
+            departures.append(f"{pin} on {net}, not tied {level}")
+    for pin in SPARE_OUTPUTS:
+        if pin in pins[name]:
+            departures.append(f"{pin} drives {pins[name][pin]}")
+    return departures
+
+
+def read_changes(path, problems):
+    named = {}
+    with open(path) as change_file:
+        for number, line in enumerate(change_file, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "net" and len(fields) == 2:
+                continue
+            if fields[0] not in ("connect", "move") or len(fields) != 3 or "/" not in fields[1]:
+                problems.append(f"{path}:{number}: expected 'net NAME', 'connect INSTANCE/PIN NET' or 'move INSTANCE/PIN NET'")
+                continue
+            instance = plain(fields[1].rsplit("/", 1)[0])
+            if SPARE_FLOP.match(instance):
+                named.setdefault(instance, path)
+    return named
 
 
 def read_chains(path, problems):
@@ -57,10 +116,24 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--write-netlist", required=True)
     parser.add_argument("--write-lengths", required=True)
+    parser.add_argument("--change", action="append", default=[], metavar="TABLE",
+                        help="ECO change table whose spare flip-flops stay off the chains")
     args = parser.parse_args()
 
     problems = []
     blocking = []
+
+    # read the change tables
+    changed = {}
+    for table in args.change:
+        try:
+            named = read_changes(table, problems)
+        except OSError as error:
+            blocking.append(f"cannot read the change table {table}: {error.strerror}")
+            continue
+        print(f"scan: change table {table} names {len(named)} spare flip-flops")
+        for name, source in named.items():
+            changed.setdefault(name, source)
 
     # read and check the chain list
     chains = read_chains(args.chains, problems)
@@ -83,11 +156,11 @@ def main():
         lines = netlist_file.readlines()
     if not any(line.strip() == "endmodule" for line in lines[-5:]):
         blocking.append(f"{args.netlist} does not end in endmodule and may be cut short")
-    cells = {}
-    for line in lines:
-        match = INSTANCE.match(line)
-        if match:
-            cells[plain(match.group(4))] = match.group(2)
+    cells, pins = read_instances(lines)
+    ties = {}
+    for name, cell in cells.items():
+        if cell in TIES and TIES[cell][0] in pins[name]:
+            ties[pins[name][TIES[cell][0]]] = TIES[cell][1]
     netlist_flops = {name for name, cell in cells.items() if FLOP.match(cell)}
     listed = set()
     resized = 0
@@ -105,8 +178,29 @@ def main():
                 listed.add(name)
     if resized:
         print(f"scan: note: {resized} chain cells have another drive strength in the netlist")
-    unchained = sorted(netlist_flops - listed)
     print(f"scan: {len(netlist_flops)} flip-flops in the netlist, {len(listed)} in the chain list")
+
+    # sort the flip-flops off the chains into unused spares, changed spares and faults
+    unused = []
+    untested = []
+    unchained = []
+    for name in sorted(netlist_flops - listed):
+        if not SPARE_FLOP.match(name):
+            unchained.append(name)
+            continue
+        departures = spare_use(name, pins, ties)
+        if name in changed:
+            untested.append(name)
+            state = "in use" if departures else "still tied as unused"
+            print(f"scan: not scan-tested: {name} ({state}, named in {changed[name]})")
+        elif departures:
+            problems.append(f"spare flip-flop {name} is in use ({', '.join(departures)}) and no change table names it")
+        else:
+            unused.append(name)
+    for name in sorted(set(changed) - set(cells)):
+        problems.append(f"{changed[name]} names {name}, which is not in the netlist")
+    print(f"scan: off the chains: {len(unused)} unused spare flip-flops, {len(untested)} spare flip-flops "
+          f"of change tables, {len(unchained)} other flip-flops")
     if unchained:
         problems.append(f"{len(unchained)} flip-flops of the netlist are in no chain, {unchained[0]} first")
     others = sorted({cells[name] for name in netlist_flops} - set(WRAPPED))
