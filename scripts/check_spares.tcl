@@ -144,6 +144,48 @@ foreach tie_kind {tielo tiehi} {
   }
 }
 
+# Read the change tables
+# A table's connect lines name the spare cells that an ECO uses. Those cells are exempt from
+# the tie and open-output rules, and the 100 um reach is then reported rather than enforced.
+set change_tables [regexp -all -inline {\S+} [setting SPARE_CHANGE ""]]
+set after_change [expr {[llength $change_tables] > 0}]
+set named {}
+foreach table $change_tables {
+  if {![file readable $table]} {
+    give_up "no change table $table"
+  }
+  set table_file [open $table]
+  set line_number 0
+  set connects 0
+  while {[gets $table_file line] >= 0} {
+    incr line_number
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || [string match "#*" [lindex $fields 0]]} {
+      continue
+    }
+    set verb [lindex $fields 0]/[llength $fields]
+    if {$verb in {net/2 move/3}} {
+      continue
+    }
+    if {$verb eq "connect/3" && [regexp {^(.+)/([^/]+)$} [lindex $fields 1] -> inst_name pin]} {
+      dict lappend named $inst_name [list $table $line_number $pin]
+      incr connects
+      continue
+    }
+    fail "$table line $line_number cannot be parsed: $line"
+  }
+  close $table_file
+  puts "check_spares: change table $table connects $connects spare pins"
+}
+if {$after_change} {
+  if {[dict size $named] == 0} {
+    fail "the change tables connect no spare cell"
+  }
+  puts "check_spares: the change tables name [dict size $named] spare cells"
+} else {
+  puts "check_spares: no change table, so every spare must be unused"
+}
+
 # Read the typical Liberty
 set liberty_path $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 if {![file readable $liberty_path]} {
@@ -214,6 +256,28 @@ foreach inst [$block getInsts] {
   dict lappend spares $island $kind $inst
 }
 puts "check_spares: found [expr {[llength [join [dict values $spares]]] / 2}] spare cells"
+
+# Match the named cells to the plan
+dict for {inst_name references} $named {
+  lassign [lindex $references 0] table line_number
+  set inst [$block findInst $inst_name]
+  if {![regexp {^spare_(.+)_([^_]+)_(0|[1-9][0-9]*)$} $inst_name -> island kind index]
+      || ![dict exists $plan_islands $island] || ![dict exists $plan_kinds $kind]
+      || $index >= [dict get $plan_kinds $kind count]} {
+    fail "$table line $line_number: $inst_name is not a spare cell of the plan"
+    continue
+  }
+  if {$inst eq "NULL"} {
+    fail "$table line $line_number: $inst_name is not in the database"
+    continue
+  }
+  foreach reference $references {
+    lassign $reference table line_number pin
+    if {[$inst findITerm $pin] eq "NULL"} {
+      fail "$table line $line_number: $inst_name has no pin $pin"
+    }
+  }
+}
 
 # Sum area and leakage by kind
 puts "check_spares: leakage is the Liberty cell_leakage_power at the typical corner (1.20 V, 25 C), unit $leakage_unit, shown in nW"
@@ -303,12 +367,18 @@ dict for {island point} $plan_islands {
 puts "check_spares: [llength $complete_islands] of [dict size $plan_islands] islands complete"
 
 # Check the ties, clocks and outputs of every spare
+# A cell counts as used when an input is off its planned tie or clock, or an output drives
+# anything but its island's own spare inputs (a tie) or anything at all (a gate).
 set checked_pins 0
+set used_islands {}
+set unused_cells {}
 foreach {island island_spares} $spares {
   foreach {kind inst} $island_spares {
     set name [$inst getName]
     set master [$inst getMaster]
     set inputs [dict get $plan_kinds $kind inputs]
+    set exempt [dict exists $named $name]
+    set used_pins {}
     foreach mterm [$master getMTerms] {
       set pin [$mterm getName]
       set iterm [$inst findITerm $pin]
@@ -322,10 +392,29 @@ foreach {island island_spares} $spares {
           continue
         }
         set others [other_pins $net]
-        if {$kind in {tielo tiehi} && $others > $fanout_limit} {
-          fail "tie $name drives $others loads on net [$net getName], over $fanout_limit"
-        } elseif {$kind ni {tielo tiehi} && $others > 0} {
-          fail "output $name/$pin drives net [$net getName] with $others other pins or ports"
+        if {$kind in {tielo tiehi}} {
+          if {$others > $fanout_limit} {
+            fail "tie $name drives $others loads on net [$net getName], over $fanout_limit"
+          }
+          set foreign [lmap term [$net getBTerms] {pin_name $term}]
+          foreach load [$net getITerms] {
+            set load_name [[$load getInst] getName]
+            if {$load_name ne $name && ([$load getIoType] ne "INPUT"
+                || ![regexp "^spare_${island}_\[^_\]+_\[0-9\]+\$" $load_name])} {
+              lappend foreign [pin_name $load]
+            }
+          }
+          if {[llength $foreign] > 0} {
+            lappend used_pins "$pin loaded"
+            if {!$exempt} {
+              fail "tie $name on net [$net getName] drives pins outside its island's spare inputs: [join $foreign {, }]"
+            }
+          }
+        } elseif {$others > 0} {
+          lappend used_pins "$pin loaded"
+          if {!$exempt} {
+            fail "output $name/$pin drives net [$net getName] with $others other pins or ports"
+          }
         }
         continue
       }
@@ -343,8 +432,11 @@ foreach {island island_spares} $spares {
       # A tie cell has neither CLK nor A, so a tied clock pin traces to no port.
       if {$value eq "clock"} {
         if {[clock_root $net] ne $core_clock} {
-          fail "clock input $name/$pin is on net [$net getName] driven by {[lmap term $net_drivers {pin_name $term}]},\
-            which does not trace back to port $core_clock"
+          lappend used_pins "$pin off the clock"
+          if {!$exempt} {
+            fail "clock input $name/$pin is on net [$net getName] driven by {[lmap term $net_drivers {pin_name $term}]},\
+              which does not trace back to port $core_clock"
+          }
         }
         continue
       }
@@ -354,18 +446,48 @@ foreach {island island_spares} $spares {
           || ![regexp "^spare_${island}_${tie_kind}_\[0-9\]+\$" [[$driver getInst] getName]]
           || ![dict exists $tie_masters $tie_kind]
           || [[[$driver getInst] getMaster] getName] ne [dict get $tie_masters $tie_kind]} {
-        fail "input $name/$pin is on net [$net getName] driven by {[lmap term $net_drivers {pin_name $term}]}, not a $tie_kind of $island"
+        lappend used_pins "$pin off its tie"
+        if {!$exempt} {
+          fail "input $name/$pin is on net [$net getName] driven by {[lmap term $net_drivers {pin_name $term}]}, not a $tie_kind of $island"
+        }
       }
+    }
+
+    # Sort the cell as used or unused
+    if {[llength $used_pins] > 0} {
+      dict set used_islands $island 1
+      if {$exempt} {
+        puts "check_spares: $name is used ([join $used_pins {, }]), named in a change table"
+      } else {
+        fail "$name is used ([join $used_pins {, }]) and no change table names it"
+      }
+    } elseif {$exempt} {
+      fail "$name is named in a change table and unused, so the change did not apply"
+    } else {
+      dict lappend unused_cells $kind {*}[centre $inst] $name
     }
   }
 }
 puts "check_spares: checked $checked_pins spare pins"
+
+# Drop the islands that an ECO uses
+set reach_islands $complete_islands
+if {$after_change} {
+  set reach_islands {}
+  foreach island $complete_islands {
+    if {![dict exists $used_islands [lindex $island 0]]} {
+      lappend reach_islands $island
+    }
+  }
+  puts "check_spares: [llength $reach_islands] complete islands have no used cell, and the registers are measured against them"
+}
 
 # Measure every register against the complete islands
 set measured 0
 set over 0
 set worst {}
 set unit_worst {}
+set kind_worst {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -385,7 +507,7 @@ foreach inst [$block getInsts] {
   lassign [centre $inst] x y
   set nearest ""
   set nearest_distance Inf
-  foreach island $complete_islands {
+  foreach island $reach_islands {
     lassign $island island_name island_x island_y
     set distance [expr {hypot($x - $island_x, $y - $island_y)}]
     if {$distance < $nearest_distance} {
@@ -394,8 +516,10 @@ foreach inst [$block getInsts] {
     }
   }
   if {$nearest_distance > $reach} {
-    fail [format "register %s is %.1f um from the nearest complete island %s, over %s um" $name $nearest_distance $nearest $reach]
     incr over
+    if {!$after_change} {
+      fail [format "register %s is %.1f um from the nearest complete island %s, over %s um" $name $nearest_distance $nearest $reach]
+    }
   }
   set unit top
   if {[regexp {^([^./]+)[./]} $name -> first]} {
@@ -407,6 +531,25 @@ foreach inst [$block getInsts] {
   }
   if {$worst eq "" || $nearest_distance > [lindex $worst 0]} {
     set worst $record
+  }
+
+  # Find the nearest unused cell of each kind
+  if {!$after_change} {
+    continue
+  }
+  dict for {kind cells} $unused_cells {
+    set nearest_cell ""
+    set cell_distance Inf
+    foreach {cell_x cell_y cell_name} $cells {
+      set distance [expr {hypot($x - $cell_x, $y - $cell_y)}]
+      if {$distance < $cell_distance} {
+        set cell_distance $distance
+        set nearest_cell $cell_name
+      }
+    }
+    if {![dict exists $kind_worst $kind] || $cell_distance > [lindex [dict get $kind_worst $kind] 0]} {
+      dict set kind_worst $kind [list $cell_distance $name $nearest_cell]
+    }
   }
 }
 if {$measured == 0} {
@@ -422,6 +565,23 @@ foreach unit [lsort [dict keys $unit_worst]] {
 lassign $worst distance register island
 puts [format "check_spares: measured %d registers, worst %.1f um (%s to %s), %d over %s um" \
   $measured $distance $register $island $over $reach]
+
+# Report the nearest unused cell of each kind after an ECO
+if {$after_change} {
+  puts "check_spares: after an ECO the $reach um reach is reported, not enforced"
+  puts "check_spares: worst register to the nearest unused cell of each kind"
+  puts [format "check_spares: %-8s %-18s %6s %8s %-22s %s" kind master unused distance nearest_cell register]
+  dict for {kind planned} $plan_kinds {
+    set master [dict get $planned master]
+    if {![dict exists $unused_cells $kind]} {
+      puts [format "check_spares: %-8s %-18s %6d %8s %-22s %s" $kind $master 0 - - "none left"]
+      continue
+    }
+    set unused [expr {[llength [dict get $unused_cells $kind]] / 3}]
+    lassign [dict get $kind_worst $kind] distance register nearest_cell
+    puts [format "check_spares: %-8s %-18s %6d %8.1f %-22s %s" $kind $master $unused $distance $nearest_cell $register]
+  }
+}
 
 # Give the verdict
 if {$failures > 0} {
