@@ -57,7 +57,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(su
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
   lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
-  clock-power clock-power-estimate image-routed image-spares check-spares-fault
+  clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault
 all: place
 
 # the checks that continuous integration runs
@@ -202,24 +202,34 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # full sign-off of the ECO's layout, with the project's own checks (RECORD=1 renews
 # runs/signoff.csv)
+# Release 1.3's metal-only change follows on the rebuilt release 1.2 database (flow/clip.mk), and
+# both are judged.
 signoff: $(ECO_RESULTS)/6_final.gds
-	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record)
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record); release=$$?; \
+	$(MAKE) --no-print-directory clip && \
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh --eco clip $(if $(RECORD),--record); change=$$?; \
+	echo "signoff: release 1.2 layout exit $$release, release 1.3 change exit $$change"; \
+	test $$release -eq 0 -a $$change -eq 0
 
 # the kit's whole DRC deck, extra rules included, on the ECO's layout; make signoff leaves
 # the extra rules out for its run time
-DRC_FULL := $(CURDIR)/build/signoff/cnp-drc-full
-drc-full: $(ECO_RESULTS)/6_final.gds
+# DRC_VARIANT names another finished layout, such as clip or rehearsal, with its own DRC_FULL.
+DRC_VARIANT ?= $(ECO_VARIANT)
+DRC_FULL ?= $(CURDIR)/build/signoff/cnp-drc-full
+drc-full: $(WORK_HOME)/results/ihp-sg13g2/cnp/$(DRC_VARIANT)/6_final.gds
 	mkdir -p $(dir $(DRC_FULL))
-	signoff run signoff/cnp-drc-full.toml -D variant=$(ECO_VARIANT) --only drc -j $(NUM_CORES) --out $(DRC_FULL) \
+	signoff run signoff/cnp-drc-full.toml -D variant=$(DRC_VARIANT) --only drc -j $(NUM_CORES) --out $(DRC_FULL) \
 	  > $(DRC_FULL).log 2>&1; status=$$?; cat $(DRC_FULL).log; test $$status -eq 0
 	grep -qE '^PASS +drc ' $(DRC_FULL).log
 	python3 flow/drc_rule_counts.py $(DRC_FULL)/drc > $(DRC_FULL).rules.txt
 	head -n 12 $(DRC_FULL).rules.txt
 
 # hand-off views of the ECO's layout, rebuilt whole into build/handoff after make signoff
-HANDOFF := $(CURDIR)/build/handoff
-HANDOFF_ODB := $(ECO_RESULTS)/6_final.odb
-SIGNOFF_REPORT := $(CURDIR)/build/signoff/cnp/report.json
+# HANDOFF_RESULTS, HANDOFF and SIGNOFF_REPORT name another judged layout's folders (make handoff-clip).
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
+SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/cnp/report.json
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow
 HANDOFF_MODES := func shift capture
 HANDOFF_JOBS ?= 8
@@ -236,7 +246,7 @@ HANDOFF_VIEWS := $(HANDOFF)/cnp.gds $(HANDOFF)/lef/cnp.lef $(HANDOFF_SPEFS) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/reports/timing_$(mode)_$(corner).rpt)) \
   $(HANDOFF)/placement/lane_registers.txt $(HANDOFF)/scan/scan_chains.txt
 
-handoff: $(ECO_RESULTS)/6_final.gds | $(MACRO_LIBS)
+handoff: $(HANDOFF_RESULTS)/6_final.gds | $(MACRO_LIBS)
 	test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report $(SIGNOFF_REPORT); run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
@@ -256,7 +266,7 @@ $(HANDOFF)/work/nominal.spef:
 
 $(HANDOFF)/cnp.gds:
 	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
 
 $(HANDOFF)/lef/cnp.lef: $(HANDOFF)/work/nominal.spef
 	mkdir -p $(@D)
@@ -394,7 +404,15 @@ scan-enable-report: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
 
 # the spare cell check on bad copies of the placed database, each of which must fail it
 check-spares-fault: $(RESULTS)/3_place.odb
-	bash scripts/check_spares_fault.sh $< build/spares_fault
+	bash scripts/check_spares_fault.sh $< build/spares_fault $(SPARE_ECO_ODB)
+
+# the chain list check on bad copies of the final netlist
+scan-netlist-fault:
+	bash scripts/scan_netlist_fault.sh $(ECO_RESULTS)/6_final.v $(RESULTS)/scan_chains.txt build/scan_netlist_fault
+
+# the correlation statistics on bad path files
+correlation-stats-fault:
+	bash scripts/correlation_stats_fault.sh build/correlation_stats_fault
 
 # floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.odb
@@ -446,3 +464,6 @@ clean-flow:
 # metal-only change rehearsed on a copy of the release database (RECORD=1 renews its rows of
 # runs/signoff.csv)
 include flow/rehearsal.mk
+
+# release 1.3's metal-only change on the release 1.2 database
+include flow/clip.mk

@@ -328,3 +328,100 @@ run that now checks it.
      - own check ``clock_reach`` in ``make signoff`` (``scripts/check_tree.py --reach``),
        which fails on release 1.1's final database (527.5 um)
      - closed
+
+Release 1.3 change
+------------------
+
+Findings of the release 1.2 records, the review of the plan for the clip report change
+(E1 to E5), and the change itself, each with the run that checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 36 30 14 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R26
+     - medium
+     - The chain list check of the scan testbench counted every flip-flop of the netlist,
+       so the 61 spare flip-flops, which the plan keeps off the chains, left the own check
+       ``scan_shift`` open in ``make signoff``.
+     - The check counts apart the unused spares, tied as the plan says, and the spare
+       flip-flops that a change table names (listed as not scan-tested), and requires
+       every other flip-flop on a chain.
+     - own check ``scan_shift`` in ``make signoff``; ``make scan-netlist-fault``
+     - closed
+   * - R27
+     - low
+     - ``scripts/correlation_stats.py`` stopped on a path found in one view only, so the
+       release 1.2 correlation figures were computed by hand.
+     - The script names each such path, counts them and computes its figures over the
+       matched paths; a line that it cannot read still fails it.
+     - ``make correlation-stats-fault`` in CI; the correlation on the change's database
+       (correlation record)
+     - closed
+   * - R28
+     - low
+     - The rehearsal's GDS never ran the kit's extra DRC rules.
+     - ``make drc-full-rehearsal`` runs the whole deck on it.
+     - whole DRC deck record
+     - closed
+   * - E1
+     - medium
+     - At loop gain 15 the correction is 0 or -1, so no positive clip can happen, and a
+       case that asks for one either fails or passes without clipping.
+     - The directed case asks for positive clips at gains 0 and 14 and negative ones at 0
+       and 15, the latter from a written amplitude of -32768, and the case generator
+       checks in the model that each requested clip happens.
+     - the ``clip`` case of the patched bench, with its count of clips per lane, field
+       and sign
+     - closed
+   * - E2
+     - high
+     - The update's saturation selects toggle in every slot while the beat loads only at a
+       dump, so an RTL patch written with ``null_update`` and gates written with the
+       selects and ``s5_null_enable`` differ when no dump is made.
+     - One equation for ``beat[39]``'s D, written in the signals that the gates use
+       (specification, release 1.3 change), serves the RTL patch and the gate table.
+     - ``equiv`` and ``rtl`` of ``signoff/cnp-clip.toml``; the bench on the final
+       netlist (``gatesim``)
+     - closed
+   * - E3
+     - high
+     - The spare cell check failed on any spare input off its tie and any loaded spare
+       output, so every real change failed it.
+     - The check exempts exactly the cells of the change table's connect lines, fails on
+       any other used spare, and reports each register's distance to the nearest unused
+       cell of each kind after a change.
+     - own check ``spares`` on the change's database; ``make check-spares-fault``
+     - closed
+   * - E4
+     - high
+     - The clip is the last node of the nulling add, and a long tap wire could cost more
+       than the slack behind it and slow the write-back endpoints.
+     - The slack behind every tap and at ``beat[39]`` was read on release 1.2's sign-off
+       parasitics and the patch estimated before any patch was written; taps take the
+       buffered copies with the most slack, and an island's ``sg13g2_buf_8`` drives the
+       long net.
+     - feasibility record (``runs/clip-feasibility.rst``); ``make clip-slack`` on the
+       change's sign-off run
+     - closed
+   * - E5
+     - medium
+     - A chain list rule that requires every used spare flip-flop on a chain fails the
+       next fix that needs a new state bit.
+     - As R26: a spare flip-flop named in a change table is listed as not scan-tested.
+     - own check ``scan_shift``; ``make scan-netlist-fault``
+     - closed
+   * - C1
+     - medium
+     - A clipped nuller amplitude showed in the stream only when an integrator saturated
+       at the same dump.
+     - Bit 39 also reports the dump's clipped update, made in metal alone with 17 spare
+       cells on release 1.2's database (specification, release 1.3 change).
+     - ``signoff/cnp-clip.toml`` with its frozen run; the ``clip`` case
+     - closed

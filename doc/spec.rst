@@ -140,6 +140,17 @@ Nulling
   shift and the loop gain is 0 to 15. The I dump updates nuller I and the Q
   dump nuller Q. The new amplitudes are used from the next frame on.
 
+  The update clips when the sum lies outside [-32768, 32767], so that sat16
+  changes it. A clipped amplitude leaves its channel un-nulled. From release 1.3
+  the beat of the dump reports it (see Stream). A clip is positive when both
+  terms are at least zero and negative when both are below zero, because terms
+  of opposite signs cannot overflow. At a loop gain of 15 the shifted value is 0
+  or -1, so only a negative clip can happen there, from an amplitude of -32768.
+  The clip is taken from the amplitude read from the memory, so a pending write
+  merged at the same dump replaces the amplitude that is written back but not
+  the clip that is reported. With nulling disabled no update is made and no
+  clip is reported.
+
 Comb
   The carrier sum is the sum of the 64 carrier terms (22 bits) and the nuller
   sum is the sum of the 64 values nuller I term + nuller Q term (23 bits). Each
@@ -171,12 +182,19 @@ A dump makes one beat of ``m_axis_tdata``:
 Bits       Field     Content
 =========  ========  =============================================================
 39         overflow  the channel's I or Q integrator saturated in the 16 frames
-                     that this dump closes, including this frame
+                     that this dump closes, including this frame, or (from
+                     release 1.3) this dump's nulling update clipped nuller I
+                     or Q
 38         frame     the beat is channel 0's
 37:22      Q         dumped Q integrator
 21:6       I         dumped I integrator
 5:0        channel   channel number
 =========  ========  =============================================================
+
+The clip term of bit 39 belongs to its own dump alone. It is not kept in the
+sticky integrator flags, and it leaves the frame bit and the sticky flags as
+they were. Release 1.2 set bit 39 only from the integrators, so a clipped update
+showed only when an integrator saturated at the same time.
 
 Beats enter an 8-entry FIFO in slot order, lane 0's before lane 1's when both
 dump in one slot. The beat of slot k is written into the FIFO at edge e10 + k
@@ -732,6 +750,61 @@ The structure check finds no open input, because every input is tied, and an ope
 has no net. Equivalence and the comparison with the RTL see registers whose outputs reach
 nothing. The constrained check finds their data pins tied. The clock checks time their
 clock pins with the other registers, and LVS and the power check count every spare cell.
+
+Release 1.3 change
+------------------
+
+Release 1.3 is release 1.2's layout with one change of function, made in metal and vias
+alone: bit 39 of a beat also reports a clipped nulling update (see Stream and Nulling). The
+tree keeps release 1.2's RTL, model, testbench and cases. The change is kept in
+``eco/clip``: patches that make applies to a copy of those files (``build/eco/clip``), and
+a change table of spare-cell wiring (``change.tsv``) that ``flow/metal_eco.tcl`` applies to
+release 1.2's final database as make rebuilds it (``make clip``, ``flow/clip.mk``).
+
+The D input of each lane's ``beat[39]`` register is the same equation in the RTL patch and
+in the gates::
+
+    beat[39].D = overflow | (s5_null_enable & (clip_positive_i | clip_negative_i
+                                              | clip_positive_q | clip_negative_q))
+
+Here ``overflow`` is release 1.2's term (the slot's sticky flag or this sample's integrator
+saturation), and the clips are the saturation selects of the nulling update's 17-bit sum
+(total = {n[15], n} + {c[15], c} for amplitude n and shifted dump c): positive when
+total[16:15] is 01 and negative when it is 10. The selects are computed in every slot,
+whether nulling is on or not, and the register loads only at a dump through its clock gate.
+The equation therefore carries ``s5_null_enable`` and no dump qualifier, so the RTL and the
+netlist give the same D in every cycle and their equivalence does not rest on the clock gate.
+
+Synthesis left each select as a net except lane 1's positive Q clip, which it merged into
+the result bits. The gates take these nets:
+
+=====================  ============================  ===========================================
+Signal                 Lane 0                        Lane 1
+=====================  ============================  ===========================================
+``clip_positive_i``    ``_14624_``                   ``_15675_``
+not negative I clip    nand of ``_14622_`` and       ``net15992`` (a buffered copy of the
+                       ``_14651_`` (spare)           select)
+``clip_positive_q``    ``_15104_``                   nor of ``_16126_`` (raw sum sign,
+                                                     inverted) and nand of ``_15809_`` and
+                                                     ``_06319_`` (both signs, inverted) (spares)
+not negative Q clip    ``net15997`` (a copy)         ``net15978`` (a copy)
+``s5_null_enable``     ``u_lane0.s5_null_enable``    ``u_lane1.s5_null_enable``
+``overflow``           ``_23413_``                   ``_23601_``
+=====================  ============================  ===========================================
+
+In each lane the island beside the update adders (``c0s09``, ``c1n09``) joins the selects
+with ``s5_null_enable`` in an o21ai, and its ``sg13g2_buf_8`` drives the inverted result to
+the island beside the beat register (``c0s12``, ``c1n11``, 375 um and 267 um east), where
+an inverter and a nand add the old term. Lane 0's negative I select is rebuilt from its two
+inputs because both of its nets already drive 8 loads, the kit's limit. The change uses 8
+spare cells in lane 0 and 9 in lane 1, no flip-flop, and touches no cell of the design.
+The whole table, generated from ``change.tsv``, is:
+
+.. include:: ../eco/clip/gates.rst
+
+Every gate of the change lies in the cone of ``beat[39]``'s D, a scan flip-flop, so capture
+mode observes each of them through ``beat[39]``. The change adds no flip-flop, so no
+spare flip-flop leaves its tie. No pattern set was generated for the change.
 
 RTL freeze
 ----------

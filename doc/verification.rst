@@ -340,9 +340,11 @@ Check                       What it holds                                       
 ``scripts/scan_shift.sh``   random bits shifted through all eight chains of a   the unstitched netlist, a
                             gate-level netlist (Icarus, the kit's models, Q     swapped pair of scan
                             delayed by 100 ps so that no bit races through the  inputs, a wrong chain
-                            clock tree) leave each ``scan_out`` after exactly   length
-                            the chain's length; eight chains, at most one
-                            flip-flop apart
+                            clock tree) leave each ``scan_out`` after exactly   length, the bad copies of
+                            the chain's length; eight chains, at most one       ``make scan-netlist-fault``
+                            flip-flop apart; every flip-flop on a chain but     (a flip-flop off its
+                            the unused spares and the spare flip-flops of a     chain, a used spare that
+                            change table                                        no table names)
 ``scripts/xprop_reset.sh``  no control output is unknown after reset, in a      a lost reset, a short
                             four-state Icarus simulation                        clearing
 ``check_floorplan.tcl``     outline and utilization, macro rows and strips,     a database with moved
@@ -370,12 +372,15 @@ Check                       What it holds                                       
                                                                                 lines
 ``check_tree.py --reach``   no register or macro clock pin lies more than       release 1.1 (527.5 um),
                             150 um (Manhattan) from the output that drives it   reports without the line
-``check_spares.tcl``        spares by kind and island, every register within    the nine bad copies of
+``check_spares.tcl``        spares by kind and island, every register within    the bad copies of
                             100 um of a complete island, every spare input      ``make check-spares-fault``
                             tied as planned, no spare output loaded, at most    (an input untied, an
-                            8 loads a tie, no island missing                    output loaded, a cell
-                                                                                deleted or moved, a bad
-                                                                                plan line)
+                            8 loads a tie, no island missing; with change       output loaded, a cell
+                            tables, exactly their cells used, and the           deleted or moved, a bad
+                            distance to the nearest unused cell of each kind    plan line, a used cell
+                            reported                                            that no table names, a
+                                                                                named cell left unused
+                                                                                or no spare)
 ``scan_enable_report.tcl``  ``scan_en`` reaches every scan enable pin through   a limit of 0.1 ns, a cut
                             a tree of fanout 8 within the 50 ns shift period    tree, a missing database
                             at the slow corner
@@ -402,12 +407,27 @@ The scan shift simulation checks the chains' connections and order. It runs with
 timing, so shift hold and the lockup latch's timing rest on the sign-off command's
 ``shift`` mode.
 
-From release 1.2 the scan shift check stands open in ``signoff/pending``. Its chain list
-check belongs to the locked scan testbench and counts every flip-flop of the netlist,
-while the 61 spare flip-flops stay off the chains by plan. Every chain still shifts, and
-``check_floorplan.tcl`` traces every other flip-flop on a chain. The spares themselves are
-not tested by scan: a stuck-at fault in a spare cell shows only once a metal fix uses it,
-and a fix's new logic must be covered by a functional test.
+The chain list check (``tb/scan/scan_netlist.py``) counts apart the unused spare
+flip-flops, which must be tied as the spare cell plan says, and the spare flip-flops that a
+change table names, which it lists by name as not scan-tested. Every other flip-flop must be
+on a chain. Release 1.2 left this check open, because it counted the 61 spare flip-flops.
+The spares themselves are not tested by scan: a stuck-at fault in a spare cell shows only
+once a metal fix uses it, and a fix's new logic must be covered by a functional test.
+
+Release 1.3 change
+------------------
+
+The change's sign-off (``signoff/cnp-clip.toml``) runs the testbench from a patched copy
+of the tree in ``build/eco/clip``. The patched testbench reads its cases from
+``build/eco/clip/tests/cases``, or from the folder that ``+cases=DIR`` names. The sign-off
+command takes at most twelve runs, so the new ``clip`` case plays in the ``saturation``
+run, after a pulse of both resets (``+test=saturation +next=clip``). The case makes each
+lane clip nuller I only, Q only and both, positive at loop gains 0 and 14 and negative at
+0 and 15, with and without an integrator saturation at the same dump, with a merged ring
+write at the dump, and again with nulling disabled on the same data. The generator stops
+unless the model gives every requested clip. No case of release 1.2 changes, because none
+has a clipped update without an integrator saturation at the same dump
+(``scripts/eco_case_changes.py``), so only the ``clip`` case sees the change.
 
 Release 1.0
 -----------

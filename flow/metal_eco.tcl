@@ -242,12 +242,21 @@ proc changed_nets {block wires_before} {
   return $changed
 }
 
-# Put back the wires that the router moved on untouched nets
+# Put back the wires that the router moved on nets with their own rule
 # The router also reroutes neighbours of the new wires and nets that it reads as breaking a
-# rule, the clock trunks among them; a spare change leaves every other wire as released.
+# rule, the clock trunks among them. A net with its own rule goes back to its released wires,
+# which the router could not hold to that rule. Any other untouched net that the router moved
+# keeps its new wires, because they make room for the change: put back, they short to it.
+set rule_nets [lmap {net rule} $rules { $net getName }]
 set restored {}
+set made_room {}
 foreach name [changed_nets $block $wires_before] {
   if {$name in $touched_nets} {
+    continue
+  }
+  if {$name ni $rule_nets} {
+    lappend made_room $name
+    puts "metal eco: $name moved to make room"
     continue
   }
   set net [$block findNet $name]
@@ -263,45 +272,6 @@ dict for {name copy} $copies {
   odb::dbWire_destroy $copy
 }
 
-# Check the rules around the new wires, against the wires put back
-proc wire_box {wire} {
-  set xs {}
-  set ys {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      lassign [$decoder getPoint] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  $decoder -delete
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-set checks 0
-foreach name $touched_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "metal eco: net $name was not routed"
-    }
-    continue
-  }
-  lassign [wire_box [$net getWire]] x1 y1 x2 y2
-  set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  set check_report $::env(ECO_OUTPUT)/metal_eco_check_[incr checks].rpt
-  drt::check_drc -box $box -output_file $check_report -marker_name metal_eco
-  set found [[$block findMarkerCategory metal_eco] getMarkerCount]
-  puts [format "metal eco: net %s, %.1f by %.1f um, %d rule markers" $name \
-    [expr {($x2 - $x1) / double([$block getDbUnitsPerMicron])}] [expr {($y2 - $y1) / double([$block getDbUnitsPerMicron])}] $found]
-  if {$found > 0} {
-    error "metal eco: rule markers around $name in $check_report"
-  }
-}
-
 # Stop on any antenna violation
 # A metal-only change can add no diode, so an antenna violation needs another route.
 set antennas [check_antennas]
@@ -311,13 +281,25 @@ if {$antennas != 0} {
 
 # Report the rerouted nets
 set rerouted [changed_nets $block $wires_before]
-puts "metal eco: [llength $rerouted] nets rerouted, [llength $restored] untouched nets put back as released"
+puts "metal eco: [llength $rerouted] nets rerouted, [llength $made_room] of them moved to make room,\
+  [llength $restored] untouched nets put back as released"
 foreach name $rerouted {
-  if {$name ni $touched_nets} {
+  if {$name ni $touched_nets && $name ni $made_room} {
     error "metal eco: $name was rerouted without a change"
   }
   puts "metal eco: rerouted $name"
 }
-
 write_db $::env(ECO_OUTPUT)/6_1_fill.odb
+
+# Check the rules around every rerouted net in a session of its own
+# This session's checker still holds the wires as routed, before the put-back, and missed
+# shorts to wires put back.
+set check_log $::env(ECO_OUTPUT)/metal_eco_check.log
+if {[catch {exec env ECO_CHECK_ODB=$::env(ECO_OUTPUT)/6_1_fill.odb ECO_CHECK_NETS=$rerouted \
+    ECO_OUTPUT=$::env(ECO_OUTPUT) openroad -no_init -exit -threads 4 \
+    $::env(CNP_FLOW_DIR)/metal_eco_check.tcl > $check_log 2>@1}]} {
+  file rename -force $::env(ECO_OUTPUT)/6_1_fill.odb $::env(ECO_OUTPUT)/6_1_fill_failed.odb
+  error "metal eco: the rule check failed, see $check_log"
+}
+puts [exec grep "^metal eco check:" $check_log]
 puts "metal eco: wrote $::env(ECO_OUTPUT)/6_1_fill.odb in [expr {[clock seconds] - $started}] s"

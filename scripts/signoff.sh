@@ -1,22 +1,45 @@
 #!/usr/bin/env bash
 # Full sign-off run
 
-# Run as: scripts/signoff.sh [--record] from the repository's root, after make has built the
-# ECO variant (make signoff does both). Runs the sign-off command on the final layout and the
-# project's own checks on the same files, and exits 1 when the command fails or an own check
-# fails that signoff/pending does not list under its name.
+# Run as: scripts/signoff.sh [--record] [--eco NAME] from the repository's root, after make has
+# built the layout (make signoff does both). Runs the sign-off command on the final layout and
+# the project's own checks on the same files, and exits 1 when the command fails or an own check
+# fails that signoff/pending does not list under its name. Without --eco it judges the release
+# layout (the ECO variant of FLOW_VARIANT) with signoff/cnp.toml; --eco clip judges the metal-only
+# change of that name with signoff/cnp-clip.toml, its change table and its patched copy.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 record=""
-if [ "${1:-}" = "--record" ]; then
-  record="--record"
-fi
+eco=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --record) record="--record"; shift ;;
+    --eco) eco="$2"; shift 2 ;;
+    *) echo "signoff.sh: unknown argument $1" >&2; exit 2 ;;
+  esac
+done
 jobs=${NUM_CORES:-8}
 variant=${FLOW_VARIANT:-spare}
 base=build/flow/results/ihp-sg13g2/cnp/${variant}
-final=build/flow/results/ihp-sg13g2/cnp/${variant}_eco
 out=build/signoff
+config=cnp
+judged=${variant}_eco
+root=.
+change_args=()
+spare_change=""
+if [ -n "${eco}" ]; then
+  config=cnp-${eco}
+  judged=${eco}
+  root=build/eco/${eco}
+  change_args=(--change "eco/${eco}/change.tsv")
+  spare_change="eco/${eco}/change.tsv"
+  [ -f "signoff/${config}.toml" ] && [ -f "eco/${eco}/change.tsv" ] && [ -d "${root}" ] \
+    || { echo "signoff.sh: FAIL the change ${eco} has no configuration, change table or copy"; exit 1; }
+fi
+final=build/flow/results/ihp-sg13g2/cnp/${judged}
+reports=build/flow/reports/ihp-sg13g2/cnp/${judged}/6_final
+logs=${out}/${eco:+${eco}_}
 mkdir -p "${out}"
 
 passed=0
@@ -30,7 +53,7 @@ check() {
   shift
   echo "signoff.sh: check ${name}: $*"
   local start=$SECONDS
-  if "$@" > "${out}/${name}.log" 2>&1; then
+  if "$@" > "${logs}${name}.log" 2>&1; then
     passed=$((passed + 1))
     echo "signoff.sh: check ${name} passed in $((SECONDS - start)) s"
   elif grep -q "^${name} " signoff/pending 2> /dev/null; then
@@ -41,16 +64,16 @@ check() {
     missed+=("${name}")
     echo "signoff.sh: check ${name} FAILED in $((SECONDS - start)) s"
   fi
-  tail -n 12 "${out}/${name}.log"
+  tail -n 12 "${logs}${name}.log"
 }
 
 # the command, on every check
-echo "signoff.sh: signoff run on ${final}"
-signoff run signoff/cnp.toml -D variant="${variant}_eco" -j "${jobs}" ${record} --out "${out}/cnp" \
-  > "${out}/cnp.log" 2>&1
+echo "signoff.sh: signoff run ${config} on ${final}"
+signoff run "signoff/${config}.toml" -D variant="${judged}" -j "${jobs}" ${record} --out "${out}/${config}" \
+  > "${out}/${config}.log" 2>&1
 status=$?
-cat "${out}/cnp.log"
-verdict=$(tail -n 1 "${out}/cnp.log")
+cat "${out}/${config}.log"
+verdict=$(tail -n 1 "${out}/${config}.log")
 case "${verdict}" in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) command_ok=1 ;;
   *) command_ok=0 ;;
@@ -59,17 +82,18 @@ esac
 
 # the own checks
 check scan_shift bash scripts/scan_shift.sh --netlist "${final}/6_final.v" \
-  --chains "${base}/scan_chains.txt" --out "${out}/scan_shift"
-check xprop bash scripts/xprop_reset.sh --out "${out}/xprop"
+  --chains "${base}/scan_chains.txt" --out "${logs}scan_shift" "${change_args[@]}"
+check xprop bash scripts/xprop_reset.sh --root "${root}" --out "${logs}xprop"
 check floorplan env CHECK_ODB="${final}/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
 check slots env CHECK_ODB="${final}/6_final.odb" openroad -no_init -exit scripts/check_slots.tcl
 check top_metal2 env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" "${PYTHON_EXE:-python3}" scripts/check_top_metal2.py "${final}/6_final.gds"
-check clock_tree make --no-print-directory report-tree FLOW_VARIANT="${variant}_eco" TREE_STAGE=6_final
-check tree_spread python3 scripts/check_tree.py "build/flow/reports/ihp-sg13g2/cnp/${variant}_eco/6_final"
-check macro_lead python3 scripts/check_tree.py --lead "build/flow/reports/ihp-sg13g2/cnp/${variant}_eco/6_final"
-check clock_reach python3 scripts/check_tree.py --reach "build/flow/reports/ihp-sg13g2/cnp/${variant}_eco/6_final"
+check clock_tree make --no-print-directory report-tree FLOW_VARIANT="${judged}" TREE_STAGE=6_final \
+  SIGNOFF_REPORT="$(pwd)/${out}/${config}/report.json"
+check tree_spread python3 scripts/check_tree.py "${reports}"
+check macro_lead python3 scripts/check_tree.py --lead "${reports}"
+check clock_reach python3 scripts/check_tree.py --reach "${reports}"
 if [ -f flow/spare_plan.tsv ] && [[ "${variant}" == spare* ]]; then
-  check spares env CHECK_ODB="${final}/6_final.odb" SPARE_PLAN=flow/spare_plan.tsv \
+  check spares env CHECK_ODB="${final}/6_final.odb" SPARE_PLAN=flow/spare_plan.tsv SPARE_CHANGE="${spare_change}" \
     openroad -no_init -exit scripts/check_spares.tcl
 fi
 check scan_enable env SCAN_ENABLE_ODB="${final}/6_final.odb" MACRO_LIB_DIR=build/flow/kit \

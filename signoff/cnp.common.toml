@@ -1,6 +1,5 @@
-# Sistrum-CNP sign-off settings shared by the full sign-off and the whole DRC deck
+# Sistrum-CNP sign-off settings shared by every configuration of the block
 include = ["signoff/cnp.limits.toml", "signoff/cnp.power.toml"]
-design = "design.json"
 
 # The flow variant to judge (signoff run ... -D variant=NAME): the ECO of the layout with
 # spare cells by default (release 1.2); sized_eco is release 1.1's and base_eco release 1.0.1's.
@@ -8,7 +7,6 @@ design = "design.json"
 variant = "spare_eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/cnp/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cnp/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cnp/$variant/6_final.gds"
 
