@@ -25,13 +25,13 @@ clip_changed = mkdir -p $(CLIP_STAMPS); cat $(2) | sha256sum > $(CLIP_STAMPS)/$(
   rm $(CLIP_STAMPS)/$(1).new; echo "clip: $(1) is up to date"; exit 0; fi
 
 .PHONY: clip-copy clip-synth clip-route clip clip-start clip-slack image-clip clip-layers handoff-clip drc-full-clip \
-  drc-full-rehearsal
+  drc-full-rehearsal clip-correlation
 
 # patched copy of the RTL, model, testbench and cases, with the cases generated again
 CLIP_COPY_INPUTS = $(CLIP_PATCHES) design.json $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
 clip-copy:
 	@$(call clip_changed,copy,$(CLIP_COPY_INPUTS),$(CLIP_COPY)/tests/cases/clip.exp); \
-	rm -rf $(CLIP_COPY) && mkdir -p $(CLIP_COPY) && cp -r rtl model tb tests $(CLIP_COPY)/ && \
+	rm -rf $(CLIP_COPY) && mkdir -p $(CLIP_COPY) && cp -r rtl model tb tests design.json $(CLIP_COPY)/ && \
 	for patch in $(CLIP_PATCHES); do \
 	  echo "clip: applying $$patch"; patch -d $(CLIP_COPY) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done && \
@@ -128,3 +128,24 @@ drc-full-clip:
 
 drc-full-rehearsal:
 	$(MAKE) --no-print-directory drc-full DRC_VARIANT=rehearsal DRC_FULL=$(CURDIR)/build/signoff/cnp-rehearsal-drc-full
+
+# Parasitics correlation on the changed database: the 200 worst setup paths on its sign-off
+# parasitics, timed again on release 1.2's global route and on a global route of the change.
+# Paths through the change are missing from the first and are named by the statistics.
+CLIP_CORRELATION := $(CURDIR)/build/measure/correlation_clip
+CORRELATION_ENV = SDC_FILE=$(CURDIR)/constraints/cnp.sdc MODE=func MACRO_LIB_DIR=$(WORK_HOME)/kit \
+  CNP_FLOW_DIR=$(CURDIR)/flow CORR_DIR=$(CLIP_CORRELATION) CORR_PATH_COUNT=200 MIN_ROUTING_LAYER=Metal2 \
+  MAX_ROUTING_LAYER=Metal5 CORR_RC_TCL=$(CURDIR)/flow/set_rc.tcl
+clip-correlation: | $(MACRO_LIBS)
+	python3 flow/judged_database.py $(CURDIR)/build/signoff/cnp-clip/report.json $(CLIP_RESULTS)/6_final.odb
+	rm -rf $(CLIP_CORRELATION) && mkdir -p $(CLIP_CORRELATION)
+	env $(CORRELATION_ENV) CORR_VIEW=signoff CORR_PARASITICS=spef CORR_ODB=$(CLIP_RESULTS)/6_final.odb \
+	  CORR_SPEF=$(CURDIR)/build/signoff/cnp-clip/parasitics/$(corner_slow).spef \
+	  openroad -no_init -threads 2 -exit scripts/correlation.tcl > $(CLIP_CORRELATION)/signoff.log 2>&1
+	env $(CORRELATION_ENV) CORR_PATHS=$(CLIP_CORRELATION)/signoff.paths.tsv CORR_VIEW=global_grt CORR_PARASITICS=global \
+	  CORR_ODB=$(WORK_HOME)/results/ihp-sg13g2/cnp/spare/5_1_grt.odb \
+	  openroad -no_init -threads 2 -exit scripts/correlation.tcl > $(CLIP_CORRELATION)/global_grt.log 2>&1
+	env $(CORRELATION_ENV) CORR_PATHS=$(CLIP_CORRELATION)/signoff.paths.tsv CORR_VIEW=global_final CORR_PARASITICS=global \
+	  CORR_ODB=$(CLIP_RESULTS)/6_final.odb \
+	  openroad -no_init -threads 2 -exit scripts/correlation.tcl > $(CLIP_CORRELATION)/global_final.log 2>&1
+	python3 scripts/correlation_stats.py $(CLIP_CORRELATION) global_grt global_final | tee $(CLIP_CORRELATION)/stats.txt
