@@ -277,11 +277,16 @@ command's slow SPEF, and the fitted estimate on global routes made again on
 ``5_1_grt.odb`` and on the ECO's database, over the 200 worst endpoints (sign-off slack
 +0.613 to +1.715 ns).
 
-``scripts/correlation_stats.py`` stopped on the ``5_1_grt`` view: one of the 200 paths,
-from ``u_lane0.u_bank1_lo.u_macro/A_DOUT[52]`` to ``u_lane0.s1_word[52]``, passes a
-buffer that the ECO added (``eco_pin_buffer_519106``), so that database has no such path.
-The ``5_1_grt`` row below was computed by hand over the 199 other paths with the same
-definitions; the ``6_final`` row is the script's:
+One of the 200 paths, from ``u_lane0.u_bank1_lo.u_macro/A_DOUT[52]`` to
+``u_lane0.s1_word[52]``, passes a buffer that the ECO added (``eco_pin_buffer_519106``),
+so the ``5_1_grt`` database has no such path. ``scripts/correlation_stats.py`` stopped on
+it, and the ``5_1_grt`` row was first computed by hand over the 199 other paths. The script
+now names such a path as found in one view only and takes its figures over the matched
+paths, and on the same files it gives both rows below (``one view`` 1 and 0)::
+
+    correlation_stats: global_grt: path 173 from u_lane0.u_bank1_lo.u_macro/A_DOUT[52] to
+      u_lane0.s1_word[52]$_DFF_P_/D is in signoff only
+
 
 ==================================  ======  =======  =======  =======  =======  ===========
 Estimate against sign-off           Paths   Mean     Sigma    Min      Max      Within 0.15
@@ -294,6 +299,33 @@ The worst optimistic error is now +0.169 ns, on a path of lane 1's nuller sum
 (``u_lane1.u_sum.nuller_sum[1]`` to ``nuller_sum[21]``). The ``s5_valid`` fan-out and the
 macro reads of release 1.1 no longer lead, because the macro branch's weak root and its
 coupled rows are gone. The 0.32 ns margin holds; a later layout change can take 0.17 ns.
+
+Release 1.3 change database
+---------------------------
+
+``make clip-correlation`` times the 200 worst setup paths of the change's sign-off view
+again on release 1.2's ``spare/5_1_grt.odb`` and on a global route of the change's final
+database (run in the project checkout on the trial build of the change, whose
+``6_final.odb`` the release run rebuilt byte for byte). ``scripts/correlation.tcl`` now
+writes a path that a view cannot time as missing instead of stopping, and the statistics
+name it::
+
+    view                     paths    mean  sigma     min     max within 0.15 one view
+    global_grt                 197  -0.188  0.212  -0.613  +0.256          70        3
+    global_final               200  -0.221  0.184  -0.675  +0.090          90        0
+    correlation_stats: global_grt: path 1 from u_lane1.s5_loop_gain[0]$_DFF_PN0_/Q to
+      u_lane1.beat[39]$_DFF_P_/D is in signoff only
+    correlation_stats: global_grt: path 32 from u_lane0.u_multiply_q.product[16]$_DFF_P_/Q to
+      u_lane0.beat[39]$_DFF_P_/D is in signoff only
+    correlation_stats: global_grt: path 175 from u_lane0.u_bank1_lo.u_macro/A_DOUT[52] to
+      u_lane0.s1_word[52]$_DFF_P_/D is in signoff only
+
+Two of the missing paths run through the change, which release 1.2's global route does
+not hold, and the third through the ECO buffer above. The worst error of the ``5_1_grt``
+view, +0.256 ns, is on lane 0's nuller I write-back (``u_lane0.u_multiply_i.product[16]``
+to ``wb_word[72]``), whose tapped select nets carry the change's branches in the sign-off
+view only, so it measures the change's load as much as the estimate. The change's own
+global route stays within +0.090 ns.
 
 Commands
 --------

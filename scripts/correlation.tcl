@@ -394,9 +394,12 @@ foreach pins $paths {
       }
     }
   }
+  # A path that runs through cells that this database lacks, such as a later change's, is
+  # written as missing, and the statistics name it.
   if {$slack eq ""} {
-    puts stderr "correlation $view: no path from $start to $end"
-    exit 1
+    puts "correlation $view: path $index from $start to $end is not timed here"
+    puts $path_out [join [concat [list $index missing "" "" $start $end] $pins] \t]
+    continue
   }
   puts $path_out [join [concat [list $index $slack $launch $capture $start $end] $pins] \t]
 }
