@@ -522,11 +522,50 @@ To make a fix in metal:
    the released database and keeps the base layers, the pins and the outline
    (``signoff/cnp-rehearsal.toml``), and time the chip again with the new views.
 
+Release 1.3's change is a worked example of the whole path, from the feasibility record
+to the released views (``eco/clip``, ``flow/clip.mk``, ``signoff/cnp-clip.toml``).
+
 A spare flip-flop is already clocked by the core clock's tree, so a fix adds no load
 to a clock net. For a load enable, put the island's mux in front of ``D`` with ``Q``
 fed back. For a reset, free ``RESET_B`` from its tie and wire it to a net of the core
 reset's buffer tree with fewer than 8 loads. The spares are on no scan chain, so a
 fix's new logic is not tested by scan and must be covered by a functional test.
+
+Release 1.3 change
+------------------
+
+Release 1.3 changes one function in metal and vias alone: bit 39 of a stream beat, which
+reported only integrator saturation, now also reports that the dump's nulling update
+clipped nuller I or Q (specification, stream and release 1.3 change). A downstream
+consumer that treated bit 39 as integrator overflow alone must read it as either cause.
+The bit still belongs to its own beat; the sticky integrator flags and the frame bit are
+unchanged.
+
+The change uses 17 spare cells in four islands and adds, removes, resizes or moves no
+cell. A per-layer comparison of the release 1.2 and release 1.3 GDS files
+(``scripts/gds_layer_diff.py``, ``make clip-layers``) gives the masks that change:
+
+===============  ==============  ================
+Layer            Shapes added    Shapes removed
+===============  ==============  ================
+Metal1           25              11
+Via1             25              11
+Metal2           356             267
+Via2             127             80
+Metal3           274             156
+Via3             22              2
+Metal4           43              6
+Via4             6               2
+Metal5           13              3
+===============  ==============  ================
+
+Every base layer (Activ, GatPoly, Cont, NWell, pSD and the others), every pin and text
+layer, TopVia1 and TopMetal1 are unchanged. The release 1.3 views are written by
+``make handoff-clip`` into ``build/handoff-clip``. Its LEF is equal to release 1.2's, so
+the chip's floorplan and pin access need no change. Take the release 1.3 Liberty files,
+netlist, SPEF and GDS in place of release 1.2's, and time the chip again: the flag
+registers' setup slack falls from +3.0 to +0.53 ns and the worst setup slack of the block
+from +0.613 to +0.526 ns, while hold and power are unchanged.
 
 Open items
 ----------

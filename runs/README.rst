@@ -47,6 +47,10 @@ release 1.1                  28dba67, TB 7  sign-off     +0.496     0          +
 spares, tree 3               7067139, TB 7  clock tree   +0.768     0          +0.045     -         -      -
 spares, tree 3               7067139, TB 7  sign-off     +0.613     0          +0.025     0         0      519,227
 release 1.2                  7067139, TB 7  sign-off     +0.613     0          +0.025     0         0      519,227
+clip, first route            1.2 + patch    sign-off     +0.520     0          +0.025     -         -      519,227
+clip, first sign-off         1.2 + patch    sign-off     +0.525     0          +0.025     0         3      519,227
+clip, second sign-off        1.2 + patch    sign-off     +0.526     0          +0.025     0         0      519,227
+release 1.3                  1.2 + patch    sign-off     +0.526     0          +0.025     0         0      519,227
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -94,9 +98,17 @@ Records:
   release 1.1's
 - ``rehearsal.rst``: the metal-only change rehearsed on a copy of the release 1.2
   database, and its frozen sign-off
+- ``clip-feasibility.rst``: the clip nets of release 1.3's change found in the netlist,
+  their slack on release 1.2's sign-off parasitics, and the estimate of the change
+- ``clip.rst``: the change's trials (a fanout limit, three shorts from wires put back) and
+  its sign-off, with the slack at the flags and the tapped endpoints and the changed layers
+- ``release-1.3.rst``: the release 1.3 runs on a clean checkout
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
-RC. ``routed.png`` shows the ECO's routed database of the release 1.2 run
+RC. The clip rows are release 1.2's RTL with the release 1.3 change in metal; the DRC column
+counts the shorts that the sign-off command's routing check found. ``clip.png`` shows release
+1.3's layout with the change's cells and new nets marked (``make image-clip``).
+``routed.png`` shows the ECO's routed database of the release 1.2 run
 (``make image-routed``), and ``spares.png`` the same with the spare cells marked
 (``make image-spares``). ``placed.png`` shows the placed run at ``TABLE_BITS`` 7: cell outlines over the Metal5 straps of the macro
 grid and the TopMetal1 straps.

@@ -27,6 +27,46 @@ The gate table is ``eco/clip/gates.rst``. ``scripts/eco_taps.py`` simulated both
 ``beat[39]`` D on the final netlist on 4,096 vectors against overflow | (s5_null_enable &
 (clip_i | clip_q)) and found them equal. It reports a difference on release 1.2's netlist.
 
+Function
+--------
+
+``make clip-copy`` applies the patches and generates every case again in the copy.
+``scripts/eco_case_changes.py`` compares each release 1.2 case with its new expectation and
+works out each clip itself from the amplitudes that each frame reads::
+
+  late: 480 beats, 0 changed
+  nulling: 1088 beats, 0 changed
+  saturation: 272 beats, 0 changed
+  stall: 101 beats, 0 changed
+  workload: 768 beats, 0 changed
+  clip: added, 516 beats, 82 flagged by a clipped update alone
+  eco_case_changes: 5 cases compared, no beat changed
+
+No beat of release 1.2's cases changed, because none of them has a clipped update
+without an integrator saturation at the same dump (the ``saturation`` case clips nullers
+only where its integrators saturate too). The list of changed beats is therefore empty,
+and only the new case sees the change. Its generator checks in the model that every
+requested clip happens::
+
+  80 requested clips reached on 12 channels, 82 beats flagged by a clip alone
+  lane 0 clips: I+ 86, I- 12, Q+ 8, Q- 12
+  lane 1 clips: I+ 86, I- 12, Q+ 8, Q- 12
+  nulling disabled: 76 dumps that clipped at gain 0, none reported
+
+The counts hold more than the requested clips, because the 52 channels that the case
+leaves at phase 0 also clip nuller I from the gain 0 run on. A scratch configuration that
+paired release 1.2's RTL with the patched bench failed the paired run (``BENCH FAIL stream
+beat at edge 8891: expected bfefb59326, seen 3fefb59326``) and passed the other eleven.
+
+===========================  =====================  =====================
+Figure on the bench's copy   Release 1.2            Change
+===========================  =====================  =====================
+bench items                  16 of 16               16 of 16
+coverage, lines / branches   626 / 626, 228 / 228   632 / 632, 228 / 228
+mutants, all / control       30 of 30, 19 of 20     30 of 30, 19 of 20
+gate-level runs              24 of 24               24 of 24
+===========================  =====================  =====================
+
 Trials
 ------
 
