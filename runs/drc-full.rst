@@ -97,6 +97,38 @@ the rehearsal and a CI run::
 line for line, the header line aside. The target took 64 minutes in all. The spare cells
 are ordinary cells of the kit's library and add no rule.
 
+Rehearsal
+---------
+
+The rehearsal's GDS had not run the extra rules. ``make drc-full-rehearsal NUM_CORES=4``
+ran them in the project checkout on the rehearsal built again from release 1.2's final
+database by the metal stage of ``52371d9``, which keeps the router's wires on nets moved to
+make room and checks the rules in a session of its own (``clip.rst``). The stage rerouted
+the same 8 nets and put back the same 7 macro clock nets as in release 1.2, and its check
+found 0 markers around them::
+
+  PASS  drc          3 of 3 items passed, 4081 s
+
+862 rules in 9 reports and 0 markers; the rule list and counts equal ``drc-full-rules.txt``
+line for line, the header line aside. ``make rehearsal`` on the same database then ended
+``SIGNOFF PASS cnp-rehearsal: 31 passed`` (frozen 7 of 7, 0 cells added, removed, resized
+or moved, 8 nets rerouted; record 19 of 19) in 750 s. Its GDS equals the release 1.2 rehearsal's on every
+layer (``scripts/gds_layer_diff.py``: 0 layers changed). The database's hash differs: it
+holds 3 marker categories against 4, because the rule check now runs in a session of its
+own and stores no markers in the database.
+
+Release 1.3
+-----------
+
+``make drc-full-clip NUM_CORES=8`` ran on the GDS of the release 1.3 run (a clean checkout
+of ``32dd6db``, ``clip/6_final.gds``), beside ``signoff run --release`` on both
+configurations and both hand-off runs::
+
+  PASS  drc          3 of 3 items passed, 3163 s
+
+862 rules in 9 reports and 0 markers; the rule list and counts equal ``drc-full-rules.txt``
+line for line, the header line aside. The target took 53 minutes in all.
+
 Not checked
 -----------
 

@@ -94,3 +94,10 @@ sign-off run about 12.5 minutes.
 Not done: the rehearsal's change is the simplest one. A change that frees a flip-flop's
 reset, uses a spare as a repeater over a few hundred micrometres or needs a diode was not
 rehearsed, and the kit's extra DRC rules were not run on the rehearsal's GDS.
+
+Later: release 1.3's change found that the stage put back the released wires of nets that
+the router had moved to make room, which shorted to the new wires, and that its rule check
+in the router's session could not see such a short (``clip.rst``). From ``52371d9`` the
+stage puts back only nets with their own rule and checks in a session of its own. The
+rehearsal built again with it has the same GDS on every layer, passes its sign-off again
+(31 passed), and the kit's extra DRC rules ran on it (``drc-full.rst``).
