@@ -23,7 +23,9 @@ clean checkout of 32dd6db (`runs/release-1.3.rst`, `runs/clip.rst`,
 `runs/clip-feasibility.rst`): one `make signoff`, which rebuilt release 1.2 from an empty
 build folder, held its final database to release 1.2's hash, applied the change and signed
 off both, then `signoff run --release` on both configurations, `make handoff`,
-`make handoff-clip` and `make drc-full-clip`.
+`make handoff-clip` and `make drc-full-clip`. The slack tables, the correlation, the layer
+comparison and the picture were made in the project's checkout on a trial build whose
+change database is the release's byte for byte (`clip/6_final.odb`, sha256 `dc993320…`).
 
 | Target | Specification | Measured (release 1.3) | Run |
 | --- | --- | --- | --- |
