@@ -248,7 +248,8 @@ A stage runs again when the content of its inputs changes.
 
 `make ci` passed on a clean checkout of 32dd6db, the release 1.3 candidate, with
 `CI=true` and an empty home folder (`bash .ci/run`: 10 passed, 0 failed, 12 minutes on 15
-cores, beside the release run).
+cores, beside the release run), and again on a clean checkout of 278bf45, which adds the
+records (10 passed, 0 failed, 10 minutes).
 
 ## Layout of the repository
 
