@@ -31,7 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=nulling", "+test=saturation", "+test=stall", "+test=late",
+    "plusargs": ["+test=workload", "+test=nulling", "+test=saturation +next=clip", "+test=stall", "+test=late",
                  "+test=resets", "+test=transfer", "+test=ring", "+test=config", "+test=handshake", "+test=strobes",
                  "+test=capture"]
   },

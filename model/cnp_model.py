@@ -217,10 +217,12 @@ class Beat:
     overflow: bool
     slot: int
     lane: int
+    null_clip: bool = False
 
     @property
     def tdata(self):
-        return (int(self.overflow) << 39 | int(self.frame_flag) << 38
+        flag = self.overflow or self.null_clip
+        return (int(flag) << 39 | int(self.frame_flag) << 38
                 | to_unsigned(self.q, 16) << 22 | to_unsigned(self.i, 16) << 6 | self.channel)
 
 
@@ -316,9 +318,9 @@ class Core:
                 # dump and nulling
                 word.phase = synthesis
                 if (channel & 15) == sample:
-                    beats.append(Beat(channel, sum_i, sum_q, channel == 0, overflow, slot, lane))
                     if overflow and not (clip_i or clip_q):
                         events.append(("overflow_recovered", channel))
+                    clip_ni = clip_nq = False
                     if control.null_enable:
                         nuller_i, clip_ni = saturate(word.nuller_i + (sum_i >> control.loop_gain), 16)
                         nuller_q, clip_nq = saturate(word.nuller_q + (sum_q >> control.loop_gain), 16)
@@ -328,6 +330,11 @@ class Core:
                             events.append(("nuller_saturated", channel, "q", 1 if nuller_q > 0 else -1))
                         word.nuller_i = nuller_i
                         word.nuller_q = nuller_q
+
+                    # A clipped update shows in this beat alone. A merged write below replaces
+                    # the amplitude, but the clip was taken from the amplitude read.
+                    beats.append(Beat(channel, sum_i, sum_q, channel == 0, overflow, slot, lane,
+                                      clip_ni or clip_nq))
                     word.integrator_i = 0
                     word.integrator_q = 0
                     self.overflow[channel] = False

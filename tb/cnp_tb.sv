@@ -69,6 +69,9 @@ module cnp_tb;
   bit     vector_mode = 0;
   bit     trace = 0;
   longint watchdog_ns = 2000000;
+  longint watchdog_more_ns = 0;
+  string  case_folder = "tests/cases";
+  string  next_case = "";
   int unsigned random_state = 1;
 
   // time base
@@ -164,7 +167,12 @@ module cnp_tb;
   initial begin
     wait (clocks_on);
     #(real'(watchdog_ns));
-    fail($sformatf("watchdog: test %s did not finish within %0d us", test, watchdog_ns / 1000));
+    while (watchdog_more_ns > 0) begin
+      longint more_ns = watchdog_more_ns;
+      watchdog_more_ns = 0;
+      #(real'(more_ns));
+    end
+    fail($sformatf("watchdog: test %s did not finish within %0d us", test, now_ps() / 1000000));
   end
 
   // ---------------------------------------------------------------------------
@@ -259,6 +267,13 @@ module cnp_tb;
   longint dac_last = -1;
   longint dac_count = 0;
   longint beat_count = 0;
+  // The rate figures are measured over one case at a time, from its reset on; a run that
+  // plays a second case prints the worse of the two (close_measures).
+  longint measure_dac = 0;
+  longint measure_beat = 0;
+  real    worst_sample = -1.0;
+  real    worst_beat = -1.0;
+  string  measured_case = "";
   longint ready_cycles = 0;
   longint ready_at_last = 0;
   longint latency_max = -1;
@@ -658,8 +673,8 @@ module cnp_tb;
     logic [63:0] first;
     logic [63:0] second;
 
-    file = $fopen({"tests/cases/", name, ".stim"}, "r");
-    if (file == 0) fail({"cannot open tests/cases/", name, ".stim"});
+    file = $fopen({case_folder, "/", name, ".stim"}, "r");
+    if (file == 0) fail({"cannot open ", case_folder, "/", name, ".stim"});
     forever begin
       longint cycle;
       count = $fscanf(file, " %s", word);
@@ -692,8 +707,8 @@ module cnp_tb;
     $fclose(file);
     if (stimulus_end < 0) fail({name, ".stim has no end line"});
 
-    file = $fopen({"tests/cases/", name, ".exp"}, "r");
-    if (file == 0) fail({"cannot open tests/cases/", name, ".exp"});
+    file = $fopen({case_folder, "/", name, ".exp"}, "r");
+    if (file == 0) fail({"cannot open ", case_folder, "/", name, ".exp"});
     forever begin
       count = $fscanf(file, " %s", kind);
       if (count != 1) break;
@@ -909,6 +924,7 @@ module cnp_tb;
         if (dac_first < 0) dac_first = tick;
         dac_last = tick;
         dac_count++;
+        measure_dac++;
         last_carrier = carrier;
         last_nuller = nuller;
       end else if (carrier !== last_carrier || nuller !== last_nuller)
@@ -921,14 +937,15 @@ module cnp_tb;
     if (!in_reset) begin
       int held = fifo.size();
       int room = FIFO_DEPTH - held;
-      if (beat_count > 0 && ready) ready_cycles++;
+      if (measure_beat > 0 && ready) ready_cycles++;
       if (previous_valid && ready) begin
         entry_t head;
         if (fifo.size() == 0) fail($sformatf("bench: beat transferred at edge %0d from an empty model", tick));
         head = fifo.pop_front();
         check_beat(head, previous_data, tick, 1);
         beat_count++;
-        if (beat_count == 1) ready_cycles = 0;
+        measure_beat++;
+        if (measure_beat == 1) ready_cycles = 0;
         ready_at_last = ready_cycles;
       end
       for (int f = frame_list.size() - 1; f >= 0 && frame_list[f].e0 >= tick - 45; f--) begin
@@ -1439,18 +1456,25 @@ module cnp_tb;
   // directed runs
   // ---------------------------------------------------------------------------
 
-  task automatic start_up();
-    #400;
+  // release ring_rst_n, then rst_n 20 ring cycles later, which sets cycle 0 of the case
+  task automatic release_resets();
+    int ring = ring_resets.size() - 1;
+    int core = core_resets.size() - 1;
     @(posedge ring_clk);
     #10;
     ring_rst_n = 1;
-    ring_resets[0].release_ps = now_ps();
-    ring_active_from = (ring_resets[0].release_ps - ring_phase_ps) / RING_PS + 4;
+    ring_resets[ring].release_ps = now_ps();
+    ring_active_from = (ring_resets[ring].release_ps - ring_phase_ps) / RING_PS + 4;
     wait_ring_edges(20);
     core_reset_release();
-    case_origin = core_resets[0].release_edge;
-    $display("resets released: ring_rst_n at %0d ns, rst_n at %0d ns (cycle 0 is core edge %0d)", ring_resets[0].release_ps / 1000,
-             core_resets[0].release_ps / 1000, case_origin);
+    case_origin = core_resets[core].release_edge;
+    $display("resets released: ring_rst_n at %0d ns, rst_n at %0d ns (cycle 0 is core edge %0d)", ring_resets[ring].release_ps / 1000,
+             core_resets[core].release_ps / 1000, case_origin);
+  endtask
+
+  task automatic start_up();
+    #400;
+    release_resets();
   endtask
 
   task automatic run_vectors();
@@ -1466,6 +1490,63 @@ module cnp_tb;
       wait_edges(1000);
       if (core_edge % 8000 < 1000) $display("cycle %0d: %0d DAC words and %0d beats checked", core_edge - case_origin, dac_count, beat_count);
     end
+  endtask
+
+  // every expected output of the case has come
+  task automatic case_done();
+    if (expect_dac.size() > 0) fail($sformatf("%0d DAC words of the case never came", expect_dac.size()));
+    if (expect_beat.size() > 0) fail($sformatf("%0d beats of the case never came, next %h", expect_beat.size(), expect_beat[0]));
+    if (expect_read.size() > 0) fail($sformatf("%0d served reads of the case never came", expect_read.size()));
+  endtask
+
+  // End the rate measures of the case that ran, keep the worse figures and start again.
+  function automatic void close_measures(string name);
+    string line = {"measures of case ", name, ":"};
+    if (measure_dac >= 2) begin
+      real sample = real'(dac_last - dac_first) / real'(measure_dac - 1);
+      if (sample > worst_sample) worst_sample = sample;
+      line = {line, $sformatf(" cycles_per_sample %0.3f over %0d DAC words", sample, measure_dac)};
+    end
+    if (measure_beat >= 2) begin
+      real beat = real'(ready_at_last) / real'(measure_beat - 1);
+      if (beat > worst_beat) worst_beat = beat;
+      line = {line, $sformatf(" cycles_per_beat %0.3f over %0d beats", beat, measure_beat)};
+    end
+    $display("%s", line);
+    dac_first = -1;
+    dac_last = -1;
+    measure_dac = 0;
+    measure_beat = 0;
+    ready_cycles = 0;
+    ready_at_last = 0;
+  endfunction
+
+  // Play a second case after a pulse of both resets. The sign-off command takes at most 12
+  // runs, so a short case follows another in one run.
+  task automatic next_vectors(string name);
+    longint start;
+    case_done();
+    close_measures(test);
+    case_origin = 0;
+    stimulus_strobe.delete();
+    stimulus_ready.delete();
+    stimulus_frames = {};
+    stimulus_end = -1;
+    load_case(name);
+    watchdog_more_ns += 2 * (stimulus_end + 1000) * period_ps / 1000;
+    ring_quiet();
+    @(posedge clk);
+    #2;
+    start = now_ps();
+    $display("core edge %0d: both resets for case %s", core_edge, name);
+    fork
+      core_reset_assert();
+      ring_reset_assert();
+    join
+    m_axis_tready = 1;
+    wait_until_ps(start + 8 * RING_PS);
+    release_resets();
+    run_vectors();
   endtask
 
   // a write whose end nibble the node samples during the coming core reset
@@ -2125,11 +2206,7 @@ module cnp_tb;
       ring_quiet();
       wait_edges(400);
     end
-    if (vector_mode) begin
-      if (expect_dac.size() > 0) fail($sformatf("%0d DAC words of the case never came", expect_dac.size()));
-      if (expect_beat.size() > 0) fail($sformatf("%0d beats of the case never came, next %h", expect_beat.size(), expect_beat[0]));
-      if (expect_read.size() > 0) fail($sformatf("%0d served reads of the case never came", expect_read.size()));
-    end
+    if (vector_mode) case_done();
     if (waiting_dac.size() > 0) fail("frames without DAC words at the end");
     if (records.size() > 0) fail("a ring frame never left the node");
     while (engine_edge < core_edge) engine_step(engine_edge + 1);
@@ -2150,8 +2227,9 @@ module cnp_tb;
     end
     $display("accepted %0d strobes, ignored %0d, checked %0d DAC words, %0d beats, %0d dropped, %0d ring frames, %0d served reads",
              accepted_count, rejected_count, dac_count, beat_count, dropped_count, forwarded_frames, served_reads);
-    if (dac_count >= 2) $display("FIGURE cycles_per_sample %0.3f", real'(dac_last - dac_first) / real'(dac_count - 1));
-    if (beat_count >= 2) $display("FIGURE cycles_per_beat %0.3f", real'(ready_at_last) / real'(beat_count - 1));
+    close_measures(vector_mode && next_case != "" ? next_case : test);
+    if (worst_sample >= 0.0) $display("FIGURE cycles_per_sample %0.3f", worst_sample);
+    if (worst_beat >= 0.0) $display("FIGURE cycles_per_beat %0.3f", worst_beat);
     if (latency_max >= 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
@@ -2165,6 +2243,8 @@ module cnp_tb;
     build_tables();
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("next=%s", next_case));
     trace = $test$plusargs("trace");
     // Run the handshake test on a slow clk: at 7.5 ns no write can meet a pending one or a busy handshake.
     if (test == "handshake") period_ns = 100.0;
@@ -2219,6 +2299,7 @@ module cnp_tb;
       "capture": run_capture();
       default: run_vectors();
     endcase
+    if (vector_mode && next_case != "") next_vectors(next_case);
     finish_run();
   end
 

@@ -220,7 +220,9 @@ package cnp_tb_pkg;
         logic [23:0] synthesis;
         logic [23:0] demodulation;
         longint carrier_term, nuller_term, product_i, product_q, sum_i, sum_q;
+        longint update_i, update_q;
         bit clipped;
+        bit null_clipped;
         synthesis = phase[c] + increment[c];
         phase[c] = synthesis;
         demodulation = synthesis - 24'(delay * increment[c]);
@@ -238,14 +240,21 @@ package cnp_tb_pkg;
         nuller_sum += nuller_term;
         if (c[3:0] == sample) begin
           int slot = (c[4] ? 2 : 0) + (c[5] ? 1 : 0);
-          words.beat[slot] = {overflow[c] | clipped, c == 0, 16'(sum_q), 16'(sum_i), 6'(c)};
+
+          // A clipped nulling update sets bit 39 of this beat alone. The bench merges a pending
+          // write after this, so the clip is taken from the amplitude read.
+          null_clipped = 0;
+          if (null_enable) begin
+            update_i = signed16(nuller_i[c]) + (sum_i >>> gain);
+            update_q = signed16(nuller_q[c]) + (sum_q >>> gain);
+            null_clipped = (update_i != saturate(update_i)) || (update_q != saturate(update_q));
+            nuller_i[c] = 16'(saturate(update_i));
+            nuller_q[c] = 16'(saturate(update_q));
+          end
+          words.beat[slot] = {overflow[c] | clipped | null_clipped, c == 0, 16'(sum_q), 16'(sum_i), 6'(c)};
           integral_i[c] = 0;
           integral_q[c] = 0;
           overflow[c] = 0;
-          if (null_enable) begin
-            nuller_i[c] = 16'(saturate(signed16(nuller_i[c]) + (sum_i >>> gain)));
-            nuller_q[c] = 16'(saturate(signed16(nuller_q[c]) + (sum_q >>> gain)));
-          end
         end else begin
           integral_i[c] = 16'(sum_i);
           integral_q[c] = 16'(sum_q);
