@@ -21,10 +21,16 @@ MACRO := RM_IHPSG13_1P_64x64_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANE_REGISTERS ?= $(CURDIR)/flow/lane_registers.txt
 
-# flow variants: base is release 1.0.1's layout; sized is release 1.1's, which takes base's
-# placement and builds the sized clock tree (flow/config_sized.mk); spare is release 1.2's,
-# which adds spare cell islands to base's placement (flow/config_spare.mk). A name that
-# starts with sized or spare makes a trial beside the release.
+# flow variants: base is the unspared layout; sized takes base's placement and builds the sized
+# clock tree (flow/config_sized.mk); spare, the release, adds spare cell islands to base's
+# placement and builds the sized tree (flow/config_spare.mk). A name that starts with sized or
+# spare makes a trial beside the release.
+# Speed grades: g150_base and g150 are base and spare at 150 MHz (6.667 ns), each with its own
+# synthesis and placement. Every other variant runs at the release's 7.5 ns.
+GRADE := $(filter g150,$(firstword $(subst _, ,$(FLOW_VARIANT))))
+PERIOD_g150 := 6.667
+CNP_PERIOD_NS := $(if $(GRADE),$(PERIOD_$(GRADE)),7.5)
+export CNP_PERIOD_NS
 SIZED_FILES := flow/cts_hooks_sized.tcl flow/clock_gates_place.tcl flow/clock_leaves.tcl flow/clock_leaf_balance.tcl \
   flow/macro_lead_trim.tcl flow/global_route_post_sized.tcl
 ifneq ($(filter sized%,$(FLOW_VARIANT)),)
@@ -34,9 +40,9 @@ SPARES :=
 CTS_VARIANT_FILES := $(SIZED_FILES)
 # the repair margin of this layout change (specification, sizes and margins)
 ECO_MARGIN := ECO_SETUP_MARGIN=0.24
-else ifneq ($(filter spare%,$(FLOW_VARIANT)),)
+else ifneq ($(filter spare% $(GRADE),$(FLOW_VARIANT)),)
 DESIGN_CONFIG := $(CURDIR)/flow/config_spare.mk
-PLACE_FROM := base
+PLACE_FROM := $(if $(GRADE),$(GRADE)_base,base)
 SPARES := 1
 CTS_VARIANT_FILES := flow/config_sized.mk $(SIZED_FILES)
 ECO_MARGIN := ECO_SETUP_MARGIN=0.32 ECO_MACRO_LEAD=0.90
@@ -55,7 +61,7 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb scan-enable-report FORCE \
+  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
   clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault
 all: place
@@ -72,8 +78,8 @@ print-placed-odb:
 # A stage's settings are its section of flow/config.mk.
 config_section = sed -n '/^\# $(1)$$/,/^\# [a-z ]*$$/p' flow/config.mk
 HASH_yosys = cat $(RTL_FILES) flow/set_rc.tcl; $(call config_section,design); $(call config_section,macros and corners); \
-  $(call config_section,synthesis); echo "$(RTL_FILES)"
-HASH_sdc = cat constraints/cnp.sdc
+  $(call config_section,synthesis); echo "$(RTL_FILES) $(CNP_PERIOD_NS)"
+HASH_sdc = cat constraints/cnp.sdc; echo "$(CNP_PERIOD_NS)"
 HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl \
   flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl; $(call config_section,floorplan)
 HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl \
@@ -99,8 +105,11 @@ $(WORK_HOME)/kit/%.lib: $(KIT)/lib/%.lib
 	grep -q 'max_capacitance  : "0.064"' $@
 
 # synthesis
+# The flow writes clock_period.txt only when it is older than the SDC, so drop it first.
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/yosys.hash | $(MACRO_LIBS)
+	rm -f $(RESULTS)/clock_period.txt
 	$(ORFS) do-yosys-canonicalize do-yosys
+	test "$$(cat $(RESULTS)/clock_period.txt)" = "$$(awk 'BEGIN { printf "%d", $(CNP_PERIOD_NS) * 1000 + 0.5 }')"
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/sdc.hash
 	cp constraints/cnp.sdc $(RESULTS)/1_2_yosys.sdc
@@ -202,18 +211,12 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # full sign-off of the ECO's layout, with the project's own checks (RECORD=1 renews
 # runs/signoff.csv)
-# Release 1.3's metal-only change follows on the rebuilt release 1.2 database (flow/clip.mk), and
-# both are judged.
 signoff: $(ECO_RESULTS)/6_final.gds
-	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record); release=$$?; \
-	$(MAKE) --no-print-directory clip && \
-	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh --eco clip $(if $(RECORD),--record); change=$$?; \
-	echo "signoff: release 1.2 layout exit $$release, release 1.3 change exit $$change"; \
-	test $$release -eq 0 -a $$change -eq 0
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh $(if $(RECORD),--record)
 
 # the kit's whole DRC deck, extra rules included, on the ECO's layout; make signoff leaves
 # the extra rules out for its run time
-# DRC_VARIANT names another finished layout, such as clip or rehearsal, with its own DRC_FULL.
+# DRC_VARIANT names another finished layout, such as the rehearsal, with its own DRC_FULL.
 DRC_VARIANT ?= $(ECO_VARIANT)
 DRC_FULL ?= $(CURDIR)/build/signoff/cnp-drc-full
 drc-full: $(WORK_HOME)/results/ihp-sg13g2/cnp/$(DRC_VARIANT)/6_final.gds
@@ -225,7 +228,7 @@ drc-full: $(WORK_HOME)/results/ihp-sg13g2/cnp/$(DRC_VARIANT)/6_final.gds
 	head -n 12 $(DRC_FULL).rules.txt
 
 # hand-off views of the ECO's layout, rebuilt whole into build/handoff after make signoff
-# HANDOFF_RESULTS, HANDOFF and SIGNOFF_REPORT name another judged layout's folders (make handoff-clip).
+# HANDOFF_RESULTS, HANDOFF and SIGNOFF_REPORT name another judged layout's folders.
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
@@ -465,5 +468,36 @@ clean-flow:
 # runs/signoff.csv)
 include flow/rehearsal.mk
 
-# release 1.3's metal-only change on the release 1.2 database
-include flow/clip.mk
+# Sign-off slack at a metal-only change's tap nets and flag registers, in every mode at every
+# corner, one session each. The taps are the existing nets that the change table ECO_CHANGE
+# connects, and the flags the pins that it moves. ECO_SLACK_FROM names the sign-off run whose
+# database and parasitics are read: the release's before the change, the change's after it.
+# ECO_ESTIMATE=1 makes the change in the timing session on those parasitics first, with
+# estimated loads on the new nets and the tap branches (flow/eco_estimate.tcl).
+# ECO_SLACK_BEFORE names an earlier output folder to compare with.
+ECO_CHANGE ?=
+ECO_SLACK_FROM ?= build/signoff/cnp
+ECO_ESTIMATE ?=
+ECO_SLACK_BEFORE ?=
+ECO_SLACK_OUT ?= build/eco_slack/$(notdir $(ECO_SLACK_FROM))$(if $(ECO_ESTIMATE),_estimate)
+eco-slack: | $(MACRO_LIBS)
+	test -n "$(ECO_CHANGE)" -a -f "$(ECO_CHANGE)" || { echo "eco-slack: name a change table, ECO_CHANGE=FILE"; exit 1; }
+	test -f $(ECO_SLACK_FROM)/layout/final.odb || { echo "eco-slack: no sign-off database in $(ECO_SLACK_FROM)"; exit 1; }
+	mkdir -p $(ECO_SLACK_OUT)
+	taps=$$(awk '$$1 == "net" {new[$$2] = 1} $$1 == "connect" && !($$3 in new) && $$3 !~ /^spare_/ {print $$3}' \
+	  $(ECO_CHANGE) | sort -u | tr '\n' ' '); \
+	flags=$$(awk '$$1 == "move" {print $$2}' $(ECO_CHANGE) | tr '\n' ' '); \
+	echo "eco-slack: taps $$taps"; echo "eco-slack: flags $$flags"; \
+	for corner in slow:$(corner_slow) typ:$(corner_typ) fast:$(corner_fast); do for mode in func shift capture; do \
+	  ECO_ODB=$(ECO_SLACK_FROM)/layout/final.odb ECO_SPEF=$(ECO_SLACK_FROM)/parasitics/$${corner#*:}.spef \
+	    ECO_CORNER=$${corner%%:*} MODE=$$mode ECO_NETS="$$taps" ECO_PINS="$$flags" \
+	    ECO_OUT=$(ECO_SLACK_OUT)/$${mode}_$${corner%%:*}.tsv MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) \
+	    CNP_FLOW_DIR=$(CURDIR)/flow ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_ESTIMATE=$(if $(ECO_ESTIMATE),1,0) \
+	    openroad -no_init -exit -threads 2 flow/eco_slack.tcl \
+	    > $(ECO_SLACK_OUT)/$${mode}_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(ECO_SLACK_OUT)/$${mode}_$${corner%%:*}.log; exit 1; }; \
+	  python3 scripts/eco_slack_summary.py $(ECO_SLACK_OUT)/$${mode}_$${corner%%:*}.tsv \
+	    $(if $(ECO_SLACK_BEFORE),$(ECO_SLACK_BEFORE)/$${mode}_$${corner%%:*}.tsv) \
+	    > $(ECO_SLACK_OUT)/$${mode}_$${corner%%:*}.txt || exit 1; \
+	done; done
+	@echo "eco-slack: tables in $(ECO_SLACK_OUT)"

@@ -16,10 +16,20 @@ if {$cnp_mode ni {func flow shift capture}} {
 set cnp_test_mode [expr {$cnp_mode in {shift capture}}]
 
 # core clock
+# A speed grade sets its period in CNP_PERIOD_NS; the release runs at 7.5 ns. The reset and
+# crossing bounds and the scan port budget follow it.
+if {[info exists ::env(CNP_PERIOD_NS)]} {
+  set func_period $::env(CNP_PERIOD_NS)
+} else {
+  set func_period 7.5
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+  error "cnp.sdc: CNP_PERIOD_NS '$func_period' is not a period in ns"
+}
 if {$cnp_test_mode} {
   set core_period 50.0
 } else {
-  set core_period 7.5
+  set core_period $func_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
@@ -123,7 +133,7 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 # the pin in test mode). Bound their paths to one core period and leave out hold, which
 # the synchronizers make irrelevant.
 set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $func_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # clock domain crossings
@@ -131,8 +141,8 @@ set_false_path -hold -from $reset_ports
 # is held stable by the request and acknowledge pair, so bound each to one core period,
 # the faster clock's, without clock latency, and leave out hold.
 if {!$cnp_test_mode} {
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }

@@ -31,6 +31,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # design
+# core clock period of the speed grade; the Makefile gives a g150 variant 6.667 ns
+export CNP_PERIOD_NS ?= 7.5
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
 export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(abspath $(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file))))
 export SDC_FILE = $(PROJECT_DIR)/constraints/cnp.sdc
@@ -59,7 +61,7 @@ export LAYER_PARASITICS_FILE = $(CNP_FLOW_DIR)/set_rc.tcl
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(CNP_PERIOD_NS) * 1000 + 0.5 }')
 export SYNTH_HIERARCHICAL = 0
 # The quarter-wave tables are ROMs that Yosys maps into logic; at 512 entries they pass the
 # stock 4096-bit guard.

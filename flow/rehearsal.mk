@@ -36,3 +36,8 @@ rehearsal: $(REHEARSAL_RESULTS)/6_final.gds
 	signoff run signoff/cnp-rehearsal.toml -D variant=$(REHEARSAL_VARIANT) $(if $(RECORD),--record) --out build/signoff/cnp-rehearsal \
 	  -j 4; status=$$?; \
 	echo "rehearsal: $$(( $$(date +%s) - $(REHEARSAL_STARTED) )) s in all"; exit $$status
+
+# the kit's whole DRC deck on the rehearsal's GDS
+.PHONY: drc-full-rehearsal
+drc-full-rehearsal:
+	$(MAKE) --no-print-directory drc-full DRC_VARIANT=$(REHEARSAL_VARIANT) DRC_FULL=$(CURDIR)/build/signoff/cnp-rehearsal-drc-full

@@ -5,8 +5,9 @@
 # built the layout (make signoff does both). Runs the sign-off command on the final layout and
 # the project's own checks on the same files, and exits 1 when the command fails or an own check
 # fails that signoff/pending does not list under its name. Without --eco it judges the release
-# layout (the ECO variant of FLOW_VARIANT) with signoff/cnp.toml; --eco clip judges the metal-only
-# change of that name with signoff/cnp-clip.toml, its change table and its patched copy.
+# layout (the ECO variant of FLOW_VARIANT) with signoff/cnp.toml; --eco NAME judges the metal-only
+# change of that name with signoff/cnp-NAME.toml and its change table eco/NAME/change.tsv. The own
+# checks take their sources from the design file that the configuration names.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,18 +26,21 @@ base=build/flow/results/ihp-sg13g2/cnp/${variant}
 out=build/signoff
 config=cnp
 judged=${variant}_eco
-root=.
 change_args=()
 spare_change=""
 if [ -n "${eco}" ]; then
   config=cnp-${eco}
   judged=${eco}
-  root=build/eco/${eco}
   change_args=(--change "eco/${eco}/change.tsv")
   spare_change="eco/${eco}/change.tsv"
-  [ -f "signoff/${config}.toml" ] && [ -f "eco/${eco}/change.tsv" ] && [ -d "${root}" ] \
-    || { echo "signoff.sh: FAIL the change ${eco} has no configuration, change table or copy"; exit 1; }
+  [ -f "signoff/${config}.toml" ] && [ -f "eco/${eco}/change.tsv" ] \
+    || { echo "signoff.sh: FAIL the change ${eco} has no configuration or change table"; exit 1; }
 fi
+
+# design file of the configuration, set in it or in exactly one file that it includes
+design=$(python3 scripts/config_design.py "signoff/${config}.toml") && [ -f "${design}" ] \
+  || { echo "signoff.sh: FAIL no design file from signoff/${config}.toml"; exit 1; }
+echo "signoff.sh: design file ${design}"
 final=build/flow/results/ihp-sg13g2/cnp/${judged}
 reports=build/flow/reports/ihp-sg13g2/cnp/${judged}/6_final
 logs=${out}/${eco:+${eco}_}
@@ -83,7 +87,7 @@ esac
 # the own checks
 check scan_shift bash scripts/scan_shift.sh --netlist "${final}/6_final.v" \
   --chains "${base}/scan_chains.txt" --out "${logs}scan_shift" "${change_args[@]}"
-check xprop bash scripts/xprop_reset.sh --root "${root}" --out "${logs}xprop"
+check xprop bash scripts/xprop_reset.sh --design "${design}" --out "${logs}xprop"
 check floorplan env CHECK_ODB="${final}/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
 check slots env CHECK_ODB="${final}/6_final.odb" openroad -no_init -exit scripts/check_slots.tcl
 check top_metal2 env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" "${PYTHON_EXE:-python3}" scripts/check_top_metal2.py "${final}/6_final.gds"

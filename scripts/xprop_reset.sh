@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Reset X-propagation check
 
-# Run as: scripts/xprop_reset.sh [--root DIR] [--out DIR] [--cycles N]
-# --root names another copy of the design to simulate. Exits 1 on any failure.
+# Run as: scripts/xprop_reset.sh [--design FILE] [--out DIR] [--cycles N]
+# --design names the design file whose RTL is simulated (design.json by default); its paths
+# count from the repository's root, as the sign-off command reads them. Exits 1 on any failure.
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-root=${repo}
+design=${repo}/design.json
 out=${repo}/build/own_checks/xprop
 cycles=400
 
@@ -18,7 +19,7 @@ fail() {
 
 while [ $# -gt 0 ]; do
   case "$1" in
-    --root) root=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
+    --design) design=$(cd "$(dirname "$2")" && pwd)/$(basename "$2") || fail "no folder for $2"; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --cycles) cycles=$2; shift 2 ;;
     *) fail "unknown argument $1" ;;
@@ -43,20 +44,20 @@ models=(
   "${cells}/sg13g2_stdcell.v"
 )
 bench=${repo}/tests/xprop/cnp_xprop_tb.sv
-for file in "${models[@]}" "${bench}" "${root}/design.json"; do
+for file in "${models[@]}" "${bench}" "${design}"; do
   [ -f "${file}" ] || fail "missing ${file}"
 done
 
 # read the RTL list
-mapfile -t sources < <(cd "${root}" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read ${root}/design.json"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${design}") \
+  || fail "cannot read ${design}"
 [ ${#sources[@]} -gt 0 ] || fail "design.json lists no files"
 rtl=()
 for file in "${sources[@]}"; do
-  [ -f "${root}/${file}" ] || fail "missing ${root}/${file}"
-  rtl+=("${root}/${file}")
+  [ -f "${repo}/${file}" ] || fail "missing ${repo}/${file}"
+  rtl+=("${repo}/${file}")
 done
-echo "xprop: ${#rtl[@]} RTL files from ${root}"
+echo "xprop: ${#rtl[@]} RTL files from ${design}"
 
 # compile the bench, the RTL and the models
 mkdir -p "${out}" || fail "cannot make ${out}"
