@@ -18,7 +18,8 @@ Views
 ``make handoff`` builds the views from the ECO's final database into
 ``build/handoff/``. It runs after ``make signoff`` and stops when there is no
 sign-off report of that database. The folder is not committed, so you receive it
-from a named run.
+from a named run. The views of releases 1.2 and 1.3 are rebuilt at commit ``b8f173b``
+(see Release 1.3 change).
 
 ======================================  ==============================================================
 File                                    Content
@@ -523,7 +524,9 @@ To make a fix in metal:
    (``signoff/cnp-rehearsal.toml``), and time the chip again with the new views.
 
 Release 1.3's change is a worked example of the whole path, from the feasibility record
-to the released views (``eco/clip``, ``flow/clip.mk``, ``signoff/cnp-clip.toml``).
+to the released views (``eco/clip`` and the change's run records). Its make stage
+(``flow/clip.mk``) and sign-off configuration (``signoff/cnp-clip.toml``) are in the tree
+of commit ``b8f173b``.
 
 A spare flip-flop is already clocked by the core clock's tree, so a fix adds no load
 to a clock net. For a load enable, put the island's mux in front of ``D`` with ``Q``
@@ -534,16 +537,18 @@ fix's new logic is not tested by scan and must be covered by a functional test.
 Release 1.3 change
 ------------------
 
-Release 1.3 changes one function in metal and vias alone: bit 39 of a stream beat, which
-reported only integrator saturation, now also reports that the dump's nulling update
-clipped nuller I or Q (specification, stream and release 1.3 change). A downstream
+Release 1.3 changed one function in metal and vias alone. Bit 39 of a stream beat, which
+reported only integrator saturation, also reports that the dump's nulling update clipped
+nuller I or Q (specification, stream and release 1.3 change). This is the block's
+function from release 1.3 on, and the RTL, model and testbench now carry it. A downstream
 consumer that treated bit 39 as integrator overflow alone must read it as either cause.
-The bit still belongs to its own beat; the sticky integrator flags and the frame bit are
-unchanged.
+The bit still belongs to its own beat, and the sticky integrator flags and the frame bit
+are unchanged.
 
 The change uses 17 spare cells in four islands and adds, removes, resizes or moves no
-cell. A per-layer comparison of the release 1.2 and release 1.3 GDS files
-(``scripts/gds_layer_diff.py``, ``make clip-layers``) gives the masks that change:
+cell. It changes Metal1 to Metal5 and Via1 to Via4. A per-layer comparison of the release
+1.2 and release 1.3 GDS files (``scripts/gds_layer_diff.py``) gives the shapes of each
+mask that changes:
 
 ===============  ==============  ================
 Layer            Shapes added    Shapes removed
@@ -559,13 +564,20 @@ Via4             6               2
 Metal5           13              3
 ===============  ==============  ================
 
-Every base layer (Activ, GatPoly, Cont, NWell, pSD and the others), every pin and text
-layer, TopVia1 and TopMetal1 are unchanged. The release 1.3 views are written by
-``make handoff-clip`` into ``build/handoff-clip``. Its LEF is equal to release 1.2's, so
-the chip's floorplan and pin access need no change. Take the release 1.3 Liberty files,
-netlist, SPEF and GDS in place of release 1.2's, and time the chip again: the flag
-registers' setup slack falls from +3.0 to +0.53 ns and the worst setup slack of the block
-from +0.613 to +0.526 ns, while hold and power are unchanged.
+The Metal1 and Via1 shapes are pin access and local shapes, which the router draws on
+Metal1 although Metal2 is its lowest routing layer. Every base layer (Activ, GatPoly,
+Cont, NWell, pSD and the others), every pin and text layer, and TopVia1 to TopMetal2 are
+unchanged.
+
+Releases 1.2 and 1.3 are rebuilt at their release commit, as releases 1.1 and 1.0.1 are.
+Check out commit ``b8f173b`` and run ``make signoff``, which rebuilds release 1.2 byte for
+byte, applies the change and signs off both. At that commit ``make handoff`` then writes
+release 1.2's views and ``make handoff-clip`` release 1.3's into ``build/handoff-clip``.
+Release 1.3's LEF is equal to release 1.2's, so the chip's floorplan and pin access need
+no change. Take the release 1.3 Liberty files, netlist, SPEF and GDS in place of release
+1.2's, and time the chip again: the flag registers' setup slack falls from +3.0 to
++0.53 ns and the worst setup slack of the block from +0.613 to +0.526 ns, while hold and
+power are unchanged.
 
 Open items
 ----------

@@ -153,10 +153,10 @@ the channel's write-back is near                channel after edge t + 1, becaus
                                                 take it.
 A channel write meets the nulling update of     The written field takes the written value. The
 the same channel                                other nuller field gets its nulling update.
-                                                From release 1.3, bit 39 of the beat still
-                                                reports a clip of either update.
+                                                Bit 39 of the beat still reports a clip of
+                                                either update.
 A clipped nulling update and an integrator      Bit 39 of the beat is set once, for either
-saturation at one dump (release 1.3)            cause. The sticky flags hold only saturations.
+saturation at one dump                          cause. The sticky flags hold only saturations.
 A write to increment or carrier amplitude       The new value is written with the phase of that
                                                 frame; the next frame uses it.
 A channel write arrives while one is pending    The new write is dropped and

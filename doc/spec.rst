@@ -141,9 +141,9 @@ Nulling
   dump nuller Q. The new amplitudes are used from the next frame on.
 
   The update clips when the sum lies outside [-32768, 32767], so that sat16
-  changes it. A clipped amplitude leaves its channel un-nulled. From release 1.3
-  the beat of the dump reports it (see Stream). A clip is positive when both
-  terms are at least zero and negative when both are below zero, because terms
+  changes it. A clipped amplitude leaves its channel un-nulled, and the beat of
+  the dump reports it (see Stream). A clip is positive when both terms are at
+  least zero and negative when both are below zero, because terms
   of opposite signs cannot overflow. At a loop gain of 15 the shifted value is 0
   or -1, so only a negative clip can happen there, from an amplitude of -32768.
   The clip is taken from the amplitude read from the memory, so a pending write
@@ -182,9 +182,8 @@ A dump makes one beat of ``m_axis_tdata``:
 Bits       Field     Content
 =========  ========  =============================================================
 39         overflow  the channel's I or Q integrator saturated in the 16 frames
-                     that this dump closes, including this frame, or (from
-                     release 1.3) this dump's nulling update clipped nuller I
-                     or Q
+                     that this dump closes, including this frame, or this
+                     dump's nulling update clipped nuller I or Q
 38         frame     the beat is channel 0's
 37:22      Q         dumped Q integrator
 21:6       I         dumped I integrator
@@ -193,8 +192,9 @@ Bits       Field     Content
 
 The clip term of bit 39 belongs to its own dump alone. It is not kept in the
 sticky integrator flags, and it leaves the frame bit and the sticky flags as
-they were. Release 1.2 set bit 39 only from the integrators, so a clipped update
-showed only when an integrator saturated at the same time.
+they were. The clip term was added in release 1.3. Earlier releases set bit 39
+only from the integrators, so a clipped update showed only when an integrator
+saturated at the same time.
 
 Beats enter an 8-entry FIFO in slot order, lane 0's before lane 1's when both
 dump in one slot. The beat of slot k is written into the FIFO at edge e10 + k
@@ -755,14 +755,15 @@ Release 1.3 change
 ------------------
 
 Release 1.3 is release 1.2's layout with one change of function, made in metal and vias
-alone: bit 39 of a beat also reports a clipped nulling update (see Stream and Nulling). The
-tree keeps release 1.2's RTL, model, testbench and cases. The change is kept in
-``eco/clip``: patches that make applies to a copy of those files (``build/eco/clip``), and
-a change table of spare-cell wiring (``change.tsv``) that ``flow/metal_eco.tcl`` applies to
-release 1.2's final database as make rebuilds it (``make clip``, ``flow/clip.mk``).
+alone. Bit 39 of a beat also reports a clipped nulling update (see Stream and Nulling). The
+function is the block's since release 1.3, and the RTL, model, testbench and cases now
+carry it. This section is the record of how the change was made in metal. Its change
+table of spare-cell wiring (``eco/clip/change.tsv``) was applied by ``flow/metal_eco.tcl``
+to release 1.2's final database. Releases 1.2 and 1.3 are rebuilt at commit ``b8f173b``,
+whose ``make signoff`` rebuilds release 1.2 byte for byte and applies the change.
 
-The D input of each lane's ``beat[39]`` register is the same equation in the RTL patch and
-in the gates::
+The D input of each lane's ``beat[39]`` register is the same equation in the RTL and in the
+gates::
 
     beat[39].D = overflow | (s5_null_enable & (clip_positive_i | clip_negative_i
                                               | clip_positive_q | clip_negative_q))
@@ -798,7 +799,9 @@ the island beside the beat register (``c0s12``, ``c1n11``, 375 um and 267 um eas
 an inverter and a nand add the old term. Lane 0's negative I select is rebuilt from its two
 inputs because both of its nets already drive 8 loads, the kit's limit. The change uses 8
 spare cells in lane 0 and 9 in lane 1, no flip-flop, and touches no cell of the design.
-The whole table, generated from ``change.tsv``, is:
+It changes shapes on Metal1 to Metal5 and Via1 to Via4, and the base layers, the pins and
+TopVia1 to TopMetal2 are unchanged (integration notes, release 1.3 change). The whole
+table, generated from ``change.tsv``, is:
 
 .. include:: ../eco/clip/gates.rst
 
@@ -813,14 +816,16 @@ The RTL is frozen at the RTL of commit e5b015d, with ``TABLE_BITS`` 7, and the
 outline below is built from now on. A later change to the RTL needs a reason
 from a report, a review finding or a failing test, and its commit cites it.
 
-Two such changes were made. The stream FIFO gained a head register in front of a
+Three such changes were made. The stream FIFO gained a head register in front of a
 seven-beat store, because ``m_axis_tready`` to every entry missed setup by
 0.517 ns after placement. Each lane then got its own sums, frame unit copy and
 pending-write copy, so that every path between a lane and the rest of the core
 starts at a register, because the first routed sign-off missed setup by
-2.972 ns on logic that crossed the middle macro rows. The synthesized area is
-now 837,115 um2 with the macros (synthesis of ``f26db99``), and the outline
-did not grow.
+2.972 ns on logic that crossed the middle macro rows. The synthesized area after
+these two was 837,115 um2 with the macros (synthesis of ``f26db99``), and the outline
+did not grow. The third is the clip term of bit 39 (see Release 1.3 change). It was
+made in metal first, and the RTL then took it unchanged from the patch that release
+1.3's equivalence check proved against the final netlist.
 
 Sizes and margins
 -----------------

@@ -28,8 +28,10 @@ The sign-off tool builds the testbench with Verilator and runs each entry of
 
 Each run is selected by ``+test=NAME``. You can add ``+seed=N`` to change the
 random stimulus of a directed run (default 1) and ``+trace`` to print every
-ring write, merge and open outcome of the reference. To rebuild the directed
-model case after a change of ``TABLE_BITS`` or of the model, run::
+ring write, merge and open outcome of the reference. ``+next=NAME`` plays the
+model case NAME after the run's own case, following a pulse of both resets, and
+``+cases=DIR`` reads the cases from DIR instead of ``tests/cases``. To rebuild
+the directed model case after a change of ``TABLE_BITS`` or of the model, run::
 
     python3 tests/gen_directed.py
 
@@ -153,6 +155,22 @@ Figure                      Measurement
 ``latency_spread_cycles``   largest minus smallest of these distances
 ==========================  ====================================================
 
+The two rate figures are measured over each case from its reset on, and a run
+that plays a second case prints the worse of the two. A measure over both
+cases counts the reset and the clearing between them and mixes the two cases'
+rates. The ``saturation`` run printed 73.6 cycles per sample and 18.2 per beat
+that way. Per case it prints these lines
+(``signoff run signoff/cnp.toml --only lock,design,bench`` on commit
+``cfeceba``)::
+
+    measures of case saturation: cycles_per_sample 36.567 over 68 DAC words cycles_per_beat 9.114 over 272 beats
+    measures of case clip: cycles_per_sample 81.016 over 129 DAC words cycles_per_beat 20.169 over 516 beats
+    FIGURE cycles_per_sample 81.016
+    FIGURE cycles_per_beat 20.169
+
+The ``clip`` case pauses its frames between runs while ring writes set new
+amplitudes and gains, so its rate figures do not measure throughput.
+
 Runs
 ----
 
@@ -173,7 +191,9 @@ Run             Source        Content
 ``saturation``  model case    carrier amplitudes 0x7FFF, 0x8000, 0xC000 and
                               0xFFFF, nullers at their extremes, full-scale ADC,
                               an integrator that clips and recovers before its
-                              dump, early and late strobes
+                              dump, early and late strobes, then the ``clip``
+                              case after a pulse of both resets
+                              (``+next=clip``)
 ``stall``       model case    ``tready`` low until beats are lost, one cycle in
                               which only lane 0 fits, STATUS read and cleared
 ``late``        directed      every channel turning, strobes 32, 39 to 45 and
@@ -264,6 +284,17 @@ Two core resets with ``clk`` stopped in cycles 2 and 3 check the same for the
 core's reset. The write does not appear after the clearing, and the next
 STATUS write and channel write are taken, not refused, so no request or
 acknowledge is left in the handshake.
+
+The ``clip`` case in ``tests/cases`` checks the clip term of bit 39, which the block has
+carried since release 1.3. The sign-off command takes at most twelve runs, so the case
+plays in the ``saturation`` run after a pulse of both resets
+(``+test=saturation +next=clip``). It makes each lane clip nuller I only, Q only and both,
+positive at loop gains 0 and 14 and negative at 0 and 15, with and without an integrator
+saturation at the same dump, with a merged ring write at the dump, and again with nulling
+disabled on the same data. The generator stops unless the model gives every requested
+clip. No other case changed when the term was added, because none has a clipped update
+without an integrator saturation at the same dump (``runs/clip.rst``), so only the
+``clip`` case sees the term.
 
 Design review findings
 ----------------------
@@ -413,21 +444,6 @@ change table names, which it lists by name as not scan-tested. Every other flip-
 on a chain. Release 1.2 left this check open, because it counted the 61 spare flip-flops.
 The spares themselves are not tested by scan: a stuck-at fault in a spare cell shows only
 once a metal fix uses it, and a fix's new logic must be covered by a functional test.
-
-Release 1.3 change
-------------------
-
-The change's sign-off (``signoff/cnp-clip.toml``) runs the testbench from a patched copy
-of the tree in ``build/eco/clip``. The patched testbench reads its cases from
-``build/eco/clip/tests/cases``, or from the folder that ``+cases=DIR`` names. The sign-off
-command takes at most twelve runs, so the new ``clip`` case plays in the ``saturation``
-run, after a pulse of both resets (``+test=saturation +next=clip``). The case makes each
-lane clip nuller I only, Q only and both, positive at loop gains 0 and 14 and negative at
-0 and 15, with and without an integrator saturation at the same dump, with a merged ring
-write at the dump, and again with nulling disabled on the same data. The generator stops
-unless the model gives every requested clip. No case of release 1.2 changes, because none
-has a clipped update without an integrator saturation at the same dump
-(``scripts/eco_case_changes.py``), so only the ``clip`` case sees the change.
 
 Release 1.0
 -----------

@@ -7,6 +7,11 @@ gives the trials that led to the change's layout and its sign-off. The feasibili
 (``runs/clip-feasibility.rst``) comes before it, and the release record
 (``runs/release-1.3.rst``) repeats the final run on a clean checkout.
 
+The change is now in the sources (commit ``cfeceba``), so the tree's RTL, model, testbench
+and cases carry it. The patches and ``start.sha256`` of ``eco/clip``, the ``clip`` make
+stages, ``scripts/eco_case_changes.py`` and ``signoff/cnp-clip.toml`` that this record
+names are in the tree of commit ``b8f173b``, where releases 1.2 and 1.3 are rebuilt.
+
 The change
 ----------
 
