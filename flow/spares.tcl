@@ -37,14 +37,33 @@ if {$clock_net eq "NULL"} {
   error "spares: no macro clock net"
 }
 
-# Hold every placed cell where it stands while the spares are legalized
+# Hold every placed cell where it stands while the spares are legalized, but let those
+# within 12 um of an island's point move aside. In the west strip the frame unit's registers
+# fill the rows at the point, and with them held the island's flop was legalized 70 um away.
+set room_radius 12.0
 set held {}
+set freed 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
   }
+  lassign [$inst getLocation] x y
+  set near 0
+  foreach island $islands {
+    lassign $island name x_um y_um
+    if {hypot($x / double($dbu) - $x_um, $y / double($dbu) - $y_um) <= $room_radius} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    incr freed
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
 }
+puts "spares: [llength $held] cells held, $freed within $room_radius um of a point free to move"
 
 # Create each island around its point
 # Name tie nets apart from the tie cells, because a net named as an instance reads as that
