@@ -61,7 +61,7 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack grade-read FORCE \
+  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack grade-read bench-g150 FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
   clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault
 all: place
@@ -400,6 +400,10 @@ clock-power-estimate: | $(MACRO_LIBS)
 # constraints and taps before routing
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/cnp.toml --early $< --out build/flow/signoff_early
+
+# the twelve bench runs of the 150 MHz grade at 6.667 ns on its own cases
+bench-g150:
+	signoff run signoff/cnp-g150-bench.toml --only design,bench -j $(NUM_CORES) --out build/g150_bench
 
 # worst path to every endpoint of a stage, in each mode at the slow corner, grouped into the
 # design's path classes and judged with the flow's optimism against sign-off (a speed grade's read)

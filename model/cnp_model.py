@@ -50,11 +50,9 @@ EDGE_OUT = 42
 FRAME_CYCLES = 32
 IDLE_GAP = 39
 
-# clocks and the ring-to-core window
+# clocks, clk at its default period
 CLK_NS = 7.5
 RING_NS = 40.0
-PENDING_MIN_NS = RING_NS + 2 * CLK_NS
-PENDING_MAX_NS = 3 * RING_NS + 4 * CLK_NS
 
 # Each lane copies the core's pending write one edge later, and the core frees its slot one
 # edge after the lane has taken the write.
@@ -63,11 +61,12 @@ TAKEN_RETURN = 1
 
 # The end of clearing is not fixed to the cycle, so the cases start no strobe or write before
 # FIRST_CYCLE. GUARD is the distance in cycles that a pending write keeps from the start of a
-# run of frames, and SETTLE the distance a register change keeps from a read that returns it,
-# because the specification does not fix the cycle of a direct write or a synchronizer delay.
+# run of frames. A register change keeps three ring_clk periods plus SETTLE cycles from a read
+# that returns it (24 cycles at 7.5 ns), because the specification fixes neither the delay of
+# the crossing into the ring domain nor the cycle of a direct write.
 FIRST_CYCLE = 40
 GUARD = 8
-SETTLE = 24
+SETTLE = 8
 TAIL_CYCLES = 400
 
 
@@ -520,9 +519,14 @@ class BlockResult:
 
 # cycle-level block
 class Block:
-    def __init__(self, table_bits=DEFAULT_TABLE_BITS, plant=None):
+    def __init__(self, table_bits=DEFAULT_TABLE_BITS, plant=None, period_ns=CLK_NS):
+        if period_ns <= 0:
+            raise ValueError(f"clk period of {period_ns} ns")
         self.table_bits = table_bits
         self.plant = plant
+        self.period_ns = period_ns
+        self.pending_ns = (RING_NS + 2 * period_ns, 3 * RING_NS + 4 * period_ns)
+        self.settle = math.ceil(3 * RING_NS / period_ns) + SETTLE
 
     def run(self, stimulus):
         self.core = Core(self.table_bits)
@@ -597,7 +601,7 @@ class Block:
                 continue
             frame.read_data = self.read_register(frame, control_changes, status_events)
             frame.output = serve_read(frame.nibbles, frame.read_data)
-            ready = math.ceil((frame.start_ns[1] + (FRAME_NIBBLES + 3) * RING_NS) / CLK_NS)
+            ready = math.ceil((frame.start_ns[1] + (FRAME_NIBBLES + 3) * RING_NS) / self.period_ns)
             last_read = max(last_read, ready)
             outputs.append(Output(ready, f"Q {frame.read_data:06X}",
                                   f"read of 0x{frame.action[1]:03X} sent at cycle {frame.cycle}"))
@@ -648,7 +652,7 @@ class Block:
         for cycle, nibbles in sorted(stimulus.frames, key=lambda item: item[0]):
             if nibbles[0] == 0:
                 raise ValueError(f"ring frame at cycle {cycle} does not start with a command")
-            start = cycle * CLK_NS
+            start = cycle * self.period_ns
             low, high = start, start + RING_NS
             if previous is not None:
                 low = max(low, previous[0] + FRAME_NIBBLES * RING_NS)
@@ -656,14 +660,17 @@ class Block:
             previous = (low, high)
 
             # end nibble sampled at the 13th ring edge after the start
-            end_low = low + FRAME_NIBBLES * RING_NS
-            end_high = high + FRAME_NIBBLES * RING_NS
-            window = (math.ceil((end_low + PENDING_MIN_NS) / CLK_NS) - 1,
-                      math.floor((end_high + PENDING_MAX_NS) / CLK_NS) + 1)
+            window = self.pending_window(low + FRAME_NIBBLES * RING_NS, high + FRAME_NIBBLES * RING_NS)
             output = forward_hop(nibbles)
             frames.append(RingFrame(cycle, list(nibbles), (low, high), window, node_decode(nibbles),
                                     output))
         return frames
+
+    def pending_window(self, end_low, end_high):
+        """Cycles, widened by one each side, in which a write whose end nibble is sampled
+        between the two times becomes pending."""
+        return (math.ceil((end_low + self.pending_ns[0]) / self.period_ns) - 1,
+                math.floor((end_high + self.pending_ns[1]) / self.period_ns) + 1)
 
     # pending write rule; cycle is the edge at which the core's slot fills, and the release is
     # the first edge at which it is free again
@@ -776,17 +783,18 @@ class Block:
             return 0
 
         # data nibbles pass the node from the 6th to the 11th ring cycle
-        first = math.floor((frame.start_ns[0] + 6 * RING_NS) / CLK_NS) - SETTLE
-        last = math.ceil((frame.start_ns[1] + 11 * RING_NS) / CLK_NS) + 2
+        settle = self.settle
+        first = math.floor((frame.start_ns[0] + 6 * RING_NS) / self.period_ns) - settle
+        last = math.ceil((frame.start_ns[1] + 11 * RING_NS) / self.period_ns) + 2
         if address == ADDR_CONTROL:
             for (low, high), _ in control_changes:
-                if low - SETTLE <= last and high + SETTLE >= first:
+                if low - settle <= last and high + settle >= first:
                     raise UndeterminedError(f"control read at cycle {frame.cycle} meets a write")
             return self.value_at(control_changes, first, 0)
 
         value = 0
         for kind, (low, high), bits in sorted(status_events, key=lambda item: item[1]):
-            if low - SETTLE <= last and high + SETTLE >= first:
+            if low - settle <= last and high + settle >= first:
                 raise UndeterminedError(f"status read at cycle {frame.cycle} meets a change")
             if high >= first:
                 continue

@@ -14,17 +14,16 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from cnp_model import (ADDR_CONTROL, ADDR_ID, ADDR_STATUS, CARRIER, CHANNELS, CLK_NS, CMD_READ,
                        CMD_WRITE, EDGE_ACC, EDGE_S6, FIELD_NAMES, FRAME_CYCLES, FRAME_NIBBLES,
-                       GUARD, INCREMENT, NULLER_I, NULLER_Q, RING_NS, SLOTS, STATUS_MASK, Block,
-                       Control, Core, Stimulus, make_frame, parse_stimulus)
+                       GUARD, INCREMENT, LANE_COPY, NULLER_I, NULLER_Q, RING_NS, SLOTS, STATUS_MASK,
+                       Block, Control, Core, Stimulus, make_frame, parse_stimulus)
 from cnp_plant import SAMPLE_RATE_HZ, Plant, increment_for
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ("workload", "nulling", "saturation", "stall", "clip")
 DEFAULT_SEED = 1
 
-# ring frame spacing in core cycles
+# first ring frame, in core cycles
 RING_START = 100
-CHAINED = 69
 
 # nulling loop
 PLANT_DELAY = 3
@@ -42,14 +41,25 @@ def package_table_bits():
 
 
 class CaseBuilder:
-    def __init__(self, name, seed, table_bits):
+    def __init__(self, name, seed, table_bits, period_ns=CLK_NS):
         self.name = name
         self.seed = seed
         self.table_bits = table_bits
+        self.period_ns = period_ns
         self.random = random.Random(f"{name}-{seed}")
         self.stimulus = Stimulus()
         self.ring_floor = RING_START
         self.notes = []
+
+        # Place a chained frame at the last cycle before the previous frame's 13 nibbles have
+        # been sent, so that it follows that frame directly (69 cycles at 7.5 ns).
+        self.chained = math.ceil(FRAME_NIBBLES * RING_NS / period_ns) - 1
+
+        # pending window of a frame sent alone at cycle 0
+        self.pending = self.block().pending_window(FRAME_NIBBLES * RING_NS, (FRAME_NIBBLES + 1) * RING_NS)
+
+    def block(self, plant=None):
+        return Block(self.table_bits, plant=plant, period_ns=self.period_ns)
 
     # ring frames
     @property
@@ -57,8 +67,8 @@ class CaseBuilder:
         """First cycle at which a new ring frame starts without following the previous one."""
         if not self.stimulus.frames:
             return self.ring_floor
-        last = Block(self.table_bits).ring_timing(self.stimulus)[-1]
-        return max(self.ring_floor, math.ceil((last.start_ns[1] + FRAME_NIBBLES * RING_NS) / CLK_NS) + 1)
+        last = self.block().ring_timing(self.stimulus)[-1]
+        return max(self.ring_floor, math.ceil((last.start_ns[1] + FRAME_NIBBLES * RING_NS) / self.period_ns) + 1)
 
     @ring_cursor.setter
     def ring_cursor(self, cycle):
@@ -86,11 +96,11 @@ class CaseBuilder:
         cycle = self.ring_cursor
         for address, data in writes:
             self.stimulus.frames.append((cycle, make_frame(CMD_WRITE, 0, address, data)))
-            cycle += CHAINED
+            cycle += self.chained
         return self.last_window()[1]
 
     def last_window(self):
-        return Block(self.table_bits).ring_timing(self.stimulus)[-1].window
+        return self.block().ring_timing(self.stimulus)[-1].window
 
     # core inputs
     def strobe(self, cycle, adc):
@@ -102,12 +112,13 @@ class CaseBuilder:
     # write placed so that the specification's bounds decide its frame
     def write_in_frame(self, frame_edges, frame_index, channel, field_code, data):
         """Send a channel write that merges into frame_index, or a later frame if the ring is busy."""
-        # A frame sent at cycle n alone on the ring becomes pending between cycles n + 76 and
-        # n + 95 (the bounds plus one cycle each side). The lane's copy follows one cycle later
-        # and must lie between two S6 captures.
+        # A frame sent at cycle n alone on the ring becomes pending in the window that the
+        # bounds give, plus one cycle each side (n + 76 to n + 95 at 7.5 ns). The lane's copy
+        # follows one cycle later and must lie between two S6 captures.
         while True:
             s6 = frame_edges[frame_index - 1] + EDGE_S6 + channel % SLOTS
-            low, high = s6 - 77, s6 - 65
+            low = s6 - LANE_COPY - self.pending[0]
+            high = s6 + FRAME_CYCLES - 1 - LANE_COPY - self.pending[1]
             if high >= self.ring_cursor:
                 cycle = self.random.randint(max(low, self.ring_cursor), high)
                 self.write(cycle, field_code << 6 | channel, data)
@@ -118,7 +129,7 @@ class CaseBuilder:
 
     def finish(self, end):
         self.stimulus.end = end
-        return Block(self.table_bits).run(self.stimulus)
+        return self.block().run(self.stimulus)
 
 
 # nulling scenario
@@ -264,7 +275,7 @@ def nulling(builder):
     for edge in edges:
         builder.strobe(edge, None)
     builder.read(edges[-8], ADDR_CONTROL)
-    block = Block(builder.table_bits, plant=Plant(delay=PLANT_DELAY, seed=builder.seed))
+    block = builder.block(plant=Plant(delay=PLANT_DELAY, seed=builder.seed))
     builder.stimulus.end = edges[-1] + 60
     block.run(builder.stimulus)
     builder.stimulus.strobes = list(zip(edges, block.strobe_adc))
@@ -561,7 +572,7 @@ def write_case(builder, result, out_dir, command):
     exp_lines = [f"# {header}", f"# {summary}"] + result.expected_lines()
 
     # the written files must give the same expectations
-    check = Block(builder.table_bits).run(parse_stimulus(stim_lines))
+    check = builder.block().run(parse_stimulus(stim_lines))
     if check.expected_lines() != result.expected_lines():
         raise SystemExit(f"{builder.name}: the written stimulus does not reproduce its expectations")
 
@@ -570,14 +581,31 @@ def write_case(builder, result, out_dir, command):
     return summary
 
 
-def generate(seed=DEFAULT_SEED, table_bits=None, out_dir=None, cases=CASES, quiet=False):
+def generator_command(script, seed, period_ns):
+    """Command line named in the first line of a case, without the output folder."""
+    command = f"python3 {script}"
+    if seed != DEFAULT_SEED:
+        command += f" --seed {seed}"
+    if period_ns != CLK_NS:
+        command += f" --period-ns {period_ns:g}"
+    return command
+
+
+def period_argument(text):
+    value = float(text)
+    if not value > 0:
+        raise argparse.ArgumentTypeError(f"the clk period must be positive, not {text}")
+    return value
+
+
+def generate(seed=DEFAULT_SEED, table_bits=None, out_dir=None, cases=CASES, quiet=False, period_ns=CLK_NS):
     table_bits = table_bits or package_table_bits()
     out_dir = pathlib.Path(out_dir or ROOT / "tests" / "cases")
     out_dir.mkdir(parents=True, exist_ok=True)
-    command = "python3 model/gen_cases.py" + ("" if seed == DEFAULT_SEED else f" --seed {seed}")
+    command = generator_command("model/gen_cases.py", seed, period_ns)
     for name in cases:
         started = time.time()
-        builder = CaseBuilder(name, seed, table_bits)
+        builder = CaseBuilder(name, seed, table_bits, period_ns)
         result = GENERATORS[name](builder)
         summary = write_case(builder, result, out_dir, command)
         if not quiet:
@@ -591,13 +619,15 @@ def main():
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--table-bits", type=int, choices=(7, 8, 9),
                         help="default: TABLE_BITS of rtl/cnp_pkg.sv")
+    parser.add_argument("--period-ns", type=period_argument, default=CLK_NS,
+                        help=f"clk period that places the ring frames, default {CLK_NS}")
     parser.add_argument("--out", help="output folder, default tests/cases")
     parser.add_argument("cases", nargs="*", help=f"cases to write, default all of {', '.join(CASES)}")
     args = parser.parse_args()
     unknown = set(args.cases) - set(CASES)
     if unknown:
         parser.error(f"unknown case: {', '.join(sorted(unknown))}")
-    generate(args.seed, args.table_bits, args.out, args.cases or CASES)
+    generate(args.seed, args.table_bits, args.out, args.cases or CASES, period_ns=args.period_ns)
 
 
 if __name__ == "__main__":

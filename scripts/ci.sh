@@ -43,6 +43,14 @@ bench() {
   [ ${status} -eq 0 ] && signoff_ok build/ci/function.log
 }
 
+bench_g150() {
+  mkdir -p build/ci
+  signoff run signoff/cnp-g150-bench.toml -j 8 --only design,bench --out build/ci/g150 > build/ci/g150.log 2>&1
+  local status=$?
+  tail -n 20 build/ci/g150.log
+  [ ${status} -eq 0 ] && signoff_ok build/ci/g150.log
+}
+
 model() {
   python3 -m pytest -q -p no:cacheprovider tests
 }
@@ -90,6 +98,7 @@ correlation_fault() {
 step model model
 step xprop xprop
 step bench bench
+step bench_g150 bench_g150
 step flow flow
 step early early
 step floorplan floorplan

@@ -8,9 +8,10 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from cnp_model import (ADDR_CONTROL, ADDR_STATUS, CARRIER, CHANNELS, FRAME_CYCLES, GUARD, INCREMENT,
-                       NULLER_I, NULLER_Q, Control)
-from gen_cases import DEFAULT_SEED, CaseBuilder, package_table_bits, random_adc, random_amplitude, write_case
+from cnp_model import (ADDR_CONTROL, ADDR_STATUS, CARRIER, CHANNELS, CLK_NS, FRAME_CYCLES, GUARD,
+                       INCREMENT, NULLER_I, NULLER_Q, Control)
+from gen_cases import (DEFAULT_SEED, CaseBuilder, generator_command, package_table_bits, period_argument,
+                       random_adc, random_amplitude, write_case)
 
 CASES = ("late",)
 
@@ -75,28 +76,37 @@ def late(builder):
 GENERATORS = {"late": late}
 
 
+def generate(seed=DEFAULT_SEED, table_bits=None, out_dir=None, cases=CASES, quiet=False, period_ns=CLK_NS):
+    table_bits = table_bits or package_table_bits()
+    out_dir = pathlib.Path(out_dir or ROOT / "tests" / "cases")
+    out_dir.mkdir(parents=True, exist_ok=True)
+    command = generator_command("tests/gen_directed.py", seed, period_ns)
+    for name in cases:
+        if not quiet:
+            print(f"writing case {name}")
+        builder = CaseBuilder(name, seed, table_bits, period_ns)
+        result = GENERATORS[name](builder)
+        summary = write_case(builder, result, out_dir, command)
+        if not quiet:
+            print(f"  {summary}")
+            for note in builder.notes:
+                print(f"  {note}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the directed Sistrum-CNP testbench cases.")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--table-bits", type=int, choices=(7, 8, 9),
                         help="default: TABLE_BITS of rtl/cnp_pkg.sv")
+    parser.add_argument("--period-ns", type=period_argument, default=CLK_NS,
+                        help=f"clk period that places the ring frames, default {CLK_NS}")
     parser.add_argument("--out", help="output folder, default tests/cases")
     parser.add_argument("cases", nargs="*", help=f"cases to write, default all of {', '.join(CASES)}")
     args = parser.parse_args()
     unknown = set(args.cases) - set(CASES)
     if unknown:
         parser.error(f"unknown case: {', '.join(sorted(unknown))}")
-    table_bits = args.table_bits or package_table_bits()
-    out_dir = pathlib.Path(args.out or ROOT / "tests" / "cases")
-    out_dir.mkdir(parents=True, exist_ok=True)
-    command = "python3 tests/gen_directed.py" + ("" if args.seed == DEFAULT_SEED else f" --seed {args.seed}")
-    for name in args.cases or CASES:
-        print(f"writing case {name}")
-        builder = CaseBuilder(name, args.seed, table_bits)
-        result = GENERATORS[name](builder)
-        print(f"  {write_case(builder, result, out_dir, command)}")
-        for note in builder.notes:
-            print(f"  {note}")
+    generate(args.seed, args.table_bits, args.out, args.cases or CASES, period_ns=args.period_ns)
 
 
 if __name__ == "__main__":

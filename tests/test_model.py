@@ -3,6 +3,7 @@
 import math
 import pathlib
 import random
+import subprocess
 import sys
 import tempfile
 from decimal import Decimal, getcontext
@@ -12,9 +13,13 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
 
 import cnp_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_directed  # noqa: E402
+
+GRADE_PERIOD_NS = 6.667
 
 
 # exact references
@@ -377,6 +382,62 @@ def test_pending_write_merges_at_the_next_s6():
         model.Block(8).run(builder.stimulus)
 
 
+def exact_window(cycle, period):
+    """Pending window of a lone write sent at cycle, in exact arithmetic, widened by one cycle each side."""
+    ring = Fraction(40)
+    end_low = cycle * period + 13 * ring
+    end_high = end_low + ring
+    low = end_low + ring + 2 * period
+    high = end_high + 3 * ring + 4 * period
+    return math.ceil(low / period) - 1, math.floor(high / period) + 1
+
+
+@pytest.mark.parametrize("period_text, offsets", [("7.5", (76, 95)), ("6.667", (85, 106))])
+def test_ring_write_window_follows_the_period(period_text, offsets):
+    period = float(period_text)
+    block = model.Block(8, period_ns=period)
+    frame = model.make_frame(model.CMD_WRITE, 0, model.CARRIER << 6 | 5, 0x1234)
+    cycles = range(100, 20000, 37)
+    for cycle in cycles:
+        window = block.ring_timing(model.Stimulus(frames=[(cycle, frame)]))[0].window
+        assert window == exact_window(cycle, Fraction(period_text)), cycle
+        assert window == (cycle + offsets[0], cycle + offsets[1]), cycle
+    print(f"{period_text} ns: a lone write sent at cycle n is pending from n + {offsets[0]} to "
+          f"n + {offsets[1]}, {len(cycles)} send cycles checked")
+
+
+def test_grade_write_merges_at_the_next_s6():
+    builder = gen_cases.CaseBuilder("probe", 1, 8, GRADE_PERIOD_NS)
+    edges = [400 + 32 * index for index in range(12)]
+    for edge in edges:
+        builder.strobe(edge, 0x0100)
+    builder.write_in_frame(edges, 6, 37, model.CARRIER, 0x4000)
+    result = builder.finish(edges[-1] + 60)
+    assert result.ring[0].effect == ("merge", 6)
+    assert result.frames[6].traces[37].carrier_term == 0
+    assert result.frames[7].traces[37].carrier_term != 0
+
+    # At 6.667 ns a lone write sent at cycle n is pending from n + 85 to n + 106 and the lane
+    # copies it one cycle later, so sends from S6 - 86 to S6 - 76 merge into frame 6.
+    _, nibbles = builder.stimulus.frames[0]
+    s6 = edges[5] + model.EDGE_S6 + 5
+    for send, outcome in ((s6 - 86, ("merge", 6)), (s6 - 76, ("merge", 6)), (s6 - 87, None), (s6 - 75, None)):
+        builder.stimulus.frames[0] = (send, nibbles)
+        block = builder.block()
+        if outcome is None:
+            with pytest.raises(model.UndeterminedError):
+                block.run(builder.stimulus)
+        else:
+            assert block.run(builder.stimulus).ring[0].effect == outcome
+        print(f"6.667 ns: write sent at S6 - {s6 - send}: {outcome or 'not decided'}")
+
+    # the latest send at 7.5 ns is not decided at 6.667 ns
+    builder.stimulus.frames[0] = (s6 - 65, nibbles)
+    assert gen_cases.CaseBuilder("probe", 1, 8).block().run(builder.stimulus).ring[0].effect == ("merge", 6)
+    with pytest.raises(model.UndeterminedError):
+        builder.block().run(builder.stimulus)
+
+
 # ring
 def test_ring_check_survives_hops():
     rng = random.Random(5)
@@ -469,3 +530,55 @@ def test_write_pending_at_the_frame_end_frees_after_the_lane_copy():
     outcome, release = block.write_effect(1039, 0)
     assert outcome == ("after", 1040)
     assert release == 1040 + 1 + model.TAKEN_RETURN
+
+
+# clock period of the cases
+def run_generators(out_dir, *options):
+    for script in ("model/gen_cases.py", "tests/gen_directed.py"):
+        command = [sys.executable, script, "--out", str(out_dir), *options]
+        done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        assert done.returncode == 0, f"{' '.join(command)} failed: {done.stderr}"
+
+
+def case_names():
+    return gen_cases.CASES + gen_directed.CASES
+
+
+def test_default_period_leaves_the_cases_unchanged():
+    with tempfile.TemporaryDirectory() as default, tempfile.TemporaryDirectory() as explicit:
+        run_generators(default)
+        run_generators(explicit, "--period-ns", "7.5")
+        for name in case_names():
+            for suffix in (".stim", ".exp"):
+                committed = (ROOT / "tests" / "cases" / (name + suffix)).read_bytes()
+                for folder in (default, explicit):
+                    assert (pathlib.Path(folder) / (name + suffix)).read_bytes() == committed, \
+                        f"{name + suffix} of {folder} differs from tests/cases"
+            print(f"{name}: equal at the default period and at --period-ns 7.5")
+
+
+def test_grade_cases_are_current():
+    with tempfile.TemporaryDirectory() as folder:
+        gen_cases.generate(out_dir=folder, quiet=True, period_ns=GRADE_PERIOD_NS)
+        gen_directed.generate(out_dir=folder, quiet=True, period_ns=GRADE_PERIOD_NS)
+        for name in case_names():
+            for suffix in (".stim", ".exp"):
+                text = (pathlib.Path(folder) / (name + suffix)).read_text()
+                assert f"--period-ns {GRADE_PERIOD_NS:g} " in text.splitlines()[0]
+                committed = ROOT / "tests" / "cases_g150" / (name + suffix)
+                assert committed.read_text() == text, f"cases_g150/{committed.name} is stale, regenerate it"
+                assert text != (ROOT / "tests" / "cases" / (name + suffix)).read_text()
+            print(f"{name}: tests/cases_g150 is current at {GRADE_PERIOD_NS} ns")
+
+
+def test_release_cases_do_not_hold_at_the_grade_period():
+    block = model.Block(gen_cases.package_table_bits(), period_ns=GRADE_PERIOD_NS)
+    stimulus = model.parse_stimulus((ROOT / "tests" / "cases" / "workload.stim").read_text().splitlines())
+    expected = (ROOT / "tests" / "cases" / "workload.exp").read_text().splitlines()[2:]
+    try:
+        lines = block.run(stimulus).expected_lines()
+    except model.UndeterminedError as error:
+        print(f"workload at {GRADE_PERIOD_NS} ns: {error}")
+        return
+    assert lines != expected
+    print(f"workload at {GRADE_PERIOD_NS} ns: the model gives other outputs than workload.exp")
