@@ -61,7 +61,7 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack grade-read bench-g150 FORCE \
+  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack eco-estimate-error grade-read bench-g150 grade-power FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
   clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault
 all: place
@@ -401,9 +401,36 @@ clock-power-estimate: | $(MACRO_LIBS)
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/cnp.toml --early $< --out build/flow/signoff_early
 
+# estimate error of a change: eco-slack tables with ECO_ESTIMATE=1 against those of the change's
+# own sign-off run, at every tapped endpoint and flag in every mode and corner
+ECO_ESTIMATE_TABLES ?= build/eco_slack/cnp_estimate
+ECO_SIGNOFF_TABLES ?=
+eco-estimate-error:
+	test -n "$(ECO_SIGNOFF_TABLES)" || { echo "eco-estimate-error: name the change's tables, ECO_SIGNOFF_TABLES=DIR"; exit 1; }
+	python3 scripts/eco_estimate_compare.py $(ECO_ESTIMATE_TABLES) $(ECO_SIGNOFF_TABLES) \
+	  --out $(ECO_ESTIMATE_TABLES)/compare.tsv > $(ECO_ESTIMATE_TABLES)/compare.txt; \
+	  status=$$?; cat $(ECO_ESTIMATE_TABLES)/compare.txt; exit $$status
+
 # the twelve bench runs of the 150 MHz grade at 6.667 ns on its own cases
 bench-g150:
 	signoff run signoff/cnp-g150-bench.toml --only design,bench -j $(NUM_CORES) --out build/g150_bench
+
+# power of a grade's globally routed trial on its own workload: the sign-off command's power
+# check simulates the trial's netlist on the grade's workload run and writes the switching
+# activity, then stops for want of routed wires; the estimate reads that activity
+GRADE_POWER := $(CURDIR)/build/grade_power/$(FLOW_VARIANT)
+GRADE_ACTIVITY_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(FLOW_VARIANT)_activity
+grade-power: $(RESULTS)/5_1_grt.odb | $(MACRO_LIBS)
+	test -n "$(GRADE)" || { echo "grade-power: $(FLOW_VARIANT) is no speed grade's variant"; exit 1; }
+	mkdir -p $(GRADE_ACTIVITY_RESULTS) $(dir $(GRADE_POWER))
+	ln -sfn $< $(GRADE_ACTIVITY_RESULTS)/6_final.odb
+	signoff run signoff/cnp-$(GRADE)-bench.toml -D variant=$(FLOW_VARIANT)_activity --only power -j 2 \
+	  --out $(GRADE_POWER) > $(GRADE_POWER).log 2>&1; tail -n 4 $(GRADE_POWER).log
+	grep -q -- '+test=workload .*+period_ns=$(CNP_PERIOD_NS)' $(GRADE_POWER)/activity/run.log.cmd
+	grep -q -- '+cases=tests/cases_$(GRADE)' $(GRADE_POWER)/activity/run.log.cmd
+	grep -q '^BENCH PASS' $(GRADE_POWER)/activity/run.log
+	test -s $(GRADE_POWER)/activity/activity.tcl
+	$(MAKE) --no-print-directory clock-power-estimate TREE_STAGE=5_1_grt SIGNOFF_REPORT=$(GRADE_POWER)/report.json
 
 # worst path to every endpoint of a stage, in each mode at the slow corner, grouped into the
 # design's path classes and judged with the flow's optimism against sign-off (a speed grade's read)
@@ -493,8 +520,9 @@ include flow/rehearsal.mk
 # corner, one session each. The taps are the existing nets that the change table ECO_CHANGE
 # connects, and the flags the pins that it moves. ECO_SLACK_FROM names the sign-off run whose
 # database and parasitics are read: the release's before the change, the change's after it.
-# ECO_ESTIMATE=1 makes the change in the timing session on those parasitics first, with
-# estimated loads on the new nets and the tap branches (flow/eco_estimate.tcl).
+# ECO_ESTIMATE=1 makes the change in the timing session on those parasitics first and annotates
+# the wire of each tap's new branch, each new net and the new pin loads (flow/eco_estimate.tcl),
+# leaving the annotation beside each table as a SPEF file.
 # ECO_SLACK_BEFORE names an earlier output folder to compare with.
 ECO_CHANGE ?=
 ECO_SLACK_FROM ?= build/signoff/cnp
