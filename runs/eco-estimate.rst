@@ -46,14 +46,14 @@ Results
 
 A positive difference is the estimate minus sign-off, so an optimistic estimate.
 
-=================  =====  ==========================  ==========================
-Endpoints          Check  Old, optimistic/pessimistic  New, optimistic/pessimistic
-=================  =====  ==========================  ==========================
-Tapped (2,997)     setup  +0.290 / none                +0.102 / -0.086
-Tapped (2,997)     hold   none / -0.274                +0.029 / -0.067
-Flags (153)        setup  +0.231 / -0.012              +0.113 / -0.066
-Flags (153)        hold   +0.008 / -0.159              +0.021 / -0.085
-=================  =====  ==========================  ==========================
+=================  =====  ============================  ============================
+Endpoints          Check  Old, optimistic/pessimistic   New, optimistic/pessimistic
+=================  =====  ============================  ============================
+Tapped (2,997)     setup  +0.290 / none                 +0.102 / -0.086
+Tapped (2,997)     hold   none / -0.274                 +0.029 / -0.067
+Flags (153)        setup  +0.231 / -0.012               +0.113 / -0.066
+Flags (153)        hold   +0.008 / -0.159               +0.021 / -0.085
+=================  =====  ============================  ============================
 
 ============================================  =====  =====  ========
 Figure (func, slow corner)                    Old    New    Sign-off
