@@ -40,6 +40,11 @@ proc cnp_branch_lead {} {
   return [list [expr {[lindex $registers 0] - $mean}] [expr {$high - $low}]]
 }
 
+# The incremental routes keep overflow, as the first global route does; a route through a
+# blocked cell stopped the folded netlist's build (GRT-0116). Once the branch has changed, the
+# whole design is routed again with the first route's settings, so that the guides that the
+# detailed router takes come from a full route.
+set ::cnp_rerouted 0
 proc cnp_branch_sizes {root_buffer row_buffers pin_buffers sizes} {
   set db [ord::get_db]
   global_route -start_incremental
@@ -66,7 +71,8 @@ proc cnp_branch_sizes {root_buffer row_buffers pin_buffers sizes} {
     $buffer swapMaster [$db findMaster $pin_master]
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
+  set ::cnp_rerouted 1
 }
 
 set current [list [[$root_buffer getMaster] getName] {*}[lmap buffer [lrange $::cnp_half_buffers 0 0] {
@@ -131,10 +137,18 @@ while {$best_lead > $target + 0.02 && $loads < 12} {
   $load setPlacementStatus PLACED
   global_connect
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
+  set ::cnp_rerouted 1
   incr loads
   lassign [cnp_branch_lead] best_lead best_spread
   puts [format "macro lead trim: %d dummy loads, lead %.3f ns, macros within %.3f ns" $loads $best_lead $best_spread]
 }
 puts [format "macro lead trim: branch %s with %d dummy loads stays, lead %.3f ns (target %.2f), macros within %.3f ns" \
   $best $loads $best_lead $target $best_spread]
+
+# full route of the changed design
+if {$::cnp_rerouted} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  lassign [cnp_branch_lead] lead spread
+  puts [format "macro lead trim: routed again, lead %.3f ns, macros within %.3f ns" $lead $spread]
+}
