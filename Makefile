@@ -61,7 +61,7 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack eco-estimate-error grade-read bench-g150 grade-power FORCE \
+  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack eco-estimate-error grade-read bench-g150 grade-power image-grade FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
   clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault
 all: place
@@ -439,12 +439,13 @@ READ_OPTIMISM ?= 0.32
 READ_OUT ?= $(CURDIR)/build/grade_read/$(FLOW_VARIANT)/$(READ_STAGE)
 grade-read: $(RESULTS)/$(READ_STAGE).odb | $(MACRO_LIBS)
 	mkdir -p $(READ_OUT)
-	for mode in func shift capture; do \
+	jobs=""; for mode in func shift capture; do \
 	  MODE=$$mode READ_ODB=$< READ_OUT=$(READ_OUT)/$$mode.tsv MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) \
 	    CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc READ_TREE=$(if $(filter 3_%,$(READ_STAGE)),0,1) \
 	    READ_PARASITICS=$(if $(filter 5_%,$(READ_STAGE)),global,placement) \
 	    openroad -no_init -exit -threads 2 flow/grade_read.tcl > $(READ_OUT)/$$mode.log 2>&1 & \
-	done; status=0; for job in 1 2 3; do wait -n || status=1; done; \
+	  jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	grep -h "^grade read" $(READ_OUT)/*.log; test $$status -eq 0
 	python3 scripts/grade_classes.py --optimism $(READ_OPTIMISM) --worst 3 \
 	  $(foreach mode,func shift capture,$(mode)=$(READ_OUT)/$(mode).tsv) | tee $(READ_OUT)/classes.txt
@@ -475,6 +476,13 @@ image: $(RESULTS)/3_place.odb
 	klayout -zz -r flow/layout_image.py -rd design=$(RESULTS)/3_place.def \
 	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(MACRO).lef" \
 	  -rd png=$(CURDIR)/runs/placed.png
+
+# picture of a grade's trial at global route
+image-grade: $(RESULTS)/5_1_grt.odb
+	ODB=$< DEF=$(RESULTS)/5_1_grt.def openroad -no_init -exit flow/write_def.tcl
+	klayout -zz -r flow/layout_image.py -rd design=$(RESULTS)/5_1_grt.def \
+	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(MACRO).lef" \
+	  -rd png=$(CURDIR)/runs/$(FLOW_VARIANT).png
 
 # picture of the routed layout after the ECO
 image-routed: $(ECO_RESULTS)/6_final.gds

@@ -35,6 +35,16 @@ the directed model case after a change of ``TABLE_BITS`` or of the model, run::
 
     python3 tests/gen_directed.py
 
+The 150 MHz grade runs the same twelve runs at 6.667 ns on its own cases, which
+``--period-ns 6.667`` generates into ``tests/cases_g150``::
+
+    signoff run signoff/cnp-g150-bench.toml --only design,bench -j 2 --out build/g150_bench
+
+The ``handshake`` and ``capture`` runs keep their own ``clk`` periods.
+``tests/cases_g150/README.rst`` gives the ``ring_clk`` phases that each run covers. At
+6.667 ns six ``clk`` periods of 6,667 ps are 40.002 ns, so the ring phase drifts by 2 ps
+every ring period, and no run holds one phase as a chip with one clock source would.
+
 The testbench reads the table size from the outputs. It starts with one
 outcome for each allowed ``TABLE_BITS`` (7, 8 and 9) and prints the one that
 is left, so the same testbench runs on RTL and on netlists.

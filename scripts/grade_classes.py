@@ -9,6 +9,8 @@ from pathlib import Path
 # class rules, first match wins; each is tried on "start end" with the clocks apart
 CLASSES = [
     ("ring crossing", None),
+    ("reset", r"^(rst_n|ring_rst_n) |^\S*reset\.sync_stage"),
+    ("scan ports", r"^scan_in| scan_out"),
     ("ADC port", r"^adc_"),
     ("stream and AXI ports", r"^m_axis_| m_axis_|u_stream\."),
     ("DAC port", r" dac_"),
