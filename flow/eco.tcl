@@ -95,6 +95,9 @@ if {[info exists ::env(ECO_MACRO_LEAD)]} {
     }
   }
   close $rows
+
+  # Estimate again over the new row buffers, or the resizer finds the estimate stale (EST-0104).
+  estimate_parasitics -global_routing
 }
 
 # repair slew, load, setup and hold on the estimate
