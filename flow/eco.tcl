@@ -33,6 +33,45 @@ set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg
 # estimate stale, and the resizer then stops (EST-0104).
 remove_fillers
 
+# Note each signal net's pins and their places, to find the nets that the repair touches.
+proc cnp_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+set pins_before [cnp_net_pins]
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# A flow variant sizes the macro rows on the sign-off parasitics first (ECO_MACRO_LEAD). The
+# swap comes ahead of the estimate, because any later edit outside the resizer leaves the
+# estimate stale and the resizer stops (EST-0104); the rows' nets count as touched all the same.
+if {[info exists ::env(ECO_MACRO_LEAD)]} {
+  exec openroad -no_init -exit -threads [ord::thread_count] $::env(CNP_FLOW_DIR)/macro_balance_eco.tcl \
+    >@ stdout 2>@ stderr
+  set rows [open $::env(ECO_OUTPUT)/macro_rows.txt r]
+  foreach line [split [read $rows] "\n"] {
+    if {[llength $line] == 2} {
+      lassign $line name master
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  close $rows
+}
+
 # estimate the wires from the stored global route
 source $::env(CNP_FLOW_DIR)/fastroute.tcl
 source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
@@ -59,46 +98,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-
-# Note each signal net's pins and their places, to find the nets that the repair touches.
-proc cnp_net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $items]
-  }
-  return $pins
-}
-set pins_before [cnp_net_pins]
-set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# A flow variant sizes the macro rows on the sign-off parasitics first (ECO_MACRO_LEAD).
-if {[info exists ::env(ECO_MACRO_LEAD)]} {
-  exec openroad -no_init -exit -threads [ord::thread_count] $::env(CNP_FLOW_DIR)/macro_balance_eco.tcl \
-    >@ stdout 2>@ stderr
-  set rows [open $::env(ECO_OUTPUT)/macro_rows.txt r]
-  foreach line [split [read $rows] "\n"] {
-    if {[llength $line] == 2} {
-      lassign $line name master
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-    }
-  }
-  close $rows
-
-  # Estimate again over the new row buffers, or the resizer finds the estimate stale (EST-0104).
-  estimate_parasitics -global_routing
-}
 
 # repair slew, load, setup and hold on the estimate
 repair_design -slew_margin 10 -cap_margin 10
