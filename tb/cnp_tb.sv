@@ -1089,7 +1089,6 @@ module cnp_tb;
     in_position = -1;
     node_synced = 0;
     idle_run = 0;
-    ring_active_from = NEVER;
   endtask
 
   task automatic check_reads();
@@ -1411,6 +1410,9 @@ module cnp_tb;
     entry.release_ps = NEVER;
     ring_resets.push_back(entry);
     node_forget();
+    // Disarm the node here and not in node_forget. The ring step runs skew_ps after its edge,
+    // so it can see ring_rst_n low at the edge after ring_reset_release has armed the next episode.
+    ring_active_from = NEVER;
     ring_reset_outcomes(time_ps);
     #0.5;
     if (ring_out !== 4'h0) fail($sformatf("ring_out is %h just after ring_rst_n fell at %0d ns", ring_out, time_ps / 1000));
@@ -2253,6 +2255,7 @@ module cnp_tb;
     else void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = longint'(period_ns * 1000.0);
     place_clocks();
+    void'($value$plusargs("ring_phase_ps=%d", ring_phase_ps));
     skew_ps = period_ps / 4 < 1000 ? period_ps / 4 : 1000;
     random_state = 32'(seed) * 32'd2654435761 ^ 32'h5EED1234;
     foreach (test[i]) random_state = random_state * 32'd31 + 32'(test[i]);
