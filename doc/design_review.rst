@@ -387,8 +387,8 @@ Findings of the release 1.2 records, the review of the plan for the clip report 
        selects and ``s5_null_enable`` differ when no dump is made.
      - One equation for ``beat[39]``'s D, written in the signals that the gates use
        (specification, release 1.3 change), serves the RTL patch and the gate table.
-     - ``equiv`` and ``rtl`` of ``signoff/cnp-clip.toml``; the bench on the final
-       netlist (``gatesim``)
+     - ``equiv`` and ``rtl`` of ``signoff/cnp-clip.toml`` (tree of ``b8f173b``); the bench
+       on the final netlist (``gatesim``)
      - closed
    * - E3
      - high
@@ -408,7 +408,7 @@ Findings of the release 1.2 records, the review of the plan for the clip report 
        buffered copies with the most slack, and an island's ``sg13g2_buf_8`` drives the
        long net.
      - feasibility record (``runs/clip-feasibility.rst``); ``make clip-slack`` on the
-       change's sign-off run
+       change's sign-off run (tree of ``b8f173b``)
      - closed
    * - E5
      - medium
@@ -423,5 +423,89 @@ Findings of the release 1.2 records, the review of the plan for the clip report 
        at the same dump.
      - Bit 39 also reports the dump's clipped update, made in metal alone with 17 spare
        cells on release 1.2's database (specification, release 1.3 change).
-     - ``signoff/cnp-clip.toml`` with its frozen run; the ``clip`` case
+     - ``signoff/cnp-clip.toml`` with its frozen run, in the tree of ``b8f173b``; the
+       ``clip`` case
      - closed
+
+Fold and 150 MHz read
+---------------------
+
+Findings of the release 1.3 records (F1 to F3) and of the review of the plan that folds
+the change into the sources and reads the 150 MHz grade (G1 to G5), each with its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 36 30 14 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Run or test
+     - Status
+   * - F1
+     - medium
+     - The ``saturation +next=clip`` run printed 73.6 cycles per sample and 18.2 per beat,
+       measured across both cases and the reset between them.
+     - The testbench measures each case from its reset and prints the worse of the two.
+     - the run's log: 36.567 and 9.114 for ``saturation``, 81.016 and 20.169 for ``clip``
+     - closed
+   * - F2
+     - medium
+     - The metal ECO estimate predicted 0.023 ns of loss at the tapped endpoints, and the
+       routed change lost 0.296 ns, because neither the new pin loads nor the tap branches
+       reached the driver delays.
+     - The estimate annotates each changed net as SPEF: tap branches, new pin loads and
+       new nets (``flow/eco_estimate.tcl``).
+     - estimate record (``runs/eco-estimate.rst``): optimistic error 0.290 to 0.102 ns at
+       the tapped endpoints, 0.231 to 0.113 ns at the flags
+     - closed
+   * - F3
+     - low
+     - The change's configuration said that signals route on Metal2 to Metal5, while the
+       change added Metal1 and Via1 shapes.
+     - The specification and the integration notes state the change's layers as the
+       masks show them, Metal1 to Metal5 and Via1 to Via4.
+     - ``scripts/gds_layer_diff.py`` figures of release 1.3
+     - closed
+   * - G1
+     - high
+     - Release 1.2's sources were to be made again by reversing the patches in the folded
+       tree, which the fold's own edits prevent.
+     - The tree builds the folded sources; releases 1.2 and 1.3 are rebuilt at
+       ``b8f173b``, and release 1.3's stage left the build.
+     - CI on the fold; the README's rebuild lines
+     - closed
+   * - G2
+     - high
+     - One configuration could not serve both CI on the folded sources and release 1.2's
+       sign-off.
+     - ``signoff/cnp.toml`` names the folded design, and ``scripts/signoff.sh`` takes the
+       design file from the configuration (``scripts/config_design.py``).
+     - CI with an empty home folder; the baseline ``make signoff``
+     - closed; the baseline's layout misses are open in ``signoff/pending``
+   * - G3
+     - high
+     - The cases are timed for 7.5 ns and fail at 6.667 ns by construction.
+     - The model and the generators take the period, 7.5 ns by default; the grade's cases
+       are generated into ``tests/cases_g150``.
+     - ``make bench-g150``: bench 16 of 16 at 6.667 ns; the ring phase coverage in the
+       grade's read
+     - closed
+   * - G4
+     - high
+     - Nothing in the flow followed the period.
+     - ``CNP_PERIOD_NS`` sets the synthesis clock, the core period and the bounds derived
+       from it; ``g150_base`` and ``g150`` build their own synthesis, placement, spares
+       and tree.
+     - the trial through global route (grade read record); the baseline with the same
+       scripts
+     - closed
+   * - G5
+     - medium
+     - The ready-made power estimate would price the trial at 133 MHz switching.
+     - The trial's own netlist is simulated on the grade's ``workload`` run, and the
+       result is compared per cycle (165 pJ and 48.75 pJ).
+     - the grade read record's power section
+     - closed
+
