@@ -7,9 +7,11 @@ bolometer readout chip. It is a flat digital block in IHP SG13G2 with eight
 configuration ring on ``ring_clk``. The die is 1,771.20 x 895.86 um around a
 core of 1,761.60 x 880.74 um. Signals route on Metal1 to Metal5, the supply
 pins are vertical TopMetal1 straps, and TopMetal2 is left to the chip. The
-block is signed off (``SIGNOFF PASS``, 28 checks) in the release 1.2 run of
-``runs/release-1.2.rst``. What that sign-off does not cover is listed under open
-items below. The function, the registers and the ring protocol are in the
+block is signed off as release 1.3 (commit ``b8f173b``, ``SIGNOFF PASS`` on release 1.2's
+layout and on the change, ``runs/release-1.3.rst``), and these notes describe that
+release. The tree's later build from the folded sources is not released: its baseline run
+missed six layout limits (``runs/fold-baseline.rst``), so take views from ``b8f173b``. What
+the sign-off does not cover is listed under open items below. The function, the registers and the ring protocol are in the
 specification and the interface description.
 
 Views

@@ -51,6 +51,10 @@ clip, first route            1.2 + patch    sign-off     +0.520     0          +
 clip, first sign-off         1.2 + patch    sign-off     +0.525     0          +0.025     0         3      519,227
 clip, second sign-off        1.2 + patch    sign-off     +0.526     0          +0.025     0         0      519,227
 release 1.3                  1.2 + patch    sign-off     +0.526     0          +0.025     0         0      519,227
+g150, placed                 fold, 6.667    placement    +0.202     0          -          -         -      479,642
+g150, clock tree             fold, 6.667    clock tree   +0.393     0          -          -         -      514,983
+g150, global route           fold, 6.667    grt (5_1)    +0.306     0          -          0         -      526,599
+fold-baseline                16924be        sign-off     +0.586     0          +0.023     0         0      522,270
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -103,9 +107,16 @@ Records:
 - ``clip.rst``: the change's trials (a fanout limit, three shorts from wires put back) and
   its sign-off, with the slack at the flags and the tapped endpoints and the changed layers
 - ``release-1.3.rst``: the release 1.3 runs on a clean checkout
+- ``eco-estimate.rst``: the metal ECO estimate with the tap branches and pin loads, against
+  release 1.3's sign-off at every tapped endpoint and flag (``eco-estimate-func.tsv``)
+- ``fold-baseline.rst``: the one baseline run of the folded sources at 7.5 ns, its build
+  stops and the misses left open
+- ``g150-feasibility.rst``: the 150 MHz trial read through global route, by path class,
+  with its power, bench and plan
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
-RC. The clip rows are release 1.2's RTL with the release 1.3 change in metal; the DRC column
+RC. The g150 rows are read by ``make grade-read`` at 6.667 ns, with global-route
+parasitics from a fresh route at ``grt``, and hold was not read. The clip rows are release 1.2's RTL with the release 1.3 change in metal; the DRC column
 counts the shorts that the sign-off command's routing check found. ``clip.png`` shows release
 1.3's layout with the change's cells and new nets marked (``make image-clip``).
 ``routed.png`` shows the ECO's routed database of the release 1.2 run
