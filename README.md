@@ -223,7 +223,10 @@ Other targets:
 
 A stage runs again when the content of its inputs changes.
 
-CI_LINE
+`make ci` ran on a clean checkout of 101ee5f with `CI=true` and an empty home folder
+(`bash .ci/run`): 10 passed, 1 open (`spares`, the baseline's pending spare reach), 0
+failed, 16 minutes. The run before it, on 410d292, failed `spares` and `spares_fault` on
+that reach, which led to the open count; only README lines follow 101ee5f.
 
 ## Layout of the repository
 
@@ -241,6 +244,6 @@ CI_LINE
 | `eco/` | the release 1.3 change's change table and gate table |
 | `runs/` | table of runs, run records and the layout picture |
 
-The figures above come from the run named in the status section; `make signoff` on a
-clean checkout measures all of them again, and `make ci` the bench, coverage, mutants
-and placement.
+The figures above come from the runs named in the status section and in each record;
+`make signoff` on a clean checkout measures the layout figures again, and `make ci` the
+bench, coverage, mutants and placement.
