@@ -66,7 +66,10 @@ Both resets are low from the start. ``ring_rst_n`` is released 10 ns after a
 ``ring_clk`` edge and ``rst_n`` 20 ring cycles later, 0.5 ns after a rising
 edge of ``clk``, which makes that edge cycle 0 of a case. A reset asserted by
 a directed run starts 2 ns after a ``clk`` edge and lasts 8 ``ring_clk``
-periods, the specification's minimum.
+periods, the specification's minimum. Time stamps are kept in picoseconds,
+exactly, and the testbench fails when a stamp differs from its edge's time or
+when a reset pin moves in the time step of a rising edge of ``clk`` or
+``ring_clk``.
 
 The testbench feeds ``clk`` to ``dut`` through its own gate, which only the
 ``capture`` run closes. It opens and closes in the low phase of ``clk``, so
@@ -156,30 +159,37 @@ the ``workload`` run.
 ==========================  ====================================================
 Figure                      Measurement
 ==========================  ====================================================
-``cycles_per_sample``       mean spacing of ``dac_strobe`` pulses
-``cycles_per_beat``         cycles with ``m_axis_tready`` high between the first
-                            and the last transfer, divided by the transfers
+``cycles_per_sample``       mean spacing of ``dac_strobe`` pulses of consecutive
+                            frames whose second strobe was offered 32 cycles
                             after the first
+``cycles_per_beat``         cycles with ``m_axis_tready`` high in those frame
+                            intervals, divided by the beats transferred of the
+                            frames that open them
 ``latency_cycles``          largest distance from the edge that samples an
                             accepted strobe to its ``dac_strobe``
 ``latency_spread_cycles``   largest minus smallest of these distances
 ==========================  ====================================================
 
-The two rate figures are measured over each case from its reset on, and a run
-that plays a second case prints the worse of the two. A measure over both
-cases counts the reset and the clearing between them and mixes the two cases'
-rates. The ``saturation`` run printed 73.6 cycles per sample and 18.2 per beat
-that way. Per case it prints these lines
-(``signoff run signoff/cnp.toml --only lock,design,bench`` on commit
-``cfeceba``)::
+The two rate figures measure the block over frames that the stimulus offers
+back to back. Pauses for ring loads, idle time and resets stay out of both, and
+an interval whose first frame a reset cut short is left out too. Each case is
+measured from its reset on, and a run that plays a second case prints the worse
+of the two. The ``workload`` run fails when it has no such interval to measure.
+The ``saturation`` run with ``+next=clip`` prints these lines
+(``signoff run signoff/cnp.toml --only lock,design,bench``)::
 
-    measures of case saturation: cycles_per_sample 36.567 over 68 DAC words cycles_per_beat 9.114 over 272 beats
-    measures of case clip: cycles_per_sample 81.016 over 129 DAC words cycles_per_beat 20.169 over 516 beats
-    FIGURE cycles_per_sample 81.016
-    FIGURE cycles_per_beat 20.169
+    rates of case saturation over frames offered back to back, 65 of its 68 DAC words: cycles_per_sample 32.000 cycles_per_beat 8.000 over 260 beats
+    rates of case clip over frames offered back to back, 124 of its 129 DAC words: cycles_per_sample 32.000 cycles_per_beat 8.000 over 496 beats
+    rate figures: the worse case's, over frames offered back to back
+    FIGURE cycles_per_sample 32.000
+    FIGURE cycles_per_beat 8.000
 
-The ``clip`` case pauses its frames between runs while ring writes set new
-amplitudes and gains, so its rate figures do not measure throughput.
+Before this rule the same run printed 81.016 cycles per sample and 20.169 per
+beat, because the ``clip`` case pauses its frames while ring writes set new
+amplitudes and gains. A passing run can only give 32.000 cycles per sample,
+since the latency is checked at exactly 42 cycles and an offer 32 cycles after
+the last is always accepted. The beat figure follows the stimulus's
+``m_axis_tready`` gaps and any beats lost to overrun.
 
 Runs
 ----

@@ -78,8 +78,11 @@ module cnp_tb;
   longint core_edge = 0;
   longint ring_edge = 0;
 
+  // Under Verilator 5.046 a product taken directly of $realtime loses its fraction, so the
+  // time is read into a variable first. The edge processes check every stamp.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint core_time(longint tick);
@@ -237,6 +240,9 @@ module cnp_tb;
     logic [13:0] adc;
     logic [3:0]  sample;
     longint      cancel_edge;
+    bit          paced;
+    longint      ready_mark;
+    int          beats_out;
   } frame_t;
 
   typedef struct {
@@ -263,19 +269,26 @@ module cnp_tb;
   logic [39:0] previous_data = 0;
 
   // measured figures
-  longint dac_first = -1;
-  longint dac_last = -1;
   longint dac_count = 0;
   longint beat_count = 0;
-  // The rate figures are measured over one case at a time, from its reset on; a run that
-  // plays a second case prints the worse of the two (close_measures).
-  longint measure_dac = 0;
-  longint measure_beat = 0;
+  // The rate figures take only the intervals between two frames whose second strobe the
+  // stimulus offered 32 cycles after the first, so pauses for ring loads, idle time and
+  // resets stay out of them (close_measures). The beats of a frame are counted against
+  // the tready cycles of the interval that it opens, because its beats leave one slot
+  // later in every frame, and an interval whose first frame a reset cut short is left
+  // out. Each case is measured alone, and a run that plays a second case prints the
+  // worse of the two.
+  bit     offered[longint];
+  longint ready_total = 0;
+  longint ready_at[longint];
+  int     last_dac_frame = -1;
+  longint last_dac_edge = 0;
+  int     case_first_frame = 0;
+  longint case_dac = 0;
+  longint paced_samples = 0;
+  longint paced_sample_cycles = 0;
   real    worst_sample = -1.0;
   real    worst_beat = -1.0;
-  string  measured_case = "";
-  longint ready_cycles = 0;
-  longint ready_at_last = 0;
   longint latency_max = -1;
   longint latency_min = NEVER;
   longint accepted_count = 0;
@@ -761,6 +774,9 @@ module cnp_tb;
     entry.adc = adc;
     entry.sample = 4'(frames_since_reset);
     entry.cancel_edge = NEVER;
+    entry.paced = last_accepted >= 0 && offered.exists(last_accepted + 32);
+    entry.ready_mark = ready_at.exists(tick) ? ready_at[tick] : ready_total;
+    entry.beats_out = 0;
     frame_list.push_back(entry);
     frames_since_reset++;
     last_accepted = tick;
@@ -826,6 +842,7 @@ module cnp_tb;
     frames_since_reset = 0;
     last_carrier = 0;
     last_nuller = 0;
+    last_dac_frame = -1;
   endtask
 
   task automatic check_dac_words(int number, logic [15:0] carrier, logic [15:0] nuller, longint tick);
@@ -875,6 +892,11 @@ module cnp_tb;
     logic        ready = m_axis_tready;
     bit          in_reset = core_pin_low(core_time(tick));
 
+    // keep two frames of strobe offers and tready counts for the rate figures
+    if (offered.exists(tick - 64)) offered.delete(tick - 64);
+    if (ready_at.exists(tick - 64)) ready_at.delete(tick - 64);
+    ready_at[tick] = ready_total;
+
     // The RTL ties scan_out low and the stitched netlist drives it from the chains' last
     // flip-flops, so in operation only a known value is required.
     if (!in_reset && core_was_reset && $isunknown(scan_out)) fail($sformatf("scan_out is %h at edge %0d, it must be known", scan_out, tick));
@@ -894,6 +916,7 @@ module cnp_tb;
       // strobe acceptance
       if (adc_strobe) begin
         int phase = core_phase(tick);
+        offered[tick] = 1;
         if (phase == 1 || phase == 2) begin
         end else if (window_open) begin
           candidate_t entry;
@@ -920,11 +943,15 @@ module cnp_tb;
           if (latency != LATENCY)
             fail($sformatf("dac_strobe at edge %0d is %0d cycles after the strobe accepted at edge %0d, not %0d", tick, latency, frame_list[number].e0, LATENCY));
           check_dac_words(number, carrier, nuller, tick);
+          if (frame_list[number].paced && last_dac_frame == number - 1) begin
+            paced_samples++;
+            paced_sample_cycles += tick - last_dac_edge;
+          end
+          last_dac_frame = number;
+          last_dac_edge = tick;
         end
-        if (dac_first < 0) dac_first = tick;
-        dac_last = tick;
         dac_count++;
-        measure_dac++;
+        case_dac++;
         last_carrier = carrier;
         last_nuller = nuller;
       end else if (carrier !== last_carrier || nuller !== last_nuller)
@@ -937,16 +964,14 @@ module cnp_tb;
     if (!in_reset) begin
       int held = fifo.size();
       int room = FIFO_DEPTH - held;
-      if (measure_beat > 0 && ready) ready_cycles++;
+      if (ready) ready_total++;
       if (previous_valid && ready) begin
         entry_t head;
         if (fifo.size() == 0) fail($sformatf("bench: beat transferred at edge %0d from an empty model", tick));
         head = fifo.pop_front();
         check_beat(head, previous_data, tick, 1);
         beat_count++;
-        measure_beat++;
-        if (measure_beat == 1) ready_cycles = 0;
-        ready_at_last = ready_cycles;
+        frame_list[head.number].beats_out++;
       end
       for (int f = frame_list.size() - 1; f >= 0 && frame_list[f].e0 >= tick - 45; f--) begin
         longint slot = tick - 10 - frame_list[f].e0;
@@ -1030,6 +1055,8 @@ module cnp_tb;
   always @(posedge clk) begin
     #(real'(skew_ps) / 1000.0);
     core_edge++;
+    if (now_ps() != core_time(core_edge) + skew_ps)
+      fail($sformatf("bench: time stamp %0d ps at core edge %0d, expected %0d ps", now_ps(), core_edge, core_time(core_edge) + skew_ps));
     core_step(core_edge);
   end
 
@@ -1235,6 +1262,8 @@ module cnp_tb;
   always @(posedge ring_clk) begin
     #(real'(skew_ps) / 1000.0);
     ring_edge++;
+    if (now_ps() != ring_time(ring_edge) + skew_ps)
+      fail($sformatf("bench: time stamp %0d ps at ring edge %0d, expected %0d ps", now_ps(), ring_edge, ring_time(ring_edge) + skew_ps));
     ring_step(ring_edge);
   end
 
@@ -1360,6 +1389,9 @@ module cnp_tb;
     set_control(value);
     ring_read(12'h100);
     ring_quiet();
+
+    // ring_quiet returns on a ring_clk edge
+    #5;
     ring_reset_pulse();
     wait_ring_edges(18);
     ring_read(12'h100);
@@ -1373,9 +1405,17 @@ module cnp_tb;
     ring_quiet();
   endtask
 
+  // A reset pin that moves in the time step of a rising clock edge races that edge.
+  task automatic check_reset_time(string pin);
+    longint time_ps = now_ps();
+    if (time_ps % period_ps == 0 || (time_ps - ring_phase_ps) % RING_PS == 0)
+      fail($sformatf("bench: %s moves at %0d ps, on a rising edge of clk or ring_clk", pin, time_ps));
+  endtask
+
   task automatic core_reset_assert();
     longint time_ps = now_ps();
     episode_t entry;
+    check_reset_time("rst_n");
     rst_n = 0;
     entry.assert_ps = time_ps;
     entry.release_ps = NEVER;
@@ -1395,6 +1435,7 @@ module cnp_tb;
     int e = core_resets.size() - 1;
     @(posedge clk);
     #0.5;
+    check_reset_time("rst_n");
     rst_n = 1;
     core_resets[e].release_ps = now_ps();
     core_resets[e].release_edge = last_edge_by(core_resets[e].release_ps);
@@ -1405,6 +1446,7 @@ module cnp_tb;
   task automatic ring_reset_assert();
     longint time_ps = now_ps();
     episode_t entry;
+    check_reset_time("ring_rst_n");
     ring_rst_n = 0;
     entry.assert_ps = time_ps;
     entry.release_ps = NEVER;
@@ -1421,6 +1463,7 @@ module cnp_tb;
   task automatic ring_reset_release();
     longint time_ps = now_ps();
     longint first = (time_ps - ring_phase_ps) / RING_PS + 2;
+    check_reset_time("ring_rst_n");
     ring_rst_n = 1;
     ring_resets[ring_resets.size() - 1].release_ps = time_ps;
     ring_active_from = first + 2;
@@ -1464,6 +1507,7 @@ module cnp_tb;
     int core = core_resets.size() - 1;
     @(posedge ring_clk);
     #10;
+    check_reset_time("ring_rst_n");
     ring_rst_n = 1;
     ring_resets[ring].release_ps = now_ps();
     ring_active_from = (ring_resets[ring].release_ps - ring_phase_ps) / RING_PS + 4;
@@ -1503,24 +1547,31 @@ module cnp_tb;
 
   // End the rate measures of the case that ran, keep the worse figures and start again.
   function automatic void close_measures(string name);
-    string line = {"measures of case ", name, ":"};
-    if (measure_dac >= 2) begin
-      real sample = real'(dac_last - dac_first) / real'(measure_dac - 1);
+    longint paced_ready = 0;
+    longint paced_beats = 0;
+    string line = $sformatf("rates of case %s over frames offered back to back, %0d of its %0d DAC words:", name,
+                            paced_samples, case_dac);
+    for (int f = case_first_frame + 1; f < frame_list.size(); f++)
+      if (frame_list[f].paced && frame_list[f - 1].cancel_edge == NEVER) begin
+        paced_ready += frame_list[f].ready_mark - frame_list[f - 1].ready_mark;
+        paced_beats += frame_list[f - 1].beats_out;
+      end
+    if (paced_samples > 0) begin
+      real sample = real'(paced_sample_cycles) / real'(paced_samples);
       if (sample > worst_sample) worst_sample = sample;
-      line = {line, $sformatf(" cycles_per_sample %0.3f over %0d DAC words", sample, measure_dac)};
+      line = {line, $sformatf(" cycles_per_sample %0.3f", sample)};
     end
-    if (measure_beat >= 2) begin
-      real beat = real'(ready_at_last) / real'(measure_beat - 1);
+    if (paced_beats > 0) begin
+      real beat = real'(paced_ready) / real'(paced_beats);
       if (beat > worst_beat) worst_beat = beat;
-      line = {line, $sformatf(" cycles_per_beat %0.3f over %0d beats", beat, measure_beat)};
+      line = {line, $sformatf(" cycles_per_beat %0.3f over %0d beats", beat, paced_beats)};
     end
+    if (paced_samples == 0 && paced_beats == 0) line = {line, " none"};
     $display("%s", line);
-    dac_first = -1;
-    dac_last = -1;
-    measure_dac = 0;
-    measure_beat = 0;
-    ready_cycles = 0;
-    ready_at_last = 0;
+    case_first_frame = frame_list.size();
+    case_dac = 0;
+    paced_samples = 0;
+    paced_sample_cycles = 0;
   endfunction
 
   // Play a second case after a pulse of both resets. The sign-off command takes at most 12
@@ -1632,6 +1683,7 @@ module cnp_tb;
         1: begin
           core_reset_release();
           wait_ring_edges(3);
+          #5;
           ring_reset_release();
         end
         default: begin
@@ -1742,12 +1794,16 @@ module cnp_tb;
     $display("core edge %0d: one corrupted nibble in each position of a write", core_edge);
     for (int position = 0; position < 13; position++) begin
       logic [3:0] flip;
+      int place;
       make_frame(4'h1, 4'h0, 12'h040 + 12'(random_below(64)), 24'(random_word()), nibble);
       do flip = 4'(random_word()); while (flip == 0 || (position == 0 && (nibble[0] ^ flip) == 0));
       nibble[position] ^= flip;
       send_nibbles(nibble, 13);
       make_frame(4'h2, 4'h0, 12'h100, 0, nibble);
-      nibble[5 + random_below(6)] ^= 4'h3;
+
+      // Draw the index first. Under Verilator the index of a compound assignment is evaluated twice.
+      place = 5 + random_below(6);
+      nibble[place] ^= 4'h3;
       send_nibbles(nibble, 13);
     end
     ring_quiet();
@@ -2230,6 +2286,10 @@ module cnp_tb;
     $display("accepted %0d strobes, ignored %0d, checked %0d DAC words, %0d beats, %0d dropped, %0d ring frames, %0d served reads",
              accepted_count, rejected_count, dac_count, beat_count, dropped_count, forwarded_frames, served_reads);
     close_measures(vector_mode && next_case != "" ? next_case : test);
+    // The goals read the workload's rates, so that run must measure them.
+    if (test == "workload" && (worst_sample < 0.0 || worst_beat < 0.0))
+      fail("the workload run has no frames offered back to back to measure its rates on");
+    $display("rate figures: the worse case's, over frames offered back to back");
     if (worst_sample >= 0.0) $display("FIGURE cycles_per_sample %0.3f", worst_sample);
     if (worst_beat >= 0.0) $display("FIGURE cycles_per_beat %0.3f", worst_beat);
     if (latency_max >= 0) begin

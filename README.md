@@ -96,7 +96,6 @@ Open items and weak points:
 | Folded baseline misses | clock-pin slew 187.4 ps, spread 0.503 ns, reach 152.2 um, one `A_REN` slew of 1.608 ns, root fanout 12, spare reach 101.5 um | See `signoff/pending` and `runs/fold-baseline.rst`; not chased in this job. |
 | Grade at no margin | -0.014 ns judged at global route | The flow repairs only to its 0.32 ns margin; the judged figure takes release 1.2's optimism, not the folded tree's own. |
 | Bench ring phase | the `resets` run failed at some ring phases at both periods | The bench disarmed its ring node model at a reset-low step just after the release had armed it. Fixed in the bench (`node_forget`), with `+ring_phase_ps=` to choose the phase; the sign-off runs use one phase each. |
-| Bench time stamps | `now_ps()` keeps whole nanoseconds under Verilator | `longint'($realtime * 1000.0)` drops the fraction there; not changed, and its effect on the reference outside the ring release is not assessed. |
 | Change not tested by scan patterns | 17 gates of release 1.3, no pattern set generated | Capture mode observes them through `beat[39]`, but no ATPG run covers them. |
 | Change covered by one case | only the `clip` case sees bit 39's new term; no mutant of the sign-off draw falls in it | No other case has a clipped update without integrator saturation. |
 | Metal ECO estimate | 0.113 ns optimistic at worst, 0.086 ns pessimistic | Branches are the shortest Manhattan length, while the router lays more; `runs/eco-estimate.rst`. |
