@@ -15,6 +15,7 @@ WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/cnp/$(FLOW_VARIANT)
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+SPARE_PLAN := $(RESULTS)/spare_plan.tsv
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACRO := RM_IHPSG13_1P_64x64_c2_bm_bist
 
@@ -61,9 +62,9 @@ ORFS = flock $(WORK_HOME)/.lock-$(FLOW_VARIANT) $(MAKE) --no-print-directory -C 
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(subst .lock-$(FLOW_VARIANT),.lock-$(ECO_VARIANT),$(ORFS)))
 
 .PHONY: all ci synth floorplan place-gp place cts grt route final eco signoff power-sources report-place report-tree early check-floorplan image \
-  lane-registers table-bits clean-flow print-placed-odb scan-enable-report eco-slack eco-estimate-error grade-read bench-g150 grade-power image-grade FORCE \
+  lane-registers table-bits clean-flow print-placed-odb print-spare-plan scan-enable-report eco-slack eco-estimate-error grade-read bench-g150 grade-power image-grade FORCE \
   drc-full handoff handoff-views check-views-fault place-lane-registers lane-registers-unknown \
-  clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault
+  clock-power clock-power-estimate image-routed image-spares check-spares-fault scan-netlist-fault correlation-stats-fault correlation
 all: place
 
 # the checks that continuous integration runs
@@ -72,6 +73,10 @@ ci:
 
 print-placed-odb:
 	@echo $(RESULTS)/3_place.odb
+
+# the island plan of a variant with spares, or none
+print-spare-plan:
+	@echo $(if $(SPARES),$(SPARE_PLAN),none)
 
 # stage inputs
 # Each stage reruns when the content of its inputs changes, and every later stage with it.
@@ -136,10 +141,13 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 else
 # A variant that starts from another's placement builds that one and copies its results up
 # to the placement; a file is copied only when its content differs, so that the later stages
-# rerun only then. A variant with spares writes its own 3_place.odb from the copy, again only
-# when the copy or the island plan and script changed.
+# rerun only then. A variant with spares writes its island plan from the copy's registers and
+# then its own 3_place.odb, each again only when its inputs changed.
 PLACE_FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(PLACE_FROM)
-SPARE_INPUTS := flow/spares.tcl flow/spare_plan.tsv
+# Plan every register within this reach of an island's point, under the 100 um that the final
+# database is held to, because the spares' legalization, the tree and repair still move cells.
+SPARE_PLAN_REACH := 82
+SPARE_PLAN_LOG := $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(FLOW_VARIANT)/3_6_spare_plan.log
 $(RESULTS)/3_place.odb: FORCE
 	$(MAKE) --no-print-directory place FLOW_VARIANT=$(PLACE_FROM)
 	mkdir -p $(RESULTS) $(STAMPS)
@@ -148,10 +156,16 @@ $(RESULTS)/3_place.odb: FORCE
 	  cmp -s $$file $(RESULTS)/$$target || cp -p $$file $(RESULTS)/$$target || exit 1; \
 	done
 ifneq ($(SPARES),)
-	cat $(RESULTS)/3_place_unspared.odb $(SPARE_INPUTS) | sha256sum > $(STAMPS)/spares.hash.new
+	mkdir -p $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(FLOW_VARIANT)
+	{ cat $(RESULTS)/3_place_unspared.odb scripts/spare_plan.py; echo "$(SPARE_PLAN_REACH)"; } | sha256sum > $(STAMPS)/spare_plan.hash.new
+	if [ -f $(SPARE_PLAN) ] && cmp -s $(STAMPS)/spare_plan.hash.new $(STAMPS)/spare_plan.hash; then rm $(STAMPS)/spare_plan.hash.new; else \
+	  openroad -no_init -exit -python scripts/spare_plan.py --reach $(SPARE_PLAN_REACH) $(RESULTS)/3_place_unspared.odb \
+	    $(SPARE_PLAN).new > $(SPARE_PLAN_LOG) 2>&1 || { tail -20 $(SPARE_PLAN_LOG); exit 1; }; \
+	  mv $(SPARE_PLAN).new $(SPARE_PLAN) && mv $(STAMPS)/spare_plan.hash.new $(STAMPS)/spare_plan.hash; \
+	  grep "^spare_plan: [0-9]* islands" $(SPARE_PLAN_LOG); fi
+	cat $(RESULTS)/3_place_unspared.odb $(SPARE_PLAN) flow/spares.tcl | sha256sum > $(STAMPS)/spares.hash.new
 	if [ -f $@ ] && cmp -s $(STAMPS)/spares.hash.new $(STAMPS)/spares.hash; then rm $(STAMPS)/spares.hash.new; else \
-	  mkdir -p $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(FLOW_VARIANT) && \
-	  SPARES_INPUT=$(RESULTS)/3_place_unspared.odb SPARES_OUTPUT=$@.new SPARE_PLAN=$(CURDIR)/flow/spare_plan.tsv \
+	  SPARES_INPUT=$(RESULTS)/3_place_unspared.odb SPARES_OUTPUT=$@.new SPARE_PLAN=$(SPARE_PLAN) \
 	    SPARE_ISLAND_RADIUS=40 openroad -no_init -exit -threads $(FLOW_THREADS) flow/spares.tcl \
 	    > $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(FLOW_VARIANT)/3_6_spares.log 2>&1 \
 	    || { tail -20 $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(FLOW_VARIANT)/3_6_spares.log; exit 1; }; \
@@ -456,11 +470,29 @@ scan-enable-report: $(RESULTS)/3_place.odb | $(MACRO_LIBS)
 
 # the spare cell check on bad copies of the placed database, each of which must fail it
 check-spares-fault: $(RESULTS)/3_place.odb
-	bash scripts/check_spares_fault.sh $< build/spares_fault $(SPARE_ECO_ODB)
+	bash scripts/check_spares_fault.sh $< $(SPARE_PLAN) build/spares_fault $(SPARE_ECO_ODB)
 
 # the chain list check on bad copies of the final netlist
 scan-netlist-fault:
-	bash scripts/scan_netlist_fault.sh $(ECO_RESULTS)/6_final.v $(RESULTS)/scan_chains.txt build/scan_netlist_fault
+	bash scripts/scan_netlist_fault.sh $(ECO_RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SPARE_PLAN) build/scan_netlist_fault
+
+# the estimate against sign-off on the 200 worst setup paths of the last make signoff, at
+# global route and on the ECO's database, by path class
+CORRELATION_OUT ?= build/correlation/$(FLOW_VARIANT)
+CORRELATION_SPEF ?= build/signoff/cnp/parasitics/slow_1p08V_125C.spef
+correlation: | $(MACRO_LIBS)
+	test -f $(ECO_RESULTS)/6_final.odb -a -f $(RESULTS)/5_1_grt.odb -a -f $(CORRELATION_SPEF)
+	mkdir -p $(CORRELATION_OUT)
+	common="SDC_FILE=$(CURDIR)/constraints/cnp.sdc MODE=func MACRO_LIB_DIR=$(WORK_HOME)/kit CNP_FLOW_DIR=$(CURDIR)/flow \
+	  CORR_DIR=$(abspath $(CORRELATION_OUT)) CORR_PATH_COUNT=200 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5"; \
+	env $$common CORR_VIEW=signoff CORR_PARASITICS=spef CORR_ODB=$(ECO_RESULTS)/6_final.odb CORR_SPEF=$(abspath $(CORRELATION_SPEF)) \
+	  openroad -no_init -exit -threads 2 scripts/correlation.tcl > $(CORRELATION_OUT)/signoff.log 2>&1 && \
+	for view in global_grt:$(RESULTS)/5_1_grt.odb global_final:$(ECO_RESULTS)/6_final.odb; do \
+	  env $$common CORR_PATHS=$(abspath $(CORRELATION_OUT))/signoff.paths.tsv CORR_VIEW=$${view%%:*} CORR_PARASITICS=global \
+	    CORR_RC_TCL=$(CURDIR)/flow/set_rc.tcl CORR_ODB=$${view#*:} \
+	    openroad -no_init -exit -threads 2 scripts/correlation.tcl > $(CORRELATION_OUT)/$${view%%:*}.log 2>&1 & \
+	done; wait
+	python3 scripts/correlation_stats.py $(CORRELATION_OUT) global_grt global_final --classes | tee $(CORRELATION_OUT)/stats.txt
 
 # the correlation statistics on bad path files
 correlation-stats-fault:

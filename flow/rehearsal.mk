@@ -9,15 +9,26 @@ REHEARSAL_START := $(WORK_HOME)/results/ihp-sg13g2/cnp/spare_eco
 REHEARSAL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(REHEARSAL_VARIANT)
 REHEARSAL_LOGS := $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(REHEARSAL_VARIANT)
 REHEARSAL_CHANGE := $(CURDIR)/flow/rehearsal_change.tsv
+REHEARSAL_PLAN := $(WORK_HOME)/results/ihp-sg13g2/cnp/spare/spare_plan.tsv
 REHEARSAL_THREADS ?= 4
 ORFS_REHEARSAL = flock $(WORK_HOME)/.lock-$(REHEARSAL_VARIANT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config_spare.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REHEARSAL_VARIANT) \
   NUM_CORES=$(REHEARSAL_THREADS) RTL_FILES="$(abspath $(RTL_FILES))" LANE_REGISTERS=$(LANE_REGISTERS)
 
-.PHONY: rehearsal
+.PHONY: rehearsal rehearsal-islands
+
+# islands that the change names, which the release's own plan must hold
+# The plan is built from the placement, so its islands and their names follow it.
+rehearsal-islands:
+	test -r $(REHEARSAL_PLAN) || { echo "rehearsal: FAIL no island plan $(REHEARSAL_PLAN)"; exit 1; }
+	awk -v plan=$(REHEARSAL_PLAN) 'FILENAME == plan { if ($$1 == "island") planned[$$2] = 1; next } \
+	  $$1 == "connect" && $$2 ~ /^spare_/ { island = $$2; sub(/^spare_/, "", island); sub(/_[^_]+_[0-9]+\/.*$$/, "", island); \
+	    if (!(island in planned)) { print "rehearsal: FAIL " FILENAME " line " FNR " names island " island ", which is not in the plan"; missing = 1 } } \
+	  END { exit missing }' $(REHEARSAL_PLAN) $(REHEARSAL_CHANGE)
+	@echo "rehearsal: every island of $(REHEARSAL_CHANGE) is in $(REHEARSAL_PLAN)"
 
 # spare cells rewired and their nets routed again
-$(REHEARSAL_RESULTS)/6_1_fill.odb: $(REHEARSAL_START)/6_final.odb $(REHEARSAL_CHANGE) flow/metal_eco.tcl
+$(REHEARSAL_RESULTS)/6_1_fill.odb: $(REHEARSAL_START)/6_final.odb $(REHEARSAL_CHANGE) flow/metal_eco.tcl | rehearsal-islands
 	mkdir -p $(REHEARSAL_RESULTS) $(REHEARSAL_LOGS)
 	rm -f $@
 	ECO_INPUT=$< ECO_CHANGE=$(REHEARSAL_CHANGE) ECO_OUTPUT=$(REHEARSAL_RESULTS) CNP_FLOW_DIR=$(CURDIR)/flow \

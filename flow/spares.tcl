@@ -1,12 +1,20 @@
 # Spare cell islands
 
-# Run as: openroad -exit flow/spares.tcl with SPARES_INPUT, SPARES_OUTPUT and SPARE_PLAN set.
-read_db $::env(SPARES_INPUT)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
+# Run as: openroad -exit flow/spares.tcl with SPARES_INPUT, SPARES_OUTPUT, SPARE_PLAN and
+# SPARE_ISLAND_RADIUS set.
+
+# Check the island radius
+set radius [expr {[info exists ::env(SPARE_ISLAND_RADIUS)] ? $::env(SPARE_ISLAND_RADIUS) : ""}]
+if {![string is double -strict $radius] || $radius <= 0} {
+  puts "spares: FAIL SPARE_ISLAND_RADIUS must be a distance in um, not '$radius'"
+  exit 1
+}
 
 # Read the plan
+if {![info exists ::env(SPARE_PLAN)] || ![file readable $::env(SPARE_PLAN)]} {
+  puts "spares: FAIL no island plan [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : {(set SPARE_PLAN)}}]"
+  exit 1
+}
 set kinds {}
 set islands {}
 set plan [open $::env(SPARE_PLAN)]
@@ -23,7 +31,16 @@ while {[gets $plan line] >= 0} {
   }
 }
 close $plan
-puts "spares: [llength $islands] islands of [llength $kinds] kinds"
+if {[llength $islands] == 0 || [llength $kinds] == 0} {
+  puts "spares: FAIL the plan $::env(SPARE_PLAN) names no islands or no cell kinds"
+  exit 1
+}
+puts "spares: [llength $islands] islands of [llength $kinds] kinds from $::env(SPARE_PLAN)"
+
+read_db $::env(SPARES_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # Find the core clock net, which the lane registers share with the macros
 set clock_net NULL
@@ -154,7 +171,10 @@ puts "spares: created $created cells"
 
 # Legalize the spares alone, then keep the gates from every later repair
 global_connect
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  puts "spares: FAIL the spares cannot be legalized: $message"
+  exit 1
+}
 foreach inst $untouchable {
   $inst setDoNotTouch 1
 }
@@ -165,9 +185,11 @@ check_placement -verbose
 
 # Check that every island stayed together
 set worst 0.0
+set scattered 0
 foreach island $islands {
   lassign $island name x_um y_um
   set island_worst 0.0
+  set farthest ""
   foreach inst [$block getInsts] {
     if {![string match spare_${name}_* [$inst getName]]} {
       continue
@@ -175,13 +197,21 @@ foreach island $islands {
     lassign [$inst getLocation] x y
     set distance [expr {hypot($x / double($dbu) - $x_um, $y / double($dbu) - $y_um)}]
     set worst [expr {max($worst, $distance)}]
-    set island_worst [expr {max($island_worst, $distance)}]
-    if {$distance > $::env(SPARE_ISLAND_RADIUS)} {
-      error [format "spares: island %s: %s placed %.1f um from its point, over %s um" $name \
-        [$inst getName] $distance $::env(SPARE_ISLAND_RADIUS)]
+    if {$distance >= $island_worst} {
+      set island_worst $distance
+      set farthest [$inst getName]
     }
   }
-  puts [format "spares: island %-6s at %8.2f %7.2f, cells within %.1f um" $name $x_um $y_um $island_worst]
+  puts [format "spares: island %-7s at %8.2f %7.2f, cells within %.1f um" $name $x_um $y_um $island_worst]
+  if {$island_worst > $radius} {
+    puts [format "spares: FAIL island %s cannot be legalized within %s um of its point, %s lands %.1f um away" \
+      $name $radius $farthest $island_worst]
+    incr scattered
+  }
+}
+if {$scattered > 0} {
+  puts "spares: FAIL $scattered islands over $radius um, no database written"
+  exit 1
 }
 puts [format "spares: every cell within %.1f um of its island's point" $worst]
 write_db $::env(SPARES_OUTPUT)

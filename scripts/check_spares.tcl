@@ -87,7 +87,7 @@ set flow_home [setting FLOW_HOME /opt/orfs/flow]
 
 # Read the plan
 if {![info exists ::env(SPARE_PLAN)] || ![file readable $::env(SPARE_PLAN)]} {
-  give_up "no plan (set SPARE_PLAN)"
+  give_up "no plan '[setting SPARE_PLAN {}]' (set SPARE_PLAN to the built plan that make print-spare-plan names)"
 }
 puts "check_spares: plan $::env(SPARE_PLAN)"
 set plan_kinds {}

@@ -88,12 +88,13 @@ slots() {
 }
 
 spares() {
-  CHECK_ODB="$(make -s --no-print-directory print-placed-odb)" SPARE_PLAN=flow/spare_plan.tsv \
+  CHECK_ODB="$(make -s --no-print-directory print-placed-odb)" SPARE_PLAN="$(make -s --no-print-directory print-spare-plan)" \
     openroad -no_init -exit scripts/check_spares.tcl
 }
 
 spares_fault() {
-  bash scripts/check_spares_fault.sh "$(make -s --no-print-directory print-placed-odb)" build/ci/spares_fault
+  bash scripts/check_spares_fault.sh "$(make -s --no-print-directory print-placed-odb)" \
+    "$(make -s --no-print-directory print-spare-plan)" build/ci/spares_fault
 }
 
 correlation_fault() {

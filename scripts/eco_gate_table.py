@@ -19,7 +19,7 @@ def read_plan(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("change")
-    parser.add_argument("--plan", default="flow/spare_plan.tsv")
+    parser.add_argument("--plan", required=True)
     args = parser.parse_args()
 
     kinds = read_plan(args.plan)

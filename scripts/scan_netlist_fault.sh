@@ -2,15 +2,16 @@
 # Chain list check faults
 
 set -uo pipefail
-if [ $# -ne 3 ]; then
-  echo "usage: scan_netlist_fault.sh NETLIST CHAINS OUT_FOLDER" >&2
+if [ $# -ne 4 ]; then
+  echo "usage: scan_netlist_fault.sh NETLIST CHAINS PLAN OUT_FOLDER" >&2
   exit 2
 fi
 repo=$(cd "$(dirname "$0")/.." && pwd)
 check=${repo}/tb/scan/scan_netlist.py
 netlist=$1
 chains=$2
-out=$3
+plan=$3
+out=$4
 failed=0
 
 stop() {
@@ -20,7 +21,7 @@ stop() {
 }
 
 command -v python3 > /dev/null || stop "python3 is not on PATH"
-for file in "${check}" "${netlist}" "${chains}"; do
+for file in "${check}" "${netlist}" "${chains}" "${plan}"; do
   [ -f "${file}" ] || stop "missing ${file}"
 done
 mkdir -p "${out}" || stop "cannot make ${out}"
@@ -77,9 +78,27 @@ run_case() {
   fi
 }
 
-spare=spare_c0s03_flop_0
+island=$(awk '$1 == "island" {print $2; exit}' "${plan}")
+[ -n "${island}" ] || stop "no island in the plan ${plan}"
+spare=spare_${island}_flop_0
 functional='u_lane0.u_synth_sine.value[9]$_DFF_P_'
-functional_net=net3331
+# a functional net of this netlist: the one on the functional flip-flop's D pin
+functional_net=$(python3 - "${out}/good.v" "${functional}" <<'FIND'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = re.search(r"^\s*sg13g2_\w+\s+\\?" + re.escape(sys.argv[2]) + r"\s*\(", text, re.M)
+if start is None:
+    sys.exit(f"no instance {sys.argv[2]}")
+statement = text[start.end():text.index(");", start.end())]
+pin = re.search(r"\.D\(\s*(\\\S+\s|[^\s()]+)\s*\)", statement)
+if pin is None:
+    sys.exit(f"{sys.argv[2]} has no D connection")
+print(pin.group(1).strip())
+FIND
+) || stop "cannot find the D net of ${functional}"
+[ -n "${functional_net}" ] || stop "no D net of ${functional}"
 
 # Check the release netlist as it is
 run_case good "${out}/good.v" "${out}/good_chains.txt" pass
@@ -93,10 +112,10 @@ awk -v name="${functional}" '{ listed = $3; gsub(/\\/, "", listed) } listed != n
 run_case off_chain "${out}/good.v" "${out}/off_chain.txt" "1 flip-flops of the netlist are in no chain, u_lane0.u_synth_sine.value"
 
 # Tie the same flip-flop like a spare, which must not exempt it
-rewire "${out}/good.v" "${out}/tied_functional.v" "${functional}" D spare_c0s03_low_0
-rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" SCD spare_c0s03_low_0
-rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" SCE spare_c0s03_low_0
-rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" RESET_B spare_c0s03_high_0
+rewire "${out}/good.v" "${out}/tied_functional.v" "${functional}" D spare_${island}_low_0
+rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" SCD spare_${island}_low_0
+rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" SCE spare_${island}_low_0
+rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" RESET_B spare_${island}_high_0
 rewire "${out}/tied_functional.v" "${out}/tied_functional.v" "${functional}" Q -
 run_case tied_functional "${out}/tied_functional.v" "${out}/off_chain.txt" "1 flip-flops of the netlist are in no chain"
 
@@ -105,8 +124,8 @@ rewire "${out}/good.v" "${out}/used_spare.v" "${spare}" D "${functional_net}"
 run_case used_spare "${out}/used_spare.v" "${out}/good_chains.txt" \
   "spare flip-flop ${spare} is in use \(D on ${functional_net}, not tied low\) and no change table names it"
 
-rewire "${out}/good.v" "${out}/spare_reset_low.v" "${spare}" RESET_B spare_c0s03_low_0
-run_case spare_reset_low "${out}/spare_reset_low.v" "${out}/good_chains.txt" "${spare} is in use \(RESET_B on spare_c0s03_low_0, not tied high\)"
+rewire "${out}/good.v" "${out}/spare_reset_low.v" "${spare}" RESET_B spare_${island}_low_0
+run_case spare_reset_low "${out}/spare_reset_low.v" "${out}/good_chains.txt" "${spare} is in use \(RESET_B on spare_${island}_low_0, not tied high\)"
 
 rewire "${out}/good.v" "${out}/spare_loaded.v" "${spare}" Q spare_fault_state
 run_case spare_loaded "${out}/spare_loaded.v" "${out}/good_chains.txt" "${spare} is in use \(Q drives spare_fault_state\)"

@@ -96,8 +96,11 @@ check clock_tree make --no-print-directory report-tree FLOW_VARIANT="${judged}" 
 check tree_spread python3 scripts/check_tree.py "${reports}"
 check macro_lead python3 scripts/check_tree.py --lead "${reports}"
 check clock_reach python3 scripts/check_tree.py --reach "${reports}"
-if [ -f flow/spare_plan.tsv ] && [[ "${variant}" == spare* ]]; then
-  check spares env CHECK_ODB="${final}/6_final.odb" SPARE_PLAN=flow/spare_plan.tsv SPARE_CHANGE="${spare_change}" \
+# Run the spare check in every variant with spares, on the plan that its placement built. A
+# failed query leaves the plan empty, so that the check fails rather than being left out.
+spare_plan=$(make -s --no-print-directory print-spare-plan FLOW_VARIANT="${variant}") || spare_plan=""
+if [ "${spare_plan}" != none ]; then
+  check spares env CHECK_ODB="${final}/6_final.odb" SPARE_PLAN="${spare_plan}" SPARE_CHANGE="${spare_change}" \
     openroad -no_init -exit scripts/check_spares.tcl
 fi
 check scan_enable env SCAN_ENABLE_ODB="${final}/6_final.odb" MACRO_LIB_DIR=build/flow/kit \

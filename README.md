@@ -205,7 +205,7 @@ Other targets:
 | `python3 scripts/eco_taps.py` | nets of a netlist that carry the nulling update's clips, found by simulation |
 | `python3 scripts/eco_gate_table.py eco/clip/change.tsv` | a change's gate table (`eco/clip/gates.rst`) |
 | `python3 scripts/gds_layer_diff.py A.gds B.gds` | shapes added and removed on each layer between two GDS files |
-| `python3 scripts/spare_plan.py > flow/spare_plan.tsv` | regenerate the spare island plan |
+| `make print-spare-plan` | name the island plan that `make place` writes from the placement (`scripts/spare_plan.py`) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make scan-enable-report` | worst scan enable arrival and slew at the slow corner against the shift period |
 | `scripts/cross_nets.tcl` | nets with pins on both sides of the middle macro rows (`CROSS_ODB=...`) |
