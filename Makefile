@@ -87,14 +87,14 @@ HASH_yosys = cat $(RTL_FILES) flow/set_rc.tcl; $(call config_section,design); $(
 HASH_sdc = cat constraints/cnp.sdc; echo "$(CNP_PERIOD_NS)"
 HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl \
   flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl; $(call config_section,floorplan)
-HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl \
+HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl flow/repair_design.tcl \
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
-HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl; \
+HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl flow/clock_wire.tcl; \
   $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
-HASH_route = cat flow/global_route_hooks.tcl; $(call config_section,routing)
-HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl constraints/cnp.sdc; \
-  echo "$(ECO_MARGIN)"
+HASH_route = cat flow/global_route_hooks.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl; $(call config_section,routing); $(call config_section,repair)
+HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
+  echo "$(ECO_MARGIN) $(MAX_WIRE_LENGTH)"
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -205,6 +205,7 @@ final: $(RESULTS)/6_final.gds
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(ECO_VARIANT)
 ECO_PARASITICS := $(WORK_HOME)/eco_parasitics/$(FLOW_VARIANT)
+MAX_WIRE_LENGTH := $(shell sed -n 's/^export CNP_MAX_WIRE_LENGTH = //p' flow/config.mk)
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO_LIBS)
 	signoff run signoff/cnp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS) \
 	  > $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log 2>&1 || { tail -20 $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log; exit 1; }
@@ -212,7 +213,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_OUTPUT=$(ECO_RESULTS) \
 	  MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ECO_MARGIN) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ECO_MARGIN) CNP_MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \
 	  openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)/6_0_eco.log
 	test -f $@
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -40,7 +40,6 @@ proc cnp_register_clock_pin {pin} {
 
 # leaf nets: driven by a tree builder's buffer and loading register clock pins
 set leaves {}
-set tree_nets [dict create]
 foreach net [$block getNets] {
   set driver NULL
   set registers 0
@@ -54,8 +53,6 @@ foreach net [$block getNets] {
   if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
     lassign [$driver getAvgXY] found x y
     lassign [cnp_tree_root $net] root depth
-    # every net of a tree by its root and depth, for a new leaf's driver
-    dict lappend tree_nets [list $root $depth] [list $net $x $y]
     if {$registers > 0} {
       lappend leaves [list $net $x $y $root]
     }
@@ -98,16 +95,15 @@ foreach leaf $leaves {
   }
 }
 
-# Give the far sinks that found no nearer leaf a leaf buffer of their own, at the same depth:
-# a sg13g2_buf_4 beside them, driven from the net that drives their leaf's buffer if it has
-# fewer than 8 loads, or else from the nearest net of the same tree and depth that has, if
-# its driver stands within the reach. Sinks within the reach of each other share one. Sinks
-# for which no such net is found stay on their leaf, and its buffer is made sg13g2_buf_8.
-set added 0
-set left 0
-set upsized 0
-set deeper 0
-set new_driver [expr {[info exists ::env(CNP_LEAF_NEW_DRIVER)] && $::env(CNP_LEAF_NEW_DRIVER)}]
+# Give the far sinks that found no nearer leaf a leaf buffer of their own. The sinks of each
+# tree are grouped around a seed, a sg13g2_buf_4 stands at each group's centre, and only after
+# the buffers are legalized does every sink go to the nearest one with room, so that a
+# legalization move cannot carry a buffer out of reach of a sink that was set by its old place.
+source $::env(CNP_FLOW_DIR)/clock_wire.tcl
+set dbu [$block getDbUnitsPerMicron]
+set group_radius [expr {$reach * 0.35}]
+set tree_sinks [dict create]
+set tree_depth [dict create]
 dict for {net pins} $far_sinks {
   set driver NULL
   foreach pin [$net getITerms] {
@@ -115,8 +111,20 @@ dict for {net pins} $far_sinks {
       set driver [$pin getInst]
     }
   }
-  set parent [[$driver findITerm A] getNet]
-  set parent_key [cnp_tree_root $parent]
+  lassign [cnp_tree_root [[$driver findITerm A] getNet]] root depth
+  dict lappend tree_sinks $root {*}$pins
+  if {![dict exists $tree_depth $root] || $depth < [dict get $tree_depth $root]} {
+    dict set tree_depth $root $depth
+  }
+}
+
+# Group each tree's sinks and put a buffer at every group's centre
+set added 0
+set buffers [dict create]
+set group_of [dict create]
+dict for {root pins} $tree_sinks {
+  set pins [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $pins]
   while {$pins ne {}} {
     set pins [lassign $pins first]
     lassign [$first getAvgXY] found fx fy
@@ -124,74 +132,236 @@ dict for {net pins} $far_sinks {
     set rest {}
     foreach pin $pins {
       lassign [$pin getAvgXY] found px py
-      if {abs($px - $fx) + abs($py - $fy) <= $reach && [llength $group] < 8} {
+      if {abs($px - $fx) + abs($py - $fy) <= $group_radius && [llength $group] < 8} {
         lappend group $pin
       } else {
         lappend rest $pin
       }
     }
     set pins $rest
-    set source ""
-    if {[cnp_loads $parent] < 8} {
-      set source $parent
-    } elseif {[dict exists $tree_nets $parent_key]} {
-      # The parent is full: the nearest net of the same tree and depth with room, if its
-      # driver stands within the reach of the sinks.
-      set source_distance [expr {$reach + 1}]
-      foreach candidate [dict get $tree_nets $parent_key] {
-        lassign $candidate candidate_net cx cy
-        set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
-        if {[cnp_loads $candidate_net] < 8 && $distance < $source_distance} {
-          set source $candidate_net
-          set source_distance $distance
-        }
-      }
-    }
-    if {$source eq "" && $new_driver} {
-      # No driver with room within reach: take the nearest net of the same tree and depth
-      # with room, at any distance, or else the sinks' own leaf net, one level deeper.
-      set source $net
-      set source_distance inf
-      if {[dict exists $tree_nets $parent_key]} {
-        foreach candidate [dict get $tree_nets $parent_key] {
-          lassign $candidate candidate_net cx cy
-          set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
-          if {[cnp_loads $candidate_net] < 8 && $distance < $source_distance} {
-            set source $candidate_net
-            set source_distance $distance
-          }
-        }
-      }
-      if {$source eq $net} {
-        incr deeper
-      }
-    }
-    if {$source eq ""} {
-      # No driver with room: the sinks stay on their leaf, whose buffer is made
-      # sg13g2_buf_8 to drive the longer wire.
-      incr left [llength $group]
-      if {[[$driver getMaster] getName] eq "sg13g2_buf_4"} {
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-        incr upsized
-      }
-      continue
-    }
-    set leaf_net [odb::dbNet_create $block clock_reach$added]
-    $leaf_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_reach${added}_buffer]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $leaf_net
+    set sum_x 0.0
+    set sum_y 0.0
     foreach pin $group {
-      $pin disconnect
-      $pin connect $leaf_net
+      lassign [$pin getAvgXY] found px py
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
     }
-    $buffer setLocation [expr {round($fx)}] [expr {round($fy)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_reach${added}_buffer]
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
     $buffer setPlacementStatus PLACED
+    dict lappend buffers $root $buffer
+    foreach pin $group {
+      dict set group_of $pin $buffer
+    }
     incr added
-    incr kept [llength $group]
   }
 }
-if {$added > 0 || $upsized > 0} {
+if {$added > 0} {
   detailed_placement
 }
-puts "clock leaves: [llength $leaves] leaf nets, $moved far sinks moved to a nearer leaf, $kept given $added new leaves ($deeper of them behind their old leaf), $left left for want of a driver net with room on $upsized leaves made sg13g2_buf_8"
+
+# Assign the sinks to the legalized buffers: each starts on its own group's buffer and moves
+# to a nearer one of its tree while that has room for it, at most 8 to a buffer.
+set kept 0
+set worst_reach 0.0
+set worst_sink ""
+dict for {root pins} $tree_sinks {
+  set count [dict create]
+  dict for {pin buffer} $group_of {
+    if {[lsearch -exact [dict get $buffers $root] $buffer] >= 0} {
+      dict incr count $buffer
+    }
+  }
+  foreach pin $pins {
+    set own [dict get $group_of $pin]
+    lassign [$pin getAvgXY] found px py
+    lassign [[$own findITerm X] getAvgXY] found ox oy
+    set best $own
+    set best_distance [expr {abs($px - $ox) + abs($py - $oy)}]
+    foreach buffer [dict get $buffers $root] {
+      lassign [[$buffer findITerm X] getAvgXY] found bx by
+      set distance [expr {abs($px - $bx) + abs($py - $by)}]
+      if {$distance < $best_distance && [dict get $count $buffer] < 8} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best ne $own} {
+      dict incr count $own -1
+      dict incr count $best
+      dict set group_of $pin $best
+    }
+    if {$best_distance / double($dbu) > $worst_reach} {
+      set worst_reach [expr {$best_distance / double($dbu)}]
+      set worst_sink "[[$pin getInst] getName] from [$best getName]"
+    }
+    set leaf_net [[$best findITerm X] getNet]
+    if {$leaf_net eq "NULL"} {
+      set leaf_net [odb::dbNet_create $block [string map {_buffer ""} [$best getName]]]
+      $leaf_net setSigType CLOCK
+      [$best findITerm X] connect $leaf_net
+    }
+    $pin disconnect
+    $pin connect $leaf_net
+    incr kept
+  }
+}
+if {$worst_reach > $reach / double($dbu)} {
+  error [format "clock leaves: %s lies %.1f um away, over the %.0f um reach" \
+    $worst_sink $worst_reach [expr {$reach / double($dbu)}]]
+}
+
+proc cnp_sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc cnp_mean {values} {
+  return [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Return every net that a tree builder's buffer drives, by its tree: {net x y depth}.
+proc cnp_tree_index {} {
+  set index [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match clkbuf* [[$pin getInst] getName]]} {
+        lassign [$pin getAvgXY] found x y
+        lassign [cnp_tree_root $net] root depth
+        dict lappend index $root [list $net $x $y $depth]
+      }
+    }
+  }
+  return $index
+}
+
+# Pick the driver net for a leaf buffer input at (x, y) in dbu among candidate nets
+# {net x y depth}: the nearest within max_distance with room under the fanout limit and wire
+# budget, whose driver's arrival and the leaf's stage put its registers at or before limit;
+# else the earliest such net within max_distance; else the nearest at any distance. Returns
+# {net how} with how on_time, earliest or far, or {} when no net can take the leaf.
+proc cnp_pick_source {candidates x y cap_in limit stage max_distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sorted {}
+  foreach candidate $candidates {
+    lassign $candidate net cx cy
+    lappend sorted [list [expr {abs($cx - $x) + abs($cy - $y)}] $net]
+  }
+  set earliest {}
+  set earliest_arrival Inf
+  set nearest {}
+  foreach item [lsort -real -index 0 $sorted] {
+    lassign $item distance net
+    if {[cnp_loads $net] >= 8} {
+      continue
+    }
+    lassign [cnp_clock_net_load $net [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $cap_in]] \
+      driver load budget
+    if {$budget eq "" || $load > $budget} {
+      continue
+    }
+    if {$nearest eq {}} {
+      set nearest [list $net far]
+    }
+    if {$distance > $max_distance} {
+      continue
+    }
+    set arrival [get_property [cnp_sta_pin $driver] arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e9} {
+      continue
+    }
+    if {$arrival + $stage <= $limit} {
+      return [list $net on_time]
+    }
+    if {$arrival < $earliest_arrival} {
+      set earliest [list $net earliest]
+      set earliest_arrival $arrival
+    }
+  }
+  if {$earliest ne {}} {
+    return $earliest
+  }
+  return $nearest
+}
+
+# Time the tree as it stands: each tree's mean register arrival and the mean delay of its
+# leaf stage, from a leaf buffer's input to its registers.
+estimate_parasitics -placement
+set tree_mean [dict create]
+set leaf_delay [dict create]
+foreach leaf $leaves {
+  lassign $leaf net x y root
+  set driver NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  set input [get_property [cnp_sta_pin [$driver findITerm A]] arrival_max_rise]
+  foreach pin [$net getITerms] {
+    if {[cnp_register_clock_pin $pin]} {
+      set arrival [get_property [cnp_sta_pin $pin] arrival_max_rise]
+      if {$arrival ne "" && $arrival < 1e9 && $input ne "" && $input < 1e9} {
+        dict lappend tree_mean $root $arrival
+        dict lappend leaf_delay $root [expr {$arrival - $input}]
+      }
+    }
+  }
+}
+# Drive each new leaf from a net of its tree at its leaves' parent depth or above, within
+# twice the reach, whose driver's arrival and a leaf stage put its registers 0.05 ns before
+# the tree's mean or earlier, within the driver's wire budget; the leaf balancing later pads
+# an early leaf, but nothing speeds up a late one. Failing that, the earliest such net serves,
+# and a leaf net of the tree only when no other can take it.
+set deeper 0
+set late 0
+set cap_in [expr {[get_property [lindex [get_lib_pins */sg13g2_buf_4/A] 0] capacitance] * 1000.0}]
+set index [cnp_tree_index]
+dict for {root root_buffers} $buffers {
+  set parent_depth [dict get $tree_depth $root]
+  set limit [expr {[dict exists $tree_mean $root] ? [cnp_mean [dict get $tree_mean $root]] - 0.05 : Inf}]
+  set stage [expr {[dict exists $leaf_delay $root] ? [cnp_mean [dict get $leaf_delay $root]] : 0.0}]
+  foreach buffer $root_buffers {
+    if {[[$buffer findITerm X] getNet] eq "NULL"} {
+      odb::dbInst_destroy $buffer
+      continue
+    }
+    lassign [[$buffer findITerm A] getAvgXY] found bx by
+    set picked {}
+    set far {}
+    foreach deep {0 1} {
+      set candidates {}
+      foreach candidate [dict get $index $root] {
+        set depth [lindex $candidate 3]
+        if {$deep ? $depth == $parent_depth + 1 : $depth <= $parent_depth} {
+          lappend candidates $candidate
+        }
+      }
+      set picked [cnp_pick_source $candidates $bx $by $cap_in $limit $stage [expr {2 * $reach}]]
+      if {[lindex $picked 1] eq "far"} {
+        if {$far eq {}} {
+          set far $picked
+        }
+        set picked {}
+      }
+      if {$picked ne {}} {
+        incr deeper $deep
+        break
+      }
+    }
+    if {$picked eq {}} {
+      set picked $far
+    }
+    if {$picked eq {}} {
+      error "clock leaves: no net of tree $root has room and load budget for [$buffer getName]"
+    }
+    lassign $picked source how
+    if {$how ne "on_time"} {
+      incr late
+    }
+    [$buffer findITerm A] connect $source
+  }
+}
+puts [format "clock leaves: %d leaf nets, %d far sinks moved to a nearer leaf, %d given %d new leaves (%d behind a leaf net, %d later than their tree's mean), worst new reach %.1f um" \
+  [llength $leaves] $moved $kept $added $deeper $late $worst_reach]

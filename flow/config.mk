@@ -101,6 +101,7 @@ export POST_GLOBAL_PLACE_TCL = $(CNP_FLOW_DIR)/global_place_hooks.tcl
 export CNP_UNIT_AREAS ?= 2
 export LANE_REGISTERS ?= $(CNP_FLOW_DIR)/lane_registers.txt
 export POST_DETAIL_PLACE_TCL = $(CNP_FLOW_DIR)/detail_place_hooks.tcl
+export PRE_RESIZE_TCL = $(CNP_FLOW_DIR)/repair_design.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
@@ -108,3 +109,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # (doc/spec.rst, sizes and margins).
 export SETUP_SLACK_MARGIN = 0.46
 export TNS_END_PERCENT = 100
+# A sg13g2_buf_2 reaches 0.5 ns of slew at the slow corner with 156 fF, which 670 um of Metal5
+# (0.224 fF/um) and a macro pin leave it, against the macro inputs' limit of 0.595 ns. The ECO
+# leaves sg13g2_buf_1 out of its repair. A bound of 300 um put 1,100 buffers on 690 nets at
+# placement.
+export CNP_MAX_WIRE_LENGTH = 600

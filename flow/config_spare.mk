@@ -1,42 +1,45 @@
 # Sistrum-CNP flow settings with spare cell islands (flow variant "spare")
 #
-# The variant takes release 1.0.1's placement, adds the spare cell islands of
-# flow/spare_plan.tsv (flow/spares.tcl, run by the Makefile) and builds the sized clock tree
+# The variant takes release 1.0.1's placement, adds the spare cell islands that
+# scripts/spare_plan.py plans from that placement (flow/spares.tcl, run by the Makefile) and
+# builds the sized clock tree
 # of flow/config_sized.mk, with the changes below.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_sized.mk
 
 # clock tree
-# A far register that no driver net within reach can take gets a leaf buffer of its own from
-# the nearest net of its tree and depth with room, or else from its own leaf's net: in
-# release 1.1 one register stayed 487 um from its leaf for want of a net with room.
-export CNP_LEAF_NEW_DRIVER = 1
 # Move sinks from 140 um on, so that the later legalizations keep every clock pin within the
 # 150 um that the plan allows: the first tree with spares left one at 150.0 um.
 export CNP_LEAF_REACH = 140
+# Pad the leaves up to 0.20 ns under the latest leaf, with 0.06 ns of tolerance: on the
+# folded sources the sized tree left whole gated groups 0.25 ns over the latest group middle,
+# and the register spread at 0.37 ns after padding to that middle. The pads are delay cells
+# and sg13g2_buf_1, each counted at the top of its delay at the slow corner, because they
+# give twice the delay of sg13g2_buf_2 steps for their switching energy (1,178 such steps
+# raised the clock power estimate from 6.10 to 7.15 mW).
+export CNP_LEAF_WINDOW = 0.20
+export CNP_LEAF_PAD = sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.14 0.06
 
 # Macro branch: the root drives one buffer in the gap at the middle of each lane's two macro
 # rows, and each of those drives its two rows, so that every row sees the same wire from the
-# root. In release 1.1 a sg13g2_buf_2 root drove the rows directly, 68 um to the middle rows
-# and 376 um to the outer ones, and the routed wire spread the macros by 0.165 ns (0.020 ns
-# at global route). The sets are {root half row pin}, fastest first. The root, the halves
-# and the rows stay sg13g2_buf_4 or larger, for their 220, 150 and 400 um of wire. On
-# placement parasitics the fastest set led by 1.313 ns and {buf_8 buf_8 buf_4 buf_4} by
-# 0.984 ns, with the macros within 0.002 ns.
+# root. The sets are {root half row pin}, fastest first, and each keeps every buffer within
+# its clock load budget (flow/clock_wire.tcl): the root's 220 um of trunk and the rows' 400 um
+# each way take a sg13g2_buf_8 at least (216 and 172 fF on the folded baseline), the halves'
+# 150 um a sg13g2_buf_4. The lead is then set with delay cells ahead of the root.
 export CNP_MACRO_HALVES = 1
 export CNP_MACRO_NDR = 1
 export CNP_MACRO_SIZES = {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8} \
   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} \
-  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4} \
-  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
-export CNP_MACRO_LEAD_MAX = 0.92
-# With the double-width rule the routed lead came out 0.057 ns over its global-route figure
-# (0.969 against 0.912 ns, second tree with spares, on the sign-off parasitics), so the trim
-# aims at 0.85 ns here for about 0.90 ns at sign-off.
-export CNP_MACRO_LEAD_TARGET = 0.85
-export CNP_MACRO_TRIM_SIZES = {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} \
-  {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_2} \
-  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
+  {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_2}
+# The ECO owns the lead: it sets the branch on the sign-off parasitics to 0.90 ns before its
+# hold repair (flow/macro_balance_eco.tcl). The tree stage builds the branch to the lead that
+# will give, 0.154 ns under it: the folded baseline's final branch led by 0.783 ns on
+# placement parasitics and by 0.937 ns at sign-off (specification, sizes and margins).
+export CNP_MACRO_TREE_LEAD = 0.75
+export CNP_MACRO_LEAD_MAX = 0.80
+# No stage between the tree and the ECO changes the branch; the route stage only checks the
+# clock wires.
+export POST_GLOBAL_ROUTE_TCL = $(CNP_FLOW_DIR)/global_route_post.tcl
 
 # repair
 # The worst optimistic error of the estimate on the 200 worst endpoints of release 1.1

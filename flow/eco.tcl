@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* \
-  sg13g2_antennanp sg13g2_tiehi sg13g2_tielo]
+  sg13g2_antennanp sg13g2_tiehi sg13g2_tielo sg13g2_buf_1]
 
 # Take the fillers out ahead of the estimate: any later edit of the database leaves the
 # estimate stale, and the resizer then stops (EST-0104).
@@ -100,7 +100,7 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # repair slew, load, setup and hold on the estimate
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(CNP_MAX_WIRE_LENGTH)
 
 # Repair setup to the flow's margin of 0.46 ns, by which the estimate still reads some long
 # coupled paths optimistic against the extraction. A flow variant of a later layout gives its
@@ -150,6 +150,46 @@ while {[gets $report line] >= 0} {
 close $report
 puts "eco: $pin_buffers pins buffered"
 
+# Give every macro input whose driver stands beyond the wire bound a buffer beside the
+# macro, which takes that macro's pins on the net, so that the last driver sits at the macro.
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set far [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CNP_MAX_WIRE_LENGTH) * $dbu} {
+      dict lappend far [$net getName] [list [$inst getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  dict for {name pins} $far {
+    lassign [lindex $pins 0] first x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+      -load_pins [get_pins [lmap pin $pins {lindex $pin 0}]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_macro_buffer_$macro_buffers -net_name eco_macro_net_$macro_buffers
+    incr macro_buffers
+  }
+}
+puts "eco: $macro_buffers macro input buffers beside their macros"
+
 repair_timing -hold -hold_margin 0.03
 
 puts "eco: estimated timing after repair"
@@ -187,6 +227,8 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 global_connect
+source $::env(CNP_FLOW_DIR)/clock_wire.tcl
+cnp_check_clock_wires eco
 
 # Take the wires off every net whose pins changed or moved, and route those again.
 set pins_after [cnp_net_pins]

@@ -1,5 +1,7 @@
 # Before global routing
 
+source $::env(CNP_FLOW_DIR)/repair_design.tcl
+
 # Derate Metal2 and Metal3 harder than the floorplan's settings, to leave the detailed router
 # room beside the cell pins. The placer keeps the floorplan's values.
 set_global_routing_layer_adjustment Metal2 0.65

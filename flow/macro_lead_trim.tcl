@@ -129,7 +129,8 @@ puts [format "macro lead trim: branch %s, lead %.3f ns (target %.2f), macros wit
 set trunk_net [[$root_buffer findITerm X] getNet]
 lassign [$root_buffer getLocation] root_x root_y
 set loads 0
-while {$best_lead > $target + 0.02 && $loads < 12} {
+# Every load of the root counts against the fanout limit of 8, its own buffers too.
+while {$best_lead > $target + 0.02 && [llength [$trunk_net getITerms]] - 1 < 8} {
   global_route -start_incremental
   set load [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] macro_clock_load$loads]
   [$load findITerm A] connect $trunk_net

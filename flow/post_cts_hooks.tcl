@@ -5,11 +5,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# A flow variant may bring far sinks back to a nearer leaf first (CNP_LEAF_REACH).
-if {[info exists ::env(CNP_LEAF_REACH)]} {
-  source $::env(CNP_FLOW_DIR)/clock_leaves.tcl
-}
-
 # Balance the register groups
 # The tree builder leaves the listed nets unbalanced against each other. Each entry pin heads
 # one group of registers (a clock gate, a channel's ungated registers, the ring registers or
@@ -19,6 +14,23 @@ set ::clock_tree_built 1
 read_sdc $::env(CNP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A flow variant may bring far sinks back to a nearer leaf first (CNP_LEAF_REACH). It runs
+# on the timed tree, because a new leaf's driver is chosen by its latency too.
+if {[info exists ::env(CNP_LEAF_REACH)]} {
+  source $::env(CNP_FLOW_DIR)/clock_leaves.tcl
+  estimate_parasitics -placement
+}
+
+# Size up any tree buffer over its load budget ahead of the balancing, which then times the
+# final sizes.
+source $::env(CNP_FLOW_DIR)/clock_wire.tcl
+set resized [cnp_repair_clock_wires]
+puts "post cts hooks: $resized tree buffers sized up for their load"
+if {$resized > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 proc cnp_group_arrivals {} {
   set entries [dict create]
@@ -132,14 +144,7 @@ for {set round 0} {$round < 5} {incr round} {
           [$buffer findITerm X] connect $net
           lassign [$gate_output getAvgXY] found x y
         } else {
-          set upstream [$pin getNet]
-          $pin disconnect
-          set net [odb::dbNet_create $block clock_balance$padded]
-          $net setSigType CLOCK
-          set buffer [odb::dbInst_create $block [$db findMaster $master] clock_balance${padded}_buffer]
-          [$buffer findITerm A] connect $upstream
-          [$buffer findITerm X] connect $net
-          $pin connect $net
+          set buffer [cnp_clock_buffer_ahead $pin $master clock_balance$padded]
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -320,9 +325,14 @@ if {[info exists ::env(CNP_MACRO_SIZES)]} {
     puts [format "post cts hooks: branch %s, lead %.3f ns" $sizes $lead]
   }
 }
+# The delay cells aim at CNP_MACRO_TREE_LEAD, or 0.05 ns under the most that stays.
+set lead_target [expr {$lead_max - 0.05}]
+if {[info exists ::env(CNP_MACRO_TREE_LEAD)]} {
+  set lead_target $::env(CNP_MACRO_TREE_LEAD)
+}
 set delays 0
 while {$lead > $lead_max && $delays < 8} {
-  set excess [expr {$lead - 0.9}]
+  set excess [expr {$lead - $lead_target}]
   set master [expr {$excess > 0.75 ? "sg13g2_dlygate4sd3_1" : $excess > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
   set delay_net [odb::dbNet_create $block macro_clock_delay$delays]
   $delay_net setSigType CLOCK
@@ -350,6 +360,13 @@ while {$lead > $lead_max && $delays < 8} {
   puts [format "post cts hooks: %d delay cells, lead %.3f ns" $delays $lead]
 }
 set ::cnp_macro_lead $lead
+
+# Stop here if a clock net is over its fanout or load budget, or a clock pin lies beyond its
+# reach.
+cnp_check_clock_wires "clock tree"
+estimate_parasitics -placement
+lassign [cnp_macro_lead] lead registers macros
+puts [format "post cts hooks: lead %.3f ns before repair" $lead]
 
 # Repair setup and hold at both corners with the tree in place.
 report_worst_slack -max
