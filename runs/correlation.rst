@@ -327,6 +327,43 @@ to ``wb_word[72]``), whose tapped select nets carry the change's branches in the
 view only, so it measures the change's load as much as the estimate. The change's own
 global route stays within +0.090 ns.
 
+Folded tree, before release 1.4
+-------------------------------
+
+The folded sources were measured before their margin was set, on the full 7.5 ns build
+of ``16924be`` made from a clean clone with ``make signoff NUM_CORES=12`` (the fold
+baseline, whose ``6_final.odb`` matched the recorded run byte for byte). The 200 worst
+setup paths of its sign-off view were timed again on ``spare/5_1_grt.odb`` and on a global
+route of ``spare_eco/6_final.odb``; ``make correlation`` is the same run as a target. The
+statistics, with ``scripts/correlation_stats.py --classes`` (the classes of
+``scripts/grade_classes.py``)::
+
+    view                     paths    mean     max
+    global_grt                 200  -0.215  +0.191
+    global_final               200  -0.185  +0.414
+
+    class (worst error)            global_grt  global_final
+    SRAM read (macro to S1)        +0.035      +0.414 (class mean +0.334)
+    multiplier                     +0.191      below +0.191
+    nulling update                 +0.075      +0.068
+    write-back merge               +0.158      below +0.158
+    every other class              below zero  below zero
+
+The global route view, which the flow repairs against, is at most +0.191 ns optimistic,
+on a multiplier path, under the 0.32 ns margin, so the flow's margin stays 0.32 ns. The
+view on the final database reads the macro reads up to +0.414 ns optimistic: its estimate
+puts the macro clock's launch at 1.549 ns, against 1.745 ns at sign-off, because the
+branch's double-width rows are routed wider than the layer RC assumes. The ECO repairs on
+this same estimate, a global route of the routed database, so its margin rises from 0.32 to
+0.42 ns, over the worst error of +0.414 ns.
+
+The macro lead moved from 0.783 ns on the final branch at placement to 0.937 ns at sign-off
+(+0.154 ns), and from 0.789 ns at global route to 0.817 ns in the ECO's read of the
+sign-off parasitics before its balance (+0.028 ns). The tree stage therefore builds the
+branch to 0.75 ns, for about 0.90 ns at sign-off, and the ECO sets it on the sign-off
+parasitics. The per-path files of this run were kept in the build only; the release
+database is measured again with ``make correlation`` (below, when run).
+
 Commands
 --------
 

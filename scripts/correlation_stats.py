@@ -2,6 +2,7 @@
 """Correlation error statistics"""
 import argparse
 import math
+import re
 import sys
 
 HEADER = ["index", "slack", "launch", "capture", "start", "end"]
@@ -40,17 +41,21 @@ def main():
                                      "that scripts/correlation.tcl wrote for each view.")
     parser.add_argument("folder", help="folder of signoff.paths.tsv and VIEW.paths.tsv")
     parser.add_argument("views", nargs="+", metavar="VIEW")
+    parser.add_argument("--classes", action="store_true",
+                        help="also give each view's errors by path class (scripts/grade_classes.py)")
     args = parser.parse_args()
 
     reference = read_view(f"{args.folder}/signoff.paths.tsv")
     print(f"{'view':<24} {'paths':>5} {'mean':>7} {'sigma':>6} {'min':>7} {'max':>7} {'within 0.15':>11} {'one view':>8}")
     lone = []
+    classes = []
     status = 0
     for view in args.views:
         values = read_view(f"{args.folder}/{view}.paths.tsv")
 
         # match the paths by index
         errors = []
+        matched = []
         single = 0
         for index in sorted(set(reference) | set(values)):
             ours = reference.get(index, (None, None, None))
@@ -60,6 +65,7 @@ def main():
                     raise SystemExit(f"correlation_stats: path {index} runs from {ours[1]} to {ours[2]} in signoff "
                                      f"but from {theirs[1]} to {theirs[2]} in {view}")
                 errors.append(theirs[0] - ours[0])
+                matched.append((ours[1], ours[2], theirs[0] - ours[0]))
                 continue
             single += 1
             start, end = ours[1:] if ours[1] is not None else theirs[1:]
@@ -76,9 +82,26 @@ def main():
         within = sum(abs(error) <= 0.15 for error in errors)
         print(f"{view:<24} {len(errors):>5} {mean:>+7.3f} {sigma:>6.3f} {min(errors):>+7.3f} {max(errors):>+7.3f} "
               f"{within:>11} {single:>8}")
+        if args.classes:
+            classes.append((view, matched))
     for line in lone:
         print(line)
+    if classes:
+        print_classes(classes)
     return status
+
+
+def print_classes(classes):
+    from grade_classes import CLASSES
+    rules = [(name, re.compile(rule)) for name, rule in CLASSES if rule is not None]
+    print(f"{'class':<24} {'view':<24} {'paths':>5} {'mean':>7} {'max':>7}")
+    for view, matched in classes:
+        groups = {}
+        for start, end, error in matched:
+            name = next(name for name, rule in rules if rule.search(f"{start} {end}"))
+            groups.setdefault(name, []).append(error)
+        for name, errors in sorted(groups.items()):
+            print(f"{name:<24} {view:<24} {len(errors):>5} {sum(errors) / len(errors):>+7.3f} {max(errors):>+7.3f}")
 
 
 if __name__ == "__main__":
