@@ -15,7 +15,23 @@ set pad_tolerance [lindex $::env(CNP_LEAF_PAD) end]
 # A flow variant may raise the target to CNP_LEAF_WINDOW under the latest leaf, where the
 # tree builder leaves whole leaves well over the latest group middle: padding only ever
 # delays, so the early leaves are brought up to the late ones.
-if {[info exists ::env(CNP_LEAF_WINDOW)]} {
+# The route stage's balancing (flow/clock_leaf_route.tcl) gives the window's top itself in
+# ::cnp_leaf_top, its pad names in ::cnp_leaf_pad_prefix and its own update procedures.
+set pad_prefix clock_leafpad
+if {[info exists ::cnp_leaf_pad_prefix]} {
+  set pad_prefix $::cnp_leaf_pad_prefix
+}
+if {[info procs cnp_leaf_pad_begin] eq ""} {
+  proc cnp_leaf_pad_begin {} {}
+  proc cnp_leaf_pad_end {} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+if {[info exists ::cnp_leaf_top]} {
+  set target [expr {max($target, $::cnp_leaf_top - $::env(CNP_LEAF_WINDOW))}]
+  puts [format "post cts hooks: window top %.3f ns, leaves padded to %.3f ns" $::cnp_leaf_top $target]
+} elseif {[info exists ::env(CNP_LEAF_WINDOW)]} {
   set latest 0.0
   foreach net [$block getNets] {
     set times {}
@@ -93,6 +109,9 @@ for {set pad_round 0} {$pad_round < 4} {incr pad_round} {
 
   # A leaf that hangs below another padded in the same round waits for the next, since the
   # pads above delay it too.
+  if {[dict size $padding] > 0} {
+    cnp_leaf_pad_begin
+  }
   dict for {name item} $padding {
     lassign $item driver masters
     set input [$driver findITerm A]
@@ -119,17 +138,18 @@ for {set pad_round 0} {$pad_round < 4} {incr pad_round} {
     }
     lassign [$input getAvgXY] found x y
     foreach pad_master $masters {
-      set buffer [cnp_clock_buffer_ahead $input $pad_master clock_leafpad$pads]
+      set buffer [cnp_clock_buffer_ahead $input $pad_master $pad_prefix$pads]
       $buffer setLocation [expr {round($x)}] [expr {round($y)}]
       $buffer setPlacementStatus PLACED
       incr pads
     }
   }
+  if {[dict size $padding] > 0} {
+    cnp_leaf_pad_end
+  }
   if {$pads == $pads_before} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
 }
 lassign [cnp_register_arrivals clk] mean low high count
 puts [format "post cts hooks: %d leaves, %d leaf pads, registers %.3f to %.3f ns, spread %.3f ns" \

@@ -32,9 +32,12 @@ proc cnp_loads {net} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# A register's clock pin, or a latch's enable: the scan lockup latches' GATE_N hang on the
+# tree too, and the folded build left one 260.7 um from its driver.
 proc cnp_register_clock_pin {pin} {
   set inst [$pin getInst]
-  return [expr {![$pin isOutputSignal] && [[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"
+  set name [[$pin getMTerm] getName]
+  return [expr {![$pin isOutputSignal] && ($name eq "GATE_N" || ($name eq "CLK" && [$inst findITerm GCLK] eq "NULL"))
     && ![[$inst getMaster] isBlock]}]
 }
 

@@ -100,11 +100,12 @@ proc cnp_clock_sink {iterm} {
   if {[[$inst getMaster] isBlock]} {
     return [expr {$pin_name eq "A_CLK"}]
   }
-  return [expr {$pin_name eq "CLK" && [$inst findITerm GCLK] eq "NULL"}]
+  # A latch's enable (the scan lockup latches' GATE_N) is a clock pin like a register's.
+  return [expr {($pin_name eq "CLK" && [$inst findITerm GCLK] eq "NULL") || $pin_name eq "GATE_N"}]
 }
 
 # Check every clock net: its fanout within the limit of 8, its load within its driver's budget,
-# and every register and macro clock pin within the reach limit of its driver. Stops the stage with a message on a miss.
+# and every register, latch and macro clock pin within the reach limit of its driver. Stops the stage with a message on a miss.
 proc cnp_check_clock_wires {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -214,4 +214,14 @@ if {$scattered > 0} {
   exit 1
 }
 puts [format "spares: every cell within %.1f um of its island's point" $worst]
+
+# Hold the spares where they were legalized, as the lane registers are held in their slots,
+# so that the tree's, the repairs' and the ECO's legalizations cannot carry a cell out of its
+# island: the first build with planned islands found cells 45 to 49 um from their points on
+# the final database.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 write_db $::env(SPARES_OUTPUT)
