@@ -90,10 +90,10 @@ HASH_floorplan = cat flow/floorplan_plan.tcl flow/scan_swap.tcl flow/pins.tcl fl
 HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tcl flow/place_lane_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/door_buffers.tcl flow/detail_place_hooks.tcl flow/repair_design.tcl \
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
-HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl flow/clock_wire.tcl; \
+HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl flow/clock_wire.tcl \
+  flow/clock_channels.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/repair_design.tcl; \
   $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
-HASH_route = cat flow/global_route_hooks.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl \
-  flow/clock_leaf_route.tcl flow/clock_leaf_balance.tcl flow/clock_arrivals.tcl $(DESIGN_CONFIG); $(call config_section,routing); $(call config_section,repair)
+HASH_route = cat flow/global_route_hooks.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl; $(call config_section,routing); $(call config_section,repair)
 HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
   echo "$(ECO_MARGIN) $(MAX_WIRE_LENGTH)"
 

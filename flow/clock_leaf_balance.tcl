@@ -12,15 +12,9 @@
 set pad_cells [lrange $::env(CNP_LEAF_PAD) 0 end-1]
 set pad_tolerance [lindex $::env(CNP_LEAF_PAD) end]
 
-# A flow variant may raise the target to CNP_LEAF_WINDOW under the latest leaf, where the
-# tree builder leaves whole leaves well over the latest group middle: padding only ever
-# delays, so the early leaves are brought up to the late ones.
-# The route stage's balancing (flow/clock_leaf_route.tcl) gives the window's top itself in
-# ::cnp_leaf_top, its pad names in ::cnp_leaf_pad_prefix and its own update procedures.
-set pad_prefix clock_leafpad
-if {[info exists ::cnp_leaf_pad_prefix]} {
-  set pad_prefix $::cnp_leaf_pad_prefix
-}
+# The caller may give its own update after each round of pads (cnp_leaf_pad_begin before,
+# cnp_leaf_pad_end after); by default the pads are legalized and timed on placement
+# parasitics.
 if {[info procs cnp_leaf_pad_begin] eq ""} {
   proc cnp_leaf_pad_begin {} {}
   proc cnp_leaf_pad_end {} {
@@ -28,10 +22,11 @@ if {[info procs cnp_leaf_pad_begin] eq ""} {
     estimate_parasitics -placement
   }
 }
-if {[info exists ::cnp_leaf_top]} {
-  set target [expr {max($target, $::cnp_leaf_top - $::env(CNP_LEAF_WINDOW))}]
-  puts [format "post cts hooks: window top %.3f ns, leaves padded to %.3f ns" $::cnp_leaf_top $target]
-} elseif {[info exists ::env(CNP_LEAF_WINDOW)]} {
+
+# A flow variant may raise the target to CNP_LEAF_WINDOW under the latest leaf, where the
+# tree builder leaves whole leaves well over the latest group middle: padding only ever
+# delays, so the early leaves are brought up to the late ones.
+if {[info exists ::env(CNP_LEAF_WINDOW)]} {
   set latest 0.0
   foreach net [$block getNets] {
     set times {}
@@ -138,7 +133,7 @@ for {set pad_round 0} {$pad_round < 4} {incr pad_round} {
     }
     lassign [$input getAvgXY] found x y
     foreach pad_master $masters {
-      set buffer [cnp_clock_buffer_ahead $input $pad_master $pad_prefix$pads]
+      set buffer [cnp_clock_buffer_ahead $input $pad_master clock_leafpad$pads]
       $buffer setLocation [expr {round($x)}] [expr {round($y)}]
       $buffer setPlacementStatus PLACED
       incr pads

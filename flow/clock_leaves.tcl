@@ -290,7 +290,7 @@ proc cnp_pick_source {candidates x y cap_in limit stage max_distance} {
 
 # Time the tree as it stands: each tree's mean register arrival and the mean delay of its
 # leaf stage, from a leaf buffer's input to its registers.
-estimate_parasitics -placement
+cnp_tree_parasitics
 set tree_mean [dict create]
 set leaf_delay [dict create]
 foreach leaf $leaves {

@@ -25,6 +25,8 @@ foreach west_span [lrange $column_spans 0 end-1] east_span [lrange $column_spans
   }
 }
 set gap_x [expr {($gap_west + $gap_east) / 2}]
+# for the later stages: the macro columns' west and east edges and the gap's (dbu)
+set ::cnp_columns [list $columns_west $columns_east $gap_west $gap_east]
 
 # Find the channels between the macro rows
 # Rows closer than 50 um (the middle rows B and C) hold no channel between them.

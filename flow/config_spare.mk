@@ -19,10 +19,13 @@ export CNP_LEAF_REACH = 140
 # raised the clock power estimate from 6.10 to 7.15 mW).
 export CNP_LEAF_WINDOW = 0.20
 export CNP_LEAF_PAD = sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.14 0.06
-# Balance the leaves again on the global route's parasitics (flow/clock_leaf_route.tcl): on
-# the folded sources lane 1's trees came 0.22 to 0.26 ns later at global route than at the
-# tree stage, and the spread rose from 0.25 to 0.61 ns at sign-off.
-export CNP_LEAF_ROUTE = 1
+# Keep the tree builder's buffers in the channel of their driver and loads
+# (flow/clock_channels.tcl).
+export CNP_TREE_CHANNELS = 1
+# Time the register tree on a global route while it is balanced (flow/post_cts_hooks.tcl):
+# on placement parasitics lane 1's trees came 0.22 to 0.26 ns later at global route than
+# the tree stage had balanced them, and the spread rose from 0.25 to 0.61 ns at sign-off.
+export CNP_TREE_GLOBAL_ROUTE = 1
 
 # Macro branch: the root drives one buffer in the gap at the middle of each lane's two macro
 # rows, and each of those drives its two rows, so that every row sees the same wire from the

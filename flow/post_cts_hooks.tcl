@@ -5,6 +5,46 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Parasitics for timing the register tree while it is balanced. A flow variant takes them
+# from a global route of the whole design (CNP_TREE_GLOBAL_ROUTE): on the folded sources the
+# placement estimate put lane 1's trees 0.12 ns after lane 0's at their clock gates, and
+# the global route 0.24 ns, because the gate tree's long nets run through the crowded
+# channels; the balancing on placement parasitics left a spread of 0.25 ns at the tree
+# stage and 0.61 ns at sign-off, while the global route read sign-off within -0.13 to
+# +0.08 ns. The macro branch keeps the placement estimate that its lead target is set for.
+proc cnp_tree_parasitics {} {
+  if {[info exists ::env(CNP_TREE_GLOBAL_ROUTE)] && $::env(CNP_TREE_GLOBAL_ROUTE)} {
+    # The tree stage's environment lacks the route stage's settings, so flow/config.mk's
+    # layers and global route arguments stand here.
+    if {![info exists ::cnp_tree_routing]} {
+      foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+        if {![info exists ::env($name)]} {
+          set ::env($name) $value
+        }
+      }
+      source $::env(CNP_FLOW_DIR)/fastroute.tcl
+      source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
+      set ::cnp_tree_routing 1
+    }
+    global_route -congestion_iterations 20 -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+proc cnp_leaf_pad_begin {} {}
+proc cnp_leaf_pad_end {} {
+  detailed_placement
+  cnp_tree_parasitics
+}
+
+# A flow variant brings the tree builder's buffers back into their channel first
+# (CNP_TREE_CHANNELS, flow/clock_channels.tcl).
+if {[info exists ::env(CNP_TREE_CHANNELS)] && $::env(CNP_TREE_CHANNELS)} {
+  source $::env(CNP_FLOW_DIR)/clock_channels.tcl
+  cnp_tree_buffers_to_channels
+}
+
 # Balance the register groups
 # The tree builder leaves the listed nets unbalanced against each other. Each entry pin heads
 # one group of registers (a clock gate, a channel's ungated registers, the ring registers or
@@ -13,13 +53,13 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(CNP_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+cnp_tree_parasitics
 
 # A flow variant may bring far sinks back to a nearer leaf first (CNP_LEAF_REACH). It runs
 # on the timed tree, because a new leaf's driver is chosen by its latency too.
 if {[info exists ::env(CNP_LEAF_REACH)]} {
   source $::env(CNP_FLOW_DIR)/clock_leaves.tcl
-  estimate_parasitics -placement
+  cnp_tree_parasitics
 }
 
 # Size up any tree buffer over its load budget ahead of the balancing, which then times the
@@ -29,7 +69,7 @@ set resized [cnp_repair_clock_wires]
 puts "post cts hooks: $resized tree buffers sized up for their load"
 if {$resized > 0} {
   detailed_placement
-  estimate_parasitics -placement
+  cnp_tree_parasitics
 }
 
 proc cnp_group_arrivals {} {
@@ -159,7 +199,7 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  cnp_tree_parasitics
 }
 lassign [cnp_register_arrivals clk] mean low high count
 puts [format "post cts hooks: %d balance cells, registers %.3f to %.3f ns, spread %.3f ns" \
