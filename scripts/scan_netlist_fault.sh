@@ -81,24 +81,33 @@ run_case() {
 island=$(awk '$1 == "island" {print $2; exit}' "${plan}")
 [ -n "${island}" ] || stop "no island in the plan ${plan}"
 spare=spare_${island}_flop_0
-functional='u_lane0.u_synth_sine.value[9]$_DFF_P_'
-# a functional net of this netlist: the one on the functional flip-flop's D pin
+# the functional flip-flop: the last of chain 0, so that taking it off the list moves no
+# other flip-flop's position and the check's first findings name it
+functional=$(awk '$1 == "0" {name = $3} END {gsub(/\\/, "", name); print name}' "${out}/good_chains.txt")
+[ -n "${functional}" ] || stop "no flip-flop of chain 0 in ${chains}"
+# a functional net of this netlist: the first plain-named net on the D pin of the functional
+# flip-flop or, failing that, of any flip-flop
 functional_net=$(python3 - "${out}/good.v" "${functional}" <<'FIND'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+plain = re.compile(r"\.D\(\s*([A-Za-z_][A-Za-z0-9_$]*)\s*\)")
 start = re.search(r"^\s*sg13g2_\w+\s+\\?" + re.escape(sys.argv[2]) + r"\s*\(", text, re.M)
-if start is None:
-    sys.exit(f"no instance {sys.argv[2]}")
-statement = text[start.end():text.index(");", start.end())]
-pin = re.search(r"\.D\(\s*(\\\S+\s|[^\s()]+)\s*\)", statement)
-if pin is None:
-    sys.exit(f"{sys.argv[2]} has no D connection")
-print(pin.group(1).strip())
+if start is not None:
+    found = plain.search(text[start.end():text.index(");", start.end())])
+    if found:
+        print(found.group(1))
+        sys.exit(0)
+for header in re.finditer(r"^\s*sg13g2_sdfrbpq_1\s+\S+\s*\(", text, re.M):
+    found = plain.search(text[header.end():text.index(");", header.end())])
+    if found:
+        print(found.group(1))
+        sys.exit(0)
+sys.exit("no flip-flop's D pin is on a plain-named net")
 FIND
-) || stop "cannot find the D net of ${functional}"
-[ -n "${functional_net}" ] || stop "no D net of ${functional}"
+) || stop "cannot find a functional net"
+[ -n "${functional_net}" ] || stop "no functional net"
 
 # Check the release netlist as it is
 run_case good "${out}/good.v" "${out}/good_chains.txt" pass
@@ -109,7 +118,7 @@ awk -v name="${functional}" '{ listed = $3; gsub(/\\/, "", listed) } listed != n
   "${out}/good_chains.txt" > "${out}/off_chain.txt"
 [ "$(wc -l < "${out}/off_chain.txt")" -eq $(($(wc -l < "${out}/good_chains.txt") - 1)) ] \
   || stop "the chain list copy did not lose exactly one line"
-run_case off_chain "${out}/good.v" "${out}/off_chain.txt" "1 flip-flops of the netlist are in no chain, u_lane0.u_synth_sine.value"
+run_case off_chain "${out}/good.v" "${out}/off_chain.txt" "1 flip-flops of the netlist are in no chain, ${functional%%[[]*}"
 
 # Tie the same flip-flop like a spare, which must not exempt it
 rewire "${out}/good.v" "${out}/tied_functional.v" "${functional}" D spare_${island}_low_0
