@@ -91,10 +91,10 @@ HASH_place = cat flow/pins.tcl flow/place_regions.tcl flow/global_place_hooks.tc
   $(LANE_REGISTERS); \
   $(call config_section,placement); $(call config_section,repair)
 HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl flow/clock_arrivals.tcl flow/report_tree_timing.tcl flow/clock_wire.tcl \
-  flow/clock_channels.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/repair_design.tcl; \
+  flow/clock_channels.tcl flow/fastroute.tcl flow/global_route_layers.tcl; \
   $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
-HASH_route = cat flow/global_route_hooks.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl; $(call config_section,routing); $(call config_section,repair)
-HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
+HASH_route = cat flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl; $(call config_section,routing); $(call config_section,repair)
+HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
   echo "$(ECO_MARGIN) $(MAX_WIRE_LENGTH)"
 
 $(STAMPS)/%.hash: FORCE

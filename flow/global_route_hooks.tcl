@@ -2,12 +2,7 @@
 
 source $::env(CNP_FLOW_DIR)/repair_design.tcl
 
-# Derate Metal2 and Metal3 harder than the floorplan's settings, to leave the detailed router
-# room beside the cell pins. The placer keeps the floorplan's values.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source $::env(CNP_FLOW_DIR)/global_route_layers.tcl
 
 # Release the scan enable tree, which was held only from the placement repair, so that the
 # antenna repair after the route can put diodes on its nets (ODB-0373).

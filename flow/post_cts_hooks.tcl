@@ -23,7 +23,7 @@ proc cnp_tree_parasitics {} {
         }
       }
       source $::env(CNP_FLOW_DIR)/fastroute.tcl
-      source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
+      source $::env(CNP_FLOW_DIR)/global_route_layers.tcl
       set ::cnp_tree_routing 1
     }
     global_route -congestion_iterations 20 -allow_congestion
