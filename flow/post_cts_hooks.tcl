@@ -421,3 +421,13 @@ estimate_parasitics -placement
 set ::cnp_report_file $::env(REPORTS_DIR)/4_cnp_tree_timing.rpt
 set ::cnp_report_corners {slow fast}
 source $::env(CNP_FLOW_DIR)/report_tree_timing.tcl
+
+# Leave no route guides of the tree stage's own global routes in the database: the route
+# stage's detailed router stopped on clock buffer outputs that no guide visited (DRT-0222)
+# when the tree stage's guides stayed in it.
+if {[info exists ::cnp_tree_routing]} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  puts "post cts hooks: route guides of the tree stage cleared"
+}
