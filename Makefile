@@ -212,6 +212,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO
 	  > $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log 2>&1 || { tail -20 $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log; exit 1; }
 	ls $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)
+	rm -f $@
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_OUTPUT=$(ECO_RESULTS) \
 	  MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ECO_MARGIN) CNP_MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \

@@ -230,11 +230,15 @@ global_connect
 source $::env(CNP_FLOW_DIR)/clock_wire.tcl
 cnp_check_clock_wires eco
 
-# Take the wires off every net whose pins changed or moved, and route those again.
+# Take the wires off every net whose pins changed or moved, and route those again. The nets
+# with their own rule (the macro clock branch) are routed again in any case: left with their
+# wires, the router reworked them all the same and left macro_clock_row3 in three pieces,
+# with no marker, when the branch kept its sizes in the release 1.4 run.
 set pins_after [cnp_net_pins]
 set rerouted 0
 dict for {name items} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items
+      && [[$block findNet $name] getNonDefaultRule] eq "NULL"} {
     continue
   }
   set net [$block findNet $name]
