@@ -169,6 +169,7 @@ else
 fi
 
 bad_copy moved_spare "set inst [spare spare_${first}_mux2_0]
+\$inst setPlacementStatus PLACED
 lassign [\$inst getLocation] x y
 set shift [expr {200 * [\$block getDbUnitsPerMicron]}]
 \$inst setLocation \$x [expr {\$y > [[\$block getDieArea] yMax] / 2 ? \$y - \$shift : \$y + \$shift}]"
