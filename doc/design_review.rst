@@ -509,3 +509,127 @@ the change into the sources and reads the 150 MHz grade (G1 to G5), each with it
      - the grade read record's power section
      - closed
 
+
+Release 1.4
+-----------
+
+Findings of the fold baseline's records (H1 to H6) and of the review of the plan for
+release 1.4 (J1 to J6), each with its run. The release record (``runs/release-1.4.rst``)
+gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 36 30 14 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Run or test
+     - Status
+   * - H1
+     - high
+     - Six misses of the fold baseline (``16924be``) from scripts that had held on
+       release 1.2's netlist only: clock-pin slew 187.4 ps and spread 0.503 ns (a leaf
+       driving a reach buffer 600 um away), clock reach 152.2 um (a reach buffer set on
+       its group's first sink), spare reach 101.5 um (a fixed island table), ``A_REN``
+       slew 1.608 ns (a ``sg13g2_buf_1`` driving 1.1 mm) and root fanout 12 (the lead
+       trim's dummy loads).
+     - Each fixed at its cause in a script that reads its netlist and placement and
+       stops the stage that breaks its rule: clock load budgets and checks, reach
+       buffers at their group's centre with a source chosen by distance and latency,
+       the island plan from the placement, a 600 um wire bound, the ECO as the lead's
+       one owner. The first full build with them showed three more causes, fixed too:
+       latch enables left out of the reach rules, spares moved by later legalizations,
+       and the tree balanced on placement parasitics that could not see a gate tree
+       crossing the macro rows.
+     - release run; ``runs/release-1.4.rst``, one row per miss
+     - five closed; the spread open in ``signoff/pending`` (0.533 ns)
+   * - H2
+     - high
+     - The flow's margin of 0.32 ns was release 1.2's optimism, not the folded tree's.
+     - The folded tree's correlation measured on a full build of ``16924be`` before the
+       trial and the release run: global route at most +0.191 ns optimistic, the
+       routed database's global route +0.414 ns. The flow keeps 0.32 ns; the ECO
+       repairs to 0.42 ns.
+     - correlation record, folded tree; ``make correlation`` on the release database
+     - closed
+   * - H3
+     - medium
+     - The grade record called the ``resets`` run's ring-phase failure unexplained,
+       while the README said ``28b62c0`` fixed it.
+     - The grade record gives the bench's cause and the fix's runs.
+     - ``runs/g150-feasibility.rst``, bench section and open points
+     - closed
+   * - H4
+     - medium
+     - ``now_ps()`` kept whole nanoseconds under Verilator; its effect on the
+       reference's decisions was not assessed.
+     - Exact stamps in the bench (``4a831bf``); every decision of the reference
+       compared in the twelve runs at both periods in a scratch copy.
+     - release record, testbench section: 0 stimulus lines and 103 and 394 decision
+       stamps differ, no read result
+     - closed
+   * - H5
+     - medium
+     - The ``saturation +next=clip`` run's 81.016 cycles per sample measured the
+       stimulus's ring loads, and the command recorded it as the block's rate.
+     - The rates are measured over frames offered back to back and named so.
+     - release record, testbench section: every run's figures before and after
+     - closed
+   * - H6
+     - medium
+     - Hold on the 150 MHz trial was not read.
+     - The trial is read through the ECO with the command's timing checks at both
+       corners.
+     - ``runs/g150-feasibility.rst``, routed trial
+     - closed (+0.030 ns at the fast corner)
+   * - J1
+     - high
+     - A reach group took every sink within 140 um of its first sink, and its buffer,
+       set on that sink and legalized, left a member 152.2 um away.
+     - Groups within 0.35 of the reach around a seed, the buffer at the group's centre
+       and legalized before the sinks are assigned by distance; the 150 um rule checked
+       at the tree stage, after the route stage's repair and after the ECO
+       (``flow/clock_wire.tcl``).
+     - own check ``clock_reach`` on the release database and the trial's
+     - closed (139.8 um; trial 139.9 um)
+   * - J2
+     - high
+     - The lead trim after global route's repair left the 1,024 macro write pins' hold
+       to the ECO's row sizing.
+     - The ECO owns the lead: it sets 0.90 ns on the sign-off parasitics before its hold
+       repair at both corners; the tree stage builds the branch to 0.75 ns, and the
+       spare variants no longer trim at global route.
+     - hold at both corners and own check ``macro_lead``, release run and trial
+     - closed (hold +0.047 ns; trial +0.030 ns; lead 0.883 to 0.895 ns)
+   * - J3
+     - high
+     - The folded tree's correlation was to be measured after the margin, the trial
+       and the release had used it.
+     - Measured first, on a full build of ``16924be``; the release database confirms it.
+     - correlation record
+     - closed
+   * - J4
+     - high
+     - The spare check, ``make signoff``, the fault test and the rehearsal read a fixed
+       table, and the check ran only for variants named ``spare*``.
+     - The plan is written from the placement into the build at 82 um, and every reader
+       fails without it, in every variant with spares.
+     - own check ``spares``, ``make check-spares-fault``, ``make rehearsal-islands``
+     - closed (83.4 um; trial 87.1 um)
+   * - J5
+     - high
+     - A trial stopped at global route runs none of the scripts that broke the baseline.
+     - The trial taken through detailed route and the ECO and read with the command's
+       timing, clock and electrical checks and the own tree, reach and spare checks.
+     - ``runs/g150-feasibility.rst``, routed trial
+     - closed
+   * - J6
+     - medium
+     - The plan ended the job with no release when a miss survived three attempts.
+     - A miss that three attempts at its cause have not fixed stays pending with its
+       best figure; the release goes on from the best routed database, and the README
+       says it is not signed off.
+     - release record and README
+     - closed

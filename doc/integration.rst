@@ -9,9 +9,14 @@ core of 1,761.60 x 880.74 um. Signals route on Metal1 to Metal5, the supply
 pins are vertical TopMetal1 straps, and TopMetal2 is left to the chip. The
 block is signed off as release 1.3 (commit ``b8f173b``, ``SIGNOFF PASS`` on release 1.2's
 layout and on the change, ``runs/release-1.3.rst``), and these notes describe that
-release. The tree's later build from the folded sources is not released: its baseline run
-missed six layout limits (``runs/fold-baseline.rst``), so take views from ``b8f173b``. What
-the sign-off does not cover is listed under open items below. The function, the registers and the ring protocol are in the
+release unless they name another. The newest release, **release 1.4** (commit
+``a68644b``, ``runs/release-1.4.rst``), builds the same function from the folded sources
+with a new layout, and is **not signed off**: the sign-off command passed it, but the
+register clock spread is 0.533 ns against the specification's 0.35 ns: its two lanes' registers form two groups
+about 0.2 ns apart at the slow corner. Its views are built by
+``make handoff`` at ``a68644b`` (see Release 1.4 views). Take release 1.3's views where a
+signed-off block is needed. What the sign-off does not cover is listed under open items
+below. The function, the registers and the ring protocol are in the
 specification and the interface description.
 
 Views
@@ -22,6 +27,14 @@ Views
 sign-off report of that database. The folder is not committed, so you receive it
 from a named run. The views of releases 1.2 and 1.3 are rebuilt at commit ``b8f173b``
 (see Release 1.3 change).
+
+Release 1.4 views: ``make signoff`` and then ``make handoff`` at ``a68644b`` on an empty
+build folder give the same files, from release 1.4's own layout. Its pins, outline and
+supply straps are those of the frozen floorplan; its cells, spare islands (72, planned
+from its placement; names in the build's ``spare_plan.tsv``), wires, Liberty and SPEF are
+its own. ``make handoff`` on the release run's database (a clean clone at ``a68644b``) wrote them;
+its summary agreed with that run's sign-off report on every figure within 5 ps (``func``
+slow setup 0.509 ns, fast hold 0.047 ns), and the view check passed 39 of 39.
 
 ======================================  ==============================================================
 File                                    Content

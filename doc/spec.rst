@@ -582,7 +582,10 @@ corner for each macro, and at most 150 ps of slew at every clock pin at the typi
 the macros' included, each within 150 um of the buffer that drives it. The release 1.1
 run measured 4.76 and 19.55 mW, 0.252 ns, 0.822 ns (mean) and 112.1 ps. Release 1.2
 (flow variant ``spare``) builds the same tree with the changes given in the rows below,
-and its run measured 5.80 and 20.95 mW, 0.283 ns, 0.892 to 0.927 ns and 95.7 ps.
+and its run measured 5.80 and 20.95 mW, 0.283 ns, 0.892 to 0.927 ns and 95.7 ps. Release
+1.4's run, on the folded sources with the changes marked "from release 1.4", measured
+6.14 and 21.53 mW, 0.533 ns (over the target, open in the release record),
+0.883 to 0.895 ns and 93.6 ps.
 
 =================  ==========================================================================
 Part               Plan
@@ -601,13 +604,32 @@ Leaves             Clusters of at most 8 sinks (the kit's fanout limit) and at m
                    tree builder still took ``sg13g2_buf_8`` for 484 of the 621 leaves of
                    release 1.1). A
                    register more than 150 um from its leaf buffer moves to a nearer leaf of
-                   its tree with room, or gets a ``sg13g2_buf_4`` leaf of its own at the
-                   same depth. From release 1.2 the flow moves registers from 140 um on,
-                   so that later legalization keeps every clock pin within 150 um, and a
-                   leaf of its own is driven from the nearest net of its tree and depth
-                   with room, at any distance, or else from its old leaf's net, one level
-                   deeper. Release 1.1 had left one register 487 um from its leaf because
-                   no net within reach had room.
+                   its tree with room, or gets a leaf buffer of its own. From release 1.2
+                   the flow moves registers from 140 um on, so that later legalization keeps
+                   every clock pin within 150 um. From release 1.4 (``flow/clock_leaves.tcl``)
+                   the far registers that no leaf can take are grouped around a seed within
+                   0.35 of the reach, each group's buffer is set at the group's centre and
+                   legalized, and only then are the registers assigned to the buffers by
+                   distance; a register still beyond the reach stops the stage. Each new
+                   buffer is driven from a net of the tree chosen by distance (within twice
+                   the reach) and latency: at the parent's depth or above with a latency at
+                   most 0.05 ns under the tree's mean, else at the leaf depth, else the
+                   farthest point of the tree that still fits, and only where the net has
+                   room under the fanout limit and its load budget. Release 1.3's folded
+                   baseline had set a group's buffer on its first sink, from which
+                   legalization moved it so that a member ended 152.2 um away, and hung
+                   another on whichever leaf had fanout to spare, 600 um away.
+Clock wires        Every clock driver has a load budget: the load that the kit's typical
+                   Liberty drives with 135 ps of output slew from an 80 ps input
+                   (``sg13g2_buf_2`` 62 fF, ``sg13g2_buf_4`` 121 fF, ``sg13g2_buf_8``
+                   247 fF, ``sg13g2_buf_16`` 490 fF, delay cells about 30 fF), leaving 15 ps
+                   of the 150 ps limit to the wire's own RC. The load is the pins plus
+                   0.20 fF/um of the net's rectilinear spanning tree. ``flow/clock_wire.tcl``
+                   sizes up any tree buffer over its budget, and stops the tree stage, the
+                   route stage (after its repair) and the ECO (after its legalization) on a
+                   clock net over its budget or over a fanout of 8, or a clock pin more
+                   than 150 um from its driver. In the folded baseline a ``sg13g2_buf_4``
+                   leaf drove 175.9 fF, with 187.4 ps at its pins.
 Branches           The tree builder's levels above the leaves and its roots behind the
                    clock gates: ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only, with a buffer
                    every 200 um, where 200 um of wire (about 32 fF) and the next input
@@ -618,7 +640,28 @@ Balance cells      The groups (a gate's registers, a channel's ungated registers
                    only while the gate is enabled. Each leaf more than 0.10 ns under that
                    middle then gets ``sg13g2_buf_2`` steps of 0.15 ns ahead of its buffer,
                    because no buffer of the kit steps by less than 0.13 ns at the slow
-                   corner.
+                   corner. From release 1.4 the target is also raised to 0.20 ns under the
+                   latest leaf (``CNP_LEAF_WINDOW``), because on the folded sources the
+                   tree builder left whole gated groups 0.25 ns over the latest group
+                   middle, and the pads are ``sg13g2_dlygate4sd3_1`` (0.62 ns),
+                   ``sg13g2_dlygate4sd1_1`` (0.25 ns) and ``sg13g2_buf_1`` (0.14 ns),
+                   largest first, timed again in up to four rounds: the same padding in
+                   ``sg13g2_buf_2`` steps took 1,178 cells and raised the tree stage's
+                   clock power estimate from 6.10 to 7.15 mW. From release 1.4 the groups
+                   and leaves are timed on a global route of the whole design, not on
+                   placement parasitics (``CNP_TREE_GLOBAL_ROUTE``): on the folded sources
+                   lane 1's clock gates arrived 0.12 ns after lane 0's on placement
+                   parasitics and 0.24 ns at global route, and a tree balanced on
+                   placement parasitics to a spread of 0.25 ns came to 0.61 ns at
+                   sign-off. The global route read the sign-off arrivals within -0.13 to
+                   +0.08 ns.
+Channels           A tree builder's buffer that the legalizer set inside the macro columns
+                   in another channel than the centre of its driver and loads moves back
+                   to that channel's edge (``flow/clock_channels.tcl``), so that no tree
+                   net crosses the middle macro rows. On the folded sources a branch point
+                   of lane 1's gate tree stood at y = 523 um in lane 0's channel, and its
+                   wires through the gap cost 0.27 to 0.57 ns at global route, varying
+                   with the gap's congestion, against nothing on placement parasitics.
 Macro branch       Hung on the lower channel's tap, so that it shares the trunk with the
                    registers, with its root in the gap halfway between the lowest and the
                    highest macro row. From release 1.2 the root drives one buffer in the gap
@@ -632,18 +675,29 @@ Macro branch       Hung on the lower channel's tap, so that it shares the trunk 
                    root's 548 ps edge made each row buffer's delay follow its load. With the
                    rule the four rows' nets carried 0.081 to 0.094 pF, and the macros
                    came within 0.027 ns of each other. At the tree stage the root, middle, row and pin buffers are
-                   tried from the fastest sizes down, and the first set that brings the
-                   lead under 0.92 ns on placement parasitics stays. At global route the
-                   sets are tried again, and the one nearest a lead of 0.85 ns stays,
-                   because the wider nets' lead rose by 0.06 ns from global route to
-                   sign-off. If it is still over by more than 0.02 ns, dummy loads on the
-                   root's output (``sg13g2_inv_4``) take it down. The ECO sizes the rows
-                   again on the sign-off parasitics if the macros lie more than 0.05 ns
-                   apart or the lead more than 0.05 ns from 0.90 ns. The lead is checked
-                   for each macro, within 0.8 to 1.0 ns, with the eight within 0.10 ns.
+                   tried from the fastest sizes down, each set within its load budget, and
+                   the first that brings the lead under 0.80 ns on placement parasitics
+                   stays; delay cells ahead of the root then take it to 0.75 ns. One stage
+                   owns the lead from release 1.4: the ECO, which reads it on the sign-off
+                   parasitics and sets it to 0.90 ns with the rows' sizes
+                   (``sg13g2_buf_8`` or ``sg13g2_buf_16``), one size for the eight pin
+                   buffers and the first two delay cells, before its hold repair at both
+                   corners, because the 1,024 macro write pins take their hold from the
+                   lead (``flow/macro_balance_eco.tcl``). It stops if no set comes within
+                   0.10 ns of 0.90 ns with the macros within 0.10 ns. The tree stage's
+                   0.75 ns is the sign-off lead less the shift of 0.154 ns that the folded
+                   baseline's branch showed from placement to sign-off. Release 1.3's
+                   global route trim of the lead, with dummy loads on the root, is gone
+                   from this variant: it read the lead on incremental routes and raised
+                   the root's fanout to 12. The ECO routes the branch's nets again in
+                   full, with their rule, whenever it routes: left with their wires, they
+                   were reworked by its detailed route and one was left open. The lead is
+                   checked for each macro, within 0.8 to 1.0 ns, with the eight within
+                   0.10 ns.
 Repair margin      0.32 ns from release 1.2 (0.24 ns in release 1.1), the worst optimistic
                    error of the estimate on the 200 worst endpoints of release 1.1 (sizes
-                   and margins), in the flow and the ECO.
+                   and margins), in the flow; 0.42 ns in the ECO from release 1.4, the
+                   folded tree's worst error on its routed database (+0.414 ns).
 =================  ==========================================================================
 
 Each plan is judged at the tree stage and at global route on the clock group's power
@@ -691,38 +745,34 @@ Cell                   Per island  Use
 ``sg13g2_tiehi``       1           tie for the flip-flop's reset
 =====================  ==========  =================================================
 
-An island covers 217.7 um2. The 61 islands take 13,281 um2, 2.6% of release 1.1's cell
-area. Drive strengths are the smallest that the kit offers for the gates, because a metal
-fix is local. The inverters are ``sg13g2_inv_2`` so that a pair can drive a net that
-crosses an island.
+An island covers 217.7 um2. Drive strengths are the smallest that the kit offers for the
+gates, because a metal fix is local. The inverters are ``sg13g2_inv_2`` so that a pair can
+drive a net that crosses an island.
 
-Islands are spread over the whole standard-cell area, so that every register of the lane
-pipeline columns, the comb, the stream FIFO, the configuration unit and the ring node has
-a complete island within 100 um (straight line). The grid follows the floorplan:
-
-* In each lane channel (308 um high) two rows of 14 islands stand at a quarter of the
-  channel's height from each edge (y = 593.04 and 746.97 um in lane 0's channel, 148.89
-  and 302.82 um in lane 1's), at a pitch of 125.83 um, and the north row is offset by
-  half a pitch. A register on the channel's centre line, where S1 sits, is then 77 um
-  from both rows and at most 31 um from the nearest column of one of them. A
-  square grid of the same count left S1 registers 98 um away.
-* One island stands at the east end of each channel's centre line (x = 1,735 um), for the
-  east strip's registers, which the staggered rows reached at 94 um.
-* Between the middle macro rows B and C, one island stands in the west strip, one in the
-  gap and one in the east strip (y = 447.93 um). Every net between the two channels passes
-  through these three places, so their buffers can repeat such a net.
-
-On the release 1.0.1 placement, which release 1.2 keeps, the farthest register lies
-89.7 um from its nearest planned point. The islands are named by channel (``c0`` for lane
-0's, ``c1`` for lane 1's), row (``s`` or ``n``) and column (``00`` to ``13``), or
-``c0e``, ``c1e``, ``west``, ``gap`` and ``east``. ``scripts/spare_plan.py`` writes the
-plan (``flow/spare_plan.tsv``).
+Islands are spread over the whole standard-cell area, so that every register has a
+complete island within 100 um (straight line) on the final database. From release 1.4 the
+plan is written from the placement that it serves, not kept as a table:
+``scripts/spare_plan.py`` reads the placed registers and writes the plan into the build
+(``spare_plan.tsv`` of the variant's results; ``make print-spare-plan`` names it). It lays
+candidate points every 10 um on every third row line, each with 10 um of row on either
+side and two rows above and below, 10 um from the held lane registers, and with the
+island's own area of free row within 30 um and four rows, and covers the registers
+greedily with points to a reach of 82 um, under the 100 um rule, because the spares'
+legalization, the tree and the repairs still move cells. Islands are named by region and
+column: ``c0s``/``c0n`` and ``c1s``/``c1n`` for the south and north halves of lane 0's
+and lane 1's channels, and ``west``, ``gap`` and ``east`` for the strips between the middle
+macro rows, each with a two-digit index from the west (for example ``c0s07``). On the
+release placement the plan has 72 islands (15,674 um2, 1.0% of the core) with every
+register within 81.8 um of its island's point; on the 150 MHz trial's placement, 76.
+Release 1.2's fixed table of 61 islands left a register 101.5 um from a complete island
+on the folded baseline. The spare check, ``make signoff``, its fault test and the
+rehearsal read the plan of their variant and fail when it is missing.
 
 The spares are inserted after the lane registers are in their slots, so they never take
 a slot. ``flow/spares.tcl`` places each island's cells at its point, holds every other cell
 in place, legalizes the spares into the free sites nearby, and fails if a cell of an island
 lands more than 40 um from its point. The cells are named
-``spare_<island>_<kind>_<n>`` (for example ``spare_c0s03_inv_1``), and the tie nets
+``spare_<island>_<kind>_<n>`` (for example ``spare_c0s07_inv_1``), and the tie nets
 ``spare_<island>_low_<n>`` and ``spare_<island>_high_0``.
 
 Every input of a spare gate is tied low by one of its island's ``sg13g2_tielo`` cells, and
@@ -735,7 +785,7 @@ must connect their clock pins.
 Each spare flip-flop is clocked by the core clock's tree from the start, as a sink of its
 channel's ungated registers. A metal fix therefore adds no load to a clock net, whose
 fanout stays within the kit's limit of 8, and the new bit's clock arrival and slew are
-already signed off. The spread and the clock network power include the 61 flip-flops.
+already signed off. The spread and the clock network power include the islands' flip-flops.
 A fix that needs a load enable puts the island's mux in front of ``D``, with ``Q`` fed
 back. A fix that needs a reset frees ``RESET_B`` and wires it to a net of the core reset's
 buffer tree that drives fewer than 8 loads, or through the island's ``sg13g2_buf_8`` from
@@ -886,7 +936,35 @@ Repair margin                  The flow repairs setup to 0.32 ns above zero in
                                that release 1.1 took. On those of release 1.1
                                it is 0.32 ns, the margin of release 1.2, and on
                                those of release 1.2 it is 0.17 ns (correlation
-                               run record).
+                               run record). On the folded tree's build
+                               (``16924be``) the global route reads at most
+                               0.191 ns optimistic, so the flow keeps 0.32 ns;
+                               the global route of the routed database, which
+                               the ECO repairs on, reads the macro reads up to
+                               0.414 ns optimistic, so the ECO repairs to
+                               0.42 ns from release 1.4.
+Wire length bound              ``repair_design`` splits a net into pieces of at
+                               most 600 um, at placement, at global route and
+                               in the ECO (``CNP_MAX_WIRE_LENGTH``). A
+                               ``sg13g2_buf_2`` reaches 0.5 ns of slew at the
+                               slow corner with 156 fF, which 670 um of Metal5
+                               (0.224 fF/um) and a macro pin leave it, under
+                               the macro inputs' limit of 0.595 ns. Without
+                               the bound, a ``sg13g2_buf_1`` beside a driver
+                               drove 179 fF over 1.1 mm to a macro's
+                               ``A_REN`` (1.608 ns). A bound of 300 um put
+                               1,100 buffers on 690 nets at placement; 600 um
+                               puts 266 on 250 nets. The ECO leaves
+                               ``sg13g2_buf_1`` out, and buffers any macro
+                               input whose driver stands beyond the bound with
+                               a ``sg13g2_buf_4`` beside the macro.
+Macro lead shift               The folded baseline's branch led by 0.783 ns on
+                               placement parasitics at the tree stage and by
+                               0.937 ns at sign-off (+0.154 ns), and by
+                               0.789 ns at global route against 0.817 ns on
+                               the sign-off parasitics before the ECO's
+                               balance (+0.028 ns). The tree stage builds the
+                               branch to 0.75 ns and the ECO sets 0.90 ns.
 Reset length                   A reset reaches the other domain's synchronizer
                                at once and is released there after two
                                ``ring_clk`` edges (80 ns) or four ``clk`` edges

@@ -55,6 +55,8 @@ g150, placed                 fold, 6.667    placement    +0.202     0          -
 g150, clock tree             fold, 6.667    clock tree   +0.393     0          -          -         -      514,983
 g150, global route           fold, 6.667    grt (5_1)    +0.306     0          -          0         -      526,599
 fold-baseline                16924be        sign-off     +0.586     0          +0.023     0         0      522,270
+release-1.4                  a68644b        sign-off     +0.509     0          +0.047     0         0      540,063
+g150, routed trial           fold, 6.667    sign-off     +0.437     0          +0.030     0         0      -
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -112,11 +114,16 @@ Records:
 - ``fold-baseline.rst``: the one baseline run of the folded sources at 7.5 ns, its build
   stops and the misses left open
 - ``g150-feasibility.rst``: the 150 MHz trial read through global route, by path class,
-  with its power, bench and plan
+  with its power, bench and plan, and read again routed and after the ECO with release
+  1.4's scripts
+- ``release-1.4.rst``: the release 1.4 run, one row for each of the fold baseline's
+  misses, the spread's three attempts, and the testbench's time stamps and rates;
+  ``release-1.4.png`` is its routed layout (``make image-routed``)
 
 From ``first-signoff`` on, timing is the sign-off command's, with its maximum and minimum
 RC. The g150 rows are read by ``make grade-read`` at 6.667 ns, with global-route
-parasitics from a fresh route at ``grt``, and hold was not read. The clip rows are release 1.2's RTL with the release 1.3 change in metal; the DRC column
+parasitics from a fresh route at ``grt``, and hold was not read there; the routed trial's
+row is the command's timing check at 6.667 ns on its own extracted parasitics. The clip rows are release 1.2's RTL with the release 1.3 change in metal; the DRC column
 counts the shorts that the sign-off command's routing check found. ``clip.png`` shows release
 1.3's layout with the change's cells and new nets marked (``make image-clip``).
 ``routed.png`` shows the ECO's routed database of the release 1.2 run

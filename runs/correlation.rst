@@ -361,8 +361,27 @@ The macro lead moved from 0.783 ns on the final branch at placement to 0.937 ns 
 (+0.154 ns), and from 0.789 ns at global route to 0.817 ns in the ECO's read of the
 sign-off parasitics before its balance (+0.028 ns). The tree stage therefore builds the
 branch to 0.75 ns, for about 0.90 ns at sign-off, and the ECO sets it on the sign-off
-parasitics. The per-path files of this run were kept in the build only; the release
-database is measured again with ``make correlation`` (below, when run).
+parasitics. The per-path files of this run were kept in the build only.
+
+On release 1.4's databases (the release run's clone at ``a68644b``), ``make correlation``
+gave::
+
+    view                     paths    mean  sigma     min     max within 0.15 one view
+    global_grt                 183  -0.155  0.164  -0.542  +0.262          86       17
+    global_final               200  -0.115  0.156  -0.462  +0.268         100        0
+
+    class (worst error)            global_grt  global_final
+    comb accumulator               +0.262      +0.211
+    nulling update                 +0.027      +0.268
+    write-back merge               +0.125      +0.140
+    SRAM read                      +0.087      +0.102
+    stream and AXI ports           +0.078      -0.017
+    ADC port                       +0.060      -0.032
+    every other class              below zero  below zero
+
+The 17 one-view paths run from ``s5_loop_gain`` to ``wb_word`` through buffers that the
+ECO added, and one into a clock gate's enable. Both maxima lie under the margins of 0.32
+and 0.42 ns, which stand.
 
 Commands
 --------

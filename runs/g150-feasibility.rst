@@ -270,7 +270,57 @@ phases. ``tests/cases_g150/README.rst`` gives the table. A locked phase, as on a
 one clock source, is not simulated. In a scratch copy of the testbench that set the
 starting ring phase by a plusarg, the ``resets`` run failed at 6.667 ns at some phases
 (1,250, 1,500, 6,500 and 6,600 to 6,668 ps: ``ring_out is 1 at ring edge 2911 outside any
-frame``), and passed at all 30 phases tried at 7.5 ns. The cause was not found.
+frame``), and passed at all 30 phases tried at 7.5 ns. The cause, found later, was in the
+bench, not the block: its ring step runs 1 ns after each ``ring_clk`` edge, and when
+``ring_rst_n`` was released inside that gap the step saw the pin low and disarmed the ring
+node model that the release had just armed, so the model stopped counting idle nibbles. A
+sweep of phases then failed at 7.5 ns too (8.0, 11.5 to 12.0 and 26.5 to 27.0 ns). Since
+``28b62c0`` only the ring reset disarms the model and ``+ring_phase_ps=`` sets the phase:
+``resets`` passes at 6.667 ns at 1,250, 6,600 and 14,900 ps and at 7.5 ns at 8,000, 11,500
+and 26,500 ps, and the twelve runs pass 16 of 16 at both periods.
+
+Routed trial
+------------
+
+The trial was taken through detailed route and the ECO with the scripts of release 1.4
+(``make eco FLOW_VARIANT=g150`` in the project's checkout at ``a68644b``, beside the
+release run, at 6 threads for the flow and 12 for the ECO), and read on its own extracted
+parasitics with the command's timing and routing checks
+(``CNP_PERIOD_NS=6.667 signoff run signoff/cnp.toml -D variant=g150_eco --only
+timing,routing --out build/g150_read``) and the project's own tree and spare checks
+(``make report-tree FLOW_VARIANT=g150_eco TREE_STAGE=6_final`` with that report,
+``scripts/check_tree.py`` and ``scripts/check_spares.tcl`` on the trial's plan). It is
+not signed off and stays out of ``make signoff``. Beside it, the 7.5 ns release run
+(``runs/release-1.4.rst``):
+
+==========================  ==============================  ==============================
+Figure (limit)              150 MHz trial, 6.667 ns         Release run, 7.5 ns
+==========================  ==============================  ==============================
+Setup, slow corner          +0.437 ns                       +0.509 ns
+Hold, fast corner           +0.030 ns (+0.194 ns slow)      +0.047 ns (+0.187 ns slow)
+Clock-pin slew, typical     83.9 ps, 0 pins over            93.6 ps, 0 pins over
+Slew, load, fanout          0 pins over; worst macro pin    0 pins over; worst macro pin
+                            0.587 ns (``A_DIN[47]``,        0.591 ns (``A_DIN[33]``);
+                            at most 0.595); fanout 8        fanout 8
+Register spread (0.35 ns)   0.488 ns, fails                 0.533 ns, fails
+Macro lead (0.8 to 1.0 ns)  0.908 to 0.926 ns, within       0.883 to 0.895 ns, within
+                            0.017 ns                        0.012 ns
+Clock reach (150 um)        139.9 um                        139.8 um
+Spare reach (100 um)        87.1 um, 76 islands             83.4 um, 72 islands
+Routing, parasitics         pass                            pass
+SDC                         fails: the scan ports' budget   pass
+                            follows the period, 1.333 ns,
+                            under the specification's
+                            1.5 ns
+==========================  ==============================  ==============================
+
+Hold at the macro write pins at the fast corner is +0.109 ns on ``A_DIN``. The routed
+trial reads setup far better than the judged figure at global route (-0.014 ns): the ECO
+repairs on the sign-off parasitics to its margin of 0.42 ns. Two items stop the grade as
+it stands, besides the spread that release 1.4 also misses: the SDC's scan port budget,
+which must stay at 1.5 ns in nanoseconds rather than follow the period, and the trial's
+macro clock row, which the first routed trial left open (before ``a68644b``). Power was
+not read on the routed trial.
 
 Plan
 ----
@@ -304,12 +354,15 @@ negative slack: a grade at 6.7 ns (149 MHz).
 Open points
 -----------
 
-* The judged figures take the optimism measured at release 1.2 (0.32 ns); the folded
-  tree's own correlation was not measured.
+* The judged figures at global route take the optimism measured at release 1.2
+  (0.32 ns); the folded tree's own, measured later, is at most +0.191 ns at global route
+  and +0.414 ns on the routed database (correlation record).
 * The wire column counts interconnect RC only; wire capacitance shows in the cell delays
   and was not split out.
-* Hold was not read; the tree stage inserted 147 hold buffers (146 at 7.5 ns).
-* The ring phase failure of the ``resets`` run at some phases is unexplained and stands as
-  a weakness of the grade until it is found.
+* Hold was read on the routed trial only (above); the tree stage inserted 147 hold
+  buffers at global route (146 at 7.5 ns).
+* The ring phase failure of the ``resets`` run was the bench's, fixed in ``28b62c0``
+  (above); the sign-off runs still use one phase each, and only the phases named above
+  were run after the fix.
 * The port budgets stay in nanoseconds; at 150 MHz the stream's 3.75 ns is 56% of the
   period.
