@@ -8,45 +8,50 @@ AXI4-Stream. Two time-multiplexed lanes serve the 64 channels from eight
 64x64 SRAM macros. Configuration arrives on a 4-bit daisy-chained ring. The
 block is flat, in IHP SG13G2, at 133.3 MHz.
 
-![The 150 MHz grade's trial at global route](runs/g150.png)
+![Release 1.4's routed layout](runs/release-1.4.png)
 
-The tree now builds the folded sources: since release 1.3, bit 39 of a beat also reports a
+The tree builds the folded sources: since release 1.3, bit 39 of a beat also reports a
 clipped nulling update, and the RTL, model, testbench and cases carry that function
-(specification, release 1.3 change). The picture is the global route of the 150 MHz
-trial (`runs/g150-feasibility.rst`): the eight macros in four rows, each lane's cells in
-its channel between them, the shared units in the east strip and the east end of lane 0's
-channel, the spare islands, and the Metal5 and TopMetal1 straps.
+(specification, release 1.3 change). The picture is release 1.4's routed layout: the
+eight macros in four rows, each lane's cells in its channel between them, the shared units
+in the east strip and the east end of lane 0's channel, and the power straps.
 
-**Status.** The last release is **release 1.3**, commit b8f173b, signed off with
-`SIGNOFF PASS` on both of its configurations (`runs/release-1.3.rst`). The one baseline run
-of the folded tree at 7.5 ns (`make signoff NUM_CORES=12 RECORD=1` on a clean clone of
-16924be, `runs/fold-baseline.rst`) ended `SIGNOFF FAIL cnp: 26 passed; failed: clocks, electrical`, with own checks 8 passed
-and 3 failed (`tree_spread`, `clock_reach`, `spares`). It is not release 1.4: its misses
-stand in `signoff/pending` with their figures and causes, and were not chased; with those
-rows the command reads the two checks open. Its layout is `runs/fold-baseline.png`. After
-16924be no flow input changed: the later commits fix the testbench's ring node model (the
-twelve runs then passed again, 16 of 16 at 7.5 ns and at 6.667 ns) and add records. The 150 MHz grade was read on a placed and globally routed trial, with no
-RTL change: it fits at no margin (below).
+**Status.** The last signed-off release is **release 1.3**, commit b8f173b (`SIGNOFF PASS`
+on both of its configurations, `runs/release-1.3.rst`). **Release 1.4**, commit a68644b, is
+the folded sources built at 133.3 MHz with the clock tree, spare and macro pin scripts
+fixed at the causes of the fold baseline's misses (`runs/release-1.4.rst`). It is **not
+signed off**: its `make signoff NUM_CORES=12 RECORD=1` on a clean clone gave `SIGNOFF PASS
+cnp: 28 passed` from the command, but the project's own checks 10 passed and 1 failed, the
+register clock spread (0.533 ns against 0.35 ns), which three attempts at its cause did
+not meet and which stands in `signoff/pending`. Release 1.4 went on as the plan allows:
+`signoff run --release` (`SIGNOFF PASS cnp: 29 passed`, the record check 19 of 19), the hand-off views and the whole DRC deck ran on its database. Five of the
+baseline's six misses are fixed: clock-pin slew, clock reach, spare reach, the macro pin
+slew and the root fanout. The 150 MHz trial was taken through route and the ECO with the
+same scripts (below).
 
-| Target | Specification | Release 1.3 (b8f173b) | Folded baseline (16924be, not released) |
+| Target | Specification | Release 1.3 (b8f173b) | Release 1.4 (a68644b, not signed off) |
 | --- | --- | --- | --- |
-| Samples, stream beats | one every 32 cycles, one beat every 8 | 32.0, 7.784 | 32.0, 7.784 |
+| Samples, stream beats | one every 32 cycles, one beat every 8 | 32.0, 7.784 | 32.0, 7.772 (measured over frames offered back to back) |
 | Latency, strobe to DAC | at most 43, constant | 42, spread 0 | 42, spread 0 |
 | Clipped nulling update on bit 39 | set at its own dump, not with nulling off | bit-exact, RTL and both netlists | bit-exact, RTL and both netlists |
-| Setup / hold, every mode and corner | no negative slack | +0.526 / +0.025 ns | +0.586 / +0.023 ns |
-| Slew, load, fanout | Liberty's and the SDC's | no pin over | 2 pins over: `A_REN` slew of one macro, fanout 12 at the macro clock root |
-| Clock-pin slew at typical | 150 ps | 95.7 ps | 187.4 ps (7 pins over) |
-| Power, clock network (typical, `workload`) | at most 22.0, 6.5 mW | 20.95, 5.80 mW | 21.17, 5.99 mW |
-| Register clock spread, slow corner | 0.35 ns | 0.284 ns | 0.503 ns |
-| Macro lead, slow corner | 0.8 to 1.0 ns, within 0.10 ns | 0.892 to 0.927 ns | 0.929 to 0.950 ns, within 0.021 ns |
-| Clock reach | within 150 um | 139.7 um | 152.2 um |
-| Spare reach | every register within 100 um of a complete island | 94.3 um (release 1.2's base layout) | 101.5 um, 1 register over |
-| Static IR drop | 2% per rail | 0.052% VDD, 0.085% VSS | 0.106% VDD, 0.177% VSS |
-| DRC, LVS, antennas, routing | clean | pass; whole DRC deck 0 markers | pass (main DRC rules; the whole deck not run) |
+| Setup / hold, every mode and corner | no negative slack | +0.526 / +0.025 ns | +0.509 / +0.047 ns |
+| Slew, load, fanout | Liberty's and the SDC's | no pin over | no pin over |
+| Clock-pin slew at typical | 150 ps | 95.7 ps | 93.6 ps |
+| Power, clock network (typical, `workload`) | at most 22.0, 6.5 mW | 20.95, 5.80 mW | 21.53, 6.14 mW |
+| Register clock spread, slow corner | 0.35 ns | 0.284 ns | **0.533 ns, fails** |
+| Macro lead, slow corner | 0.8 to 1.0 ns, within 0.10 ns | 0.892 to 0.927 ns | 0.883 to 0.895 ns, within 0.012 ns |
+| Clock reach | within 150 um | 139.7 um | 139.8 um |
+| Spare reach | every register within 100 um of a complete island | 94.3 um (61 islands) | 83.4 um (72 islands, planned from the placement) |
+| Static IR drop | 2% per rail | 0.052% VDD, 0.085% VSS | 0.095% VDD, 0.080% VSS |
+| DRC, LVS, antennas, routing | clean | pass; whole DRC deck 0 markers | pass; whole DRC deck 0 markers |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 19 of 20 | 100%; 30 of 30, 19 of 20 (survivor 112) |
 | Gate-level bench | every run | 24 of 24 | 24 of 24 |
 | Scan chains, register slots, outline | eight balanced; within 2 um; about 2:1 | pass | pass |
-| Cells, utilization | outline frozen | 35,058 cells, 59.5% | 35,366 cells, 59.7% |
+| Cell area, utilization | outline frozen | 59.5% | 540,063 um2, 60.8% |
+
+The fold baseline (16924be, `runs/fold-baseline.rst`) had setup +0.586 / hold +0.023 ns,
+power 21.17 / 5.99 mW, spread 0.503 ns, clock-pin slew 187.4 ps, clock reach 152.2 um,
+spare reach 101.5 um, an `A_REN` slew of 1.608 ns and a root fanout of 12.
 
 ## Releases
 
@@ -54,6 +59,7 @@ Each release is rebuilt at its own commit with `make signoff` from an empty buil
 
 | Release | Commit | What it is |
 | --- | --- | --- |
+| 1.4 (not signed off) | a68644b | the folded sources (release 1.3's function) built from the RTL at 133.3 MHz, with the tree, spare and macro pin scripts fixed; the register spread misses (0.533 ns) |
 | 1.3 | b8f173b | release 1.2's layout with the clip term made in metal alone (17 spare cells); its `make signoff` rebuilds release 1.2 byte for byte, applies the change and signs off both |
 | 1.2 | 9a8bbac (also rebuilt at b8f173b) | spare cell islands, flow variant `spare` |
 | 1.1 | 6362484 | sized clock tree, flow variant `sized` |
@@ -69,43 +75,40 @@ x 895.86 um).
 ## The 150 MHz grade
 
 `CNP_PERIOD_NS` sets the core period (7.5 ns by default), and the flow variant `g150` builds
-a trial at 6.667 ns with its own synthesis, placement, spares and sized tree on the release
-floorplan. On the trial (`runs/g150-feasibility.rst`, runs in the project's checkout from
-d30ae79 on):
+a trial at 6.667 ns with its own synthesis, placement, spares and tree on the release
+floorplan (`runs/g150-feasibility.rst`). With release 1.4's scripts the trial was taken
+through detailed route and the ECO (a68644b) and read with the command's timing and
+routing checks at 6.667 ns and the own tree and spare checks; it is not signed off:
 
-- Synthesis gives the same netlist as at 7.5 ns (the area script ignores the period); the
-  trial fits the outline at 60% with no global-route overflow.
-- At global route the worst setup slack is +0.306 ns, or -0.014 ns at one endpoint once
-  the flow's measured optimism of 0.32 ns is taken off. The worst classes are the nulling
-  update (32 levels, the integrator's ripple-carry add into `beat[39]`), the stream port
-  (`m_axis_tready` into a clock gate that sits early on the tree), the multipliers and the
-  comb loop (+0.12 ns judged). Every other class has over 0.16 ns judged.
-- Power, estimated on the trial's own `workload` activity and scaled by the estimate's
-  error on the baseline: 22.35 mW in all and 6.56 mW of clock network, 149.0 and 43.7 pJ a
-  cycle, under the 165 and 48.75 pJ of the release goals.
-- The twelve bench runs pass at 6.667 ns on the grade's own cases (`make bench-g150`).
-- The plan: sizing and placement, the stream gate's clock, and, for margin inside the fixed
-  latency of 42 of 43 cycles, the beat's flags one stage later and faster adds in the RTL
-  (none written). Without them, 6.7 ns (149 MHz) is the fastest grade that the read
-  supports.
+- Setup +0.437 ns, hold +0.030 ns; no slew, load or fanout over; clock-pin slew 83.9 ps;
+  macro lead 0.908 to 0.926 ns; clock reach 139.9 um; spare reach 87.1 um (76 islands);
+  routing and parasitics pass.
+- Misses: the register spread, 0.488 ns, as in release 1.4; and the SDC check, because
+  the scan ports' budget follows the period (1.333 ns at 6.667 ns) under the
+  specification's 1.5 ns.
+- At global route, before the ECO, the read had judged -0.014 ns at one endpoint with
+  release 1.2's optimism; the folded tree's own is +0.191 ns at global route.
+- Power was read at global route only: 22.35 mW in all and 6.56 mW of clock network,
+  scaled, under the grade's per-cycle goals. The twelve bench runs pass at 6.667 ns on
+  the grade's own cases (`make bench-g150`).
 
 Open items and weak points:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Folded baseline misses | clock-pin slew 187.4 ps, spread 0.503 ns, reach 152.2 um, one `A_REN` slew of 1.608 ns, root fanout 12, spare reach 101.5 um | See `signoff/pending` and `runs/fold-baseline.rst`; not chased in this job. |
-| Grade at no margin | -0.014 ns judged at global route | The flow repairs only to its 0.32 ns margin; the judged figure takes release 1.2's optimism, not the folded tree's own. |
-| Bench ring phase | the `resets` run failed at some ring phases at both periods | The bench disarmed its ring node model at a reset-low step just after the release had armed it. Fixed in the bench (`node_forget`), with `+ring_phase_ps=` to choose the phase; the sign-off runs use one phase each. |
+| Register clock spread | 0.533 ns (at most 0.35), release 1.4; 0.488 ns on the 150 MHz trial | On the sign-off parasitics lane 1's registers arrive about 0.15 ns later and lane 0's about 0.08 ns earlier than at the route stage's global route, so the lanes split into two groups; neither estimate that the tree stage balances on shows it. Three attempts (`runs/release-1.4.rst`); the next would correct it per channel in the ECO on the sign-off parasitics. Open in `signoff/pending`. |
+| Grade's scan port budget | 1.333 ns at 6.667 ns, under 1.5 ns | The SDC scales the scan ports' budget with the period; the grade needs it in nanoseconds. |
 | Change not tested by scan patterns | 17 gates of release 1.3, no pattern set generated | Capture mode observes them through `beat[39]`, but no ATPG run covers them. |
 | Change covered by one case | only the `clip` case sees bit 39's new term; no mutant of the sign-off draw falls in it | No other case has a clipped update without integrator saturation. |
 | Metal ECO estimate | 0.113 ns optimistic at worst, 0.086 ns pessimistic | Branches are the shortest Manhattan length, while the router lays more; `runs/eco-estimate.rst`. |
-| Spares untested by scan | about 1,000 unused spare cells | A fault in a spare shows only once a metal fix uses it. |
+| Spares untested by scan | about 1,220 unused spare cells (72 islands) | A fault in a spare shows only once a metal fix uses it. |
 | Density and fill | the kit's density rules not run | The GDS has filler cells but no metal fill, so the chip fills the block. |
 | Surviving mutant | 112 of the default draw | Argued unobservable at the ports, with no proof run. |
 | Scan return into the core | no lockup latch | Its hold rests on the flow's repair and on the command's `shift` mode. |
 | Liberty views | no chip-level run with them | `test_mode` and `scan_en` are held by the choice of view. |
 | Port drivers, loads and test budgets | not in the locked limits | `signoff/cnp.common.toml` adds them from the specification. |
-| Not run | annotated-delay simulation, testbench in `shift` mode | The scan shift simulation checks the chains without timing. |
+| Bench weaknesses | the sample rate can only read 32.000 when a run passes; the beat rate depends on the runs' `tready` gaps; the reset timing check looks at rising edges only | See `runs/release-1.4.rst`, testbench. |
+| Not run | annotated-delay simulation, testbench in `shift` mode; gate-level bench, coverage and mutants at 6.667 ns | The scan shift simulation checks the chains without timing. |
 | Duplicated code | the pairs that `duplicates` lists | As in release 1.3, and the two case generators' `generate()` functions. |
 
 The integration notes (`doc/integration.rst`) give the chip team the pins, budgets,
@@ -131,9 +134,7 @@ placement, `signoff run --early` on the placed database, the floorplan and scan 
 the register slot check, the spare cell check with its test on bad copies, all on the
 placed database, and the correlation statistics' test on bad path files, and ends with a
 line `ci: N passed, N open, N failed`. A step named as an own check that `signoff/pending`
-lists counts as open, as in `make signoff`: the spare cell check is open on the folded
-placement (101.5 um against 100), and its fault test then accepts the good database when
-it fails on that reach alone. The lock check compares the specification's limits with
+lists counts as open, as in `make signoff`. The lock check compares the specification's limits with
 their locked copy; it is not applicable in a checkout that has none beside it.
 
 The full sign-off, which runs outside CI:
@@ -222,10 +223,10 @@ Other targets:
 
 A stage runs again when the content of its inputs changes.
 
-`make ci` ran on a clean checkout of 101ee5f with `CI=true` and an empty home folder
-(`bash .ci/run`): 10 passed, 1 open (`spares`, the baseline's pending spare reach), 0
-failed, 16 minutes. The run before it, on 410d292, failed `spares` and `spares_fault` on
-that reach, which led to the open count; only README lines follow 101ee5f.
+`make ci` ran on a clean checkout of cdeb5f6 with `CI=true` and an empty home folder
+(`bash .ci/run`): 11 passed, 0 open, 0 failed, 13 minutes. The run before it, on a68644b,
+failed `spares_fault`, because the spares are now held in place and the test's moved-spare
+copy could not move one; cdeb5f6 fixes the test. Only records follow cdeb5f6.
 
 ## Layout of the repository
 
