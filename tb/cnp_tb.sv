@@ -1103,6 +1103,7 @@ module cnp_tb;
   longint       frame_start_edge = 0;
   event         frame_started;
   int           served_reads = 0;
+  logic [23:0]  last_served_read = 0;
   int           forwarded_frames = 0;
 
   function automatic logic [3:0] fold(nibbles_t nibble, int last);
@@ -1179,6 +1180,7 @@ module cnp_tb;
       reads_due.push_back(due);
       if (wanted[12] == 4'h5) begin
         served_reads++;
+        last_served_read = data_out;
         if (!vector_mode) $display("ring edge %0d: read of %h served with %h", ring_edge, address, data_out);
         if (vector_mode) begin
           if (expect_read.size() == 0) fail($sformatf("served read %s is not in the case", shown_out));
@@ -1761,8 +1763,57 @@ module cnp_tb;
       write_settle();
       settle_outcomes(4);
     end
+    // a ring reset of minimum length over a CONTROL write's handshake
+    // Start from cleared channel words and a few channels of small amplitude, with small ADC
+    // samples, so that the nuller DAC word stays clear of saturation and shows every update.
+    $display("core edge %0d: ring reset 0 to 200 ns after the end nibble of a CONTROL write", core_edge);
+    core_reset_pulse();
+    strobe_mode = 2;
+    wait_edges(60);
+    adc_bits = 6;
+    configure(4, 0);
+    frames_on();
+    for (int offset_ns = 0; offset_ns <= 200; offset_ns += 5) control_write_reset(offset_ns, 11'h031, 11'h570);
     wait_edges(32 * 4);
     clear_status();
+  endtask
+
+  // Write CONTROL, pull ring_rst_n low for 8 ring_clk periods from offset_ns after the ring_clk
+  // edge that samples the end nibble, then read CONTROL with no other write between. The read
+  // must return the value that the core runs on, which the outputs tell once frames run.
+  task automatic control_write_reset(int offset_ns, logic [10:0] first_value, logic [10:0] second_value);
+    longint end_ps;
+    longint start_ps;
+    int number;
+    bit landed;
+    set_control(first_value);
+    ring_read(12'h100);
+    ring_quiet();
+    quiet_core();
+    ring_write(12'h100, 24'(second_value));
+    @(write_decided);
+    number = write_count - 1;
+    end_ps = last_decision_ps;
+    // keep the reset pin off the rising edges of both clocks
+    start_ps = end_ps + longint'(offset_ns) * 1000 + 250;
+    while (start_ps % period_ps == 0 || (start_ps - ring_phase_ps) % RING_PS == 0) start_ps += 250;
+    wait_until_ps(start_ps);
+    ring_reset_pulse();
+    wait_ring_edges(20);
+    // Let the outputs tell first whether the core took the write: CONTROL acts on the DAC
+    // words and beats at the nulling updates, and each channel dumps once in 16 frames.
+    frames_on();
+    wait_edges(32 * 40);
+    settle_outcomes(8);
+    if (outcomes.size() > 1) fail($sformatf("CONTROL write %0d with a ring reset %0d ns after its end nibble: the outputs leave open whether the core took it", number, offset_ns));
+    ring_read(12'h100);
+    ring_quiet();
+    landed = outcomes[0].landed.exists(number) && outcomes[0].landed[number];
+    if (last_served_read[10:0] !== outcomes[0].control)
+      fail($sformatf("CONTROL read after a ring reset %0d ns after the end nibble: %h, while the core runs on %h", offset_ns,
+                     last_served_read[10:0], outcomes[0].control));
+    $display("core edge %0d: ring reset %0d ns after the end nibble of CONTROL write %0d: %s, read %h", core_edge, offset_ns,
+             number, landed ? "landed" : "lost", last_served_read[10:0]);
   endtask
 
   // node behaviour on the ring
