@@ -137,8 +137,9 @@ set_max_delay $func_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # clock domain crossings
-# clk and ring_clk are asynchronous. Every crossing goes through a two-stage synchronizer or
-# is held stable by the request and acknowledge pair, so bound each to one core period,
+# clk and ring_clk are asynchronous. Every crossing goes through a two-stage synchronizer, is
+# held stable by the request and acknowledge pair, or is the core's CONTROL register, which
+# holds still while the toggle that announces it crosses. Bound each to one core period,
 # the faster clock's, without clock latency, and leave out hold.
 if {!$cnp_test_mode} {
   set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

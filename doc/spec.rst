@@ -388,7 +388,11 @@ core acknowledges a write with the refused flag. A write that has been refused
 has no effect.
 
 The control register has a ring-domain copy, written when the core accepts a
-control write and cleared while the node sees the core in reset. A ring reset
+control write and cleared while the node sees the core in reset. The core
+flips a toggle with each control write that it accepts, and the node copies
+the core's register once the toggle has crossed a two-stage synchronizer; the
+register holds still until the next accepted write. A write that the core
+takes after a ring reset has begun is therefore copied too. A ring reset
 leaves the copy as it is, because the core keeps running on its register. Reads of the
 control register return that copy. The three core status bits cross to the
 ring domain each through its own synchronizer.
@@ -866,7 +870,7 @@ The RTL is frozen at the RTL of commit e5b015d, with ``TABLE_BITS`` 7, and the
 outline below is built from now on. A later change to the RTL needs a reason
 from a report, a review finding or a failing test, and its commit cites it.
 
-Three such changes were made. The stream FIFO gained a head register in front of a
+Four such changes were made. The stream FIFO gained a head register in front of a
 seven-beat store, because ``m_axis_tready`` to every entry missed setup by
 0.517 ns after placement. Each lane then got its own sums, frame unit copy and
 pending-write copy, so that every path between a lane and the rest of the core
@@ -875,7 +879,10 @@ starts at a register, because the first routed sign-off missed setup by
 these two was 837,115 um2 with the macros (synthesis of ``f26db99``), and the outline
 did not grow. The third is the clip term of bit 39 (see Release 1.3 change). It was
 made in metal first, and the RTL then took it unchanged from the patch that release
-1.3's equivalence check proved against the final netlist.
+1.3's equivalence check proved against the final netlist. The fourth is the ring node's
+copy of the control register, which takes the core's register on a crossed toggle
+(see Configuration ring), because the ``transfer`` run's sweep of a ring reset over a
+CONTROL write read the old value back while the core ran on the new one.
 
 Sizes and margins
 -----------------

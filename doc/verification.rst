@@ -229,7 +229,11 @@ Run             Source        Content
 ``transfer``    testbench     a ring reset, then a core reset, in every core
                               cycle from 3 before to 63 after the end nibble of
                               a channel write, with frames running and idle;
-                              every write lands whole or not at all
+                              every write lands whole or not at all; a ring
+                              reset 0 to 200 ns after the end nibble of a
+                              CONTROL write in 5 ns steps, each followed by a
+                              CONTROL read against the value that the outputs
+                              show the core runs on
 ``ring``        testbench     reads of every register and of unused addresses,
                               frames for nodes 1 to 15 further on, one corrupted
                               nibble in each position, other commands, frames

@@ -56,6 +56,7 @@ module cnp
   logic               null_enable;
   logic [3:0]         loop_gain;
   logic [2:0]         loop_delay;
+  logic               control_toggle;
   logic               cfg_pending;
   logic [5:0]         cfg_channel;
   logic [1:0]         cfg_field;
@@ -272,6 +273,7 @@ module cnp
     .null_enable(null_enable),
     .loop_gain(loop_gain),
     .loop_delay(loop_delay),
+    .control_toggle(control_toggle),
     .strobe_error(status_strobe_error),
     .config_overrun(status_config_overrun),
     .stream_overrun(status_stream_overrun),
@@ -296,6 +298,10 @@ module cnp
     .request_data(request_data),
     .acknowledge(acknowledge),
     .refused(refused),
+    .core_null_enable(null_enable),
+    .core_loop_gain(loop_gain),
+    .core_loop_delay(loop_delay),
+    .core_control_toggle(control_toggle),
     .core_strobe_error(status_strobe_error),
     .core_config_overrun(status_config_overrun),
     .core_stream_overrun(status_stream_overrun)

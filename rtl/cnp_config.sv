@@ -24,6 +24,7 @@ module cnp_config
   output logic        null_enable,
   output logic [3:0]  loop_gain,
   output logic [2:0]  loop_delay,
+  output logic        control_toggle,
 
   // STATUS bits kept in the core
   output logic        strobe_error,
@@ -78,7 +79,8 @@ module cnp_config
   assign write_control = accept & request_address[8] & ~request_address[0];
   assign write_status = accept & request_address[8] & request_address[0];
 
-  // load CONTROL
+  // Load CONTROL and flip the toggle that tells the ring node to copy it. The register
+  // holds still until the next accepted write, long after the toggle has crossed.
   cnp_clock_gate u_control_gate (
     .clk(clk),
     .enable(write_control),
@@ -91,10 +93,12 @@ module cnp_config
       null_enable <= 1'b0;
       loop_gain <= '0;
       loop_delay <= '0;
+      control_toggle <= 1'b0;
     end else begin
       null_enable <= request_data[0];
       loop_gain <= request_data[7:4];
       loop_delay <= request_data[10:8];
+      control_toggle <= ~control_toggle;
     end
   end
 

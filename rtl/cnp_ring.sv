@@ -19,6 +19,12 @@ module cnp_ring
   input  logic        acknowledge,
   input  logic        refused,
 
+  // the core's CONTROL register and the toggle that it flips at each load
+  input  logic        core_null_enable,
+  input  logic [3:0]  core_loop_gain,
+  input  logic [2:0]  core_loop_delay,
+  input  logic        core_control_toggle,
+
   // STATUS bits kept in the core
   input  logic        core_strobe_error,
   input  logic        core_config_overrun,
@@ -79,10 +85,11 @@ module cnp_ring
   logic        acknowledge_sync;
   logic        busy;
   logic        complete;
-  logic        held_control;
   logic        held_status;
   logic        write_refused;
   logic        clear_refused;
+  logic        control_toggle_sync;
+  logic        control_toggle_seen;
   logic        control_clk;
   logic        null_enable;
   logic [3:0]  loop_gain;
@@ -318,7 +325,6 @@ module cnp_ring
   end
 
   // refused is stable while the acknowledge is high, so it is read without a synchronizer
-  assign held_control = request_address[8] & ~request_address[0];
   assign held_status = request_address[8] & request_address[0];
   assign clear_refused = complete & ~refused & held_status & request_data[STATUS_WRITE_REFUSED];
 
@@ -330,24 +336,35 @@ module cnp_ring
     end
   end
 
-  // Keep the ring-domain copy of CONTROL through a ring reset, since the core
-  // keeps running on its register; only the core's reset clears both.
+  // Copy the core's CONTROL register when its toggle has crossed, so that the copy follows
+  // every write that the core takes, one taken after a ring reset included. The register is
+  // stable from the toggle's flip until the next accepted write. A ring reset leaves the copy
+  // as it is, since the core keeps running on its register; only the core's reset clears both.
+  cnp_sync u_control_toggle_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .d(core_control_toggle),
+    .q(control_toggle_sync)
+  );
+
   cnp_clock_gate u_control_gate (
     .clk(clk),
-    .enable(complete & ~refused & held_control),
+    .enable(control_toggle_sync ^ control_toggle_seen),
     .test_enable(scan_en),
     .gated_clk(control_clk)
   );
 
   always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      control_toggle_seen <= 1'b0;
       null_enable <= 1'b0;
       loop_gain <= '0;
       loop_delay <= '0;
     end else begin
-      null_enable <= request_data[0];
-      loop_gain <= request_data[7:4];
-      loop_delay <= request_data[10:8];
+      control_toggle_seen <= control_toggle_sync;
+      null_enable <= core_null_enable;
+      loop_gain <= core_loop_gain;
+      loop_delay <= core_loop_delay;
     end
   end
 

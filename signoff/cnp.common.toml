@@ -88,8 +88,8 @@ reason = "the kit's Liberty states the 64 fF load limit in farads; the SDC holds
 # clock-domain crossings in operation
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.acknowledge", "u_config.config_overrun", "u_config.stream_overrun", "u_config.strobe_error", "u_ring.request"]
-reason = "request and acknowledge of the write handshake, and the sticky status bits, each through a two-stage synchronizer"
+from = ["u_config.acknowledge", "u_config.config_overrun", "u_config.stream_overrun", "u_config.strobe_error", "u_config.control_toggle", "u_ring.request"]
+reason = "request and acknowledge of the write handshake, the sticky status bits and the CONTROL load toggle, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,6 +100,11 @@ reason = "held by the ring node from request to acknowledge; the core takes them
 scheme = "qualified"
 from = ["u_config.refused"]
 reason = "held by the core with the acknowledge; the ring node takes it on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.null_enable", "u_config.loop_gain", "u_config.loop_delay"]
+reason = "the core's CONTROL register, held from one accepted write to the next; the ring node copies it on its synchronized load toggle"
 
 [[crossing]]
 scheme = "reset"
