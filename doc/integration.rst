@@ -314,7 +314,7 @@ Clock           Period                      Use
 ==============  ==========================  =================================================
 ``clk``         7.5 ns (133.3 MHz)          core, in ``func``
 ``clk``         50 ns                       scan shift and capture
-``ring_clk``    40 ns                       ring node, in ``func`` only
+``ring_clk``    40 ns or longer             ring node, in ``func`` only
 ==============  ==========================  =================================================
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. ``clk`` has 0.225 ns of
@@ -344,11 +344,12 @@ domains.
   ``m_axis_tvalid`` are 0.
 - While ``ring_rst_n`` is low, ``ring_out`` is 0 and the core keeps running on its
   last configuration. After its release the node holds ``ring_out`` at idle until it
-  has seen 14 idle nibbles in a row at ``ring_in``, so keep the ring idle for that
-  long before the first frame.
+  has seen 14 idle nibbles in a row at ``ring_in``, counted from the third rising edge
+  of ``ring_clk`` after the release, so keep ``ring_in`` idle for the first 16 rising
+  edges of ``ring_clk`` after the release.
 
-In ``shift`` and ``capture`` every reset synchronizer is bypassed to its pin, and
-both resets must be held high.
+In ``shift`` and ``capture`` every reset synchronizer is bypassed to its pin, so a
+reset acts at once. Hold both resets high during shift.
 
 Test modes
 ~~~~~~~~~~

@@ -12,7 +12,7 @@ Port               Dir  Width  Edge   Clock         Meaning
 =================  ===  =====  =====  ============  ========================================
 ``clk``            in   1      south                core clock, 7.5 ns
 ``rst_n``          in   1      south                core reset, active low, asynchronous
-``ring_clk``       in   1      south                ring clock, 40 ns
+``ring_clk``       in   1      south                ring clock, 40 ns or longer
 ``ring_rst_n``     in   1      south                ring reset, active low, asynchronous
 ``adc_data``       in   14     west   ``clk``       ADC sample, signed
 ``adc_strobe``     in   1      west   ``clk``       high for one cycle per sample
@@ -82,11 +82,12 @@ holds. The beat layout is in the specification.
 Ring port
 ~~~~~~~~~
 
-Nibbles are sampled at ``ring_in`` at the rising edge of ``ring_clk`` and the
-same nibble appears at ``ring_out`` two rising edges later, modified as the
-specification states. Idle is 0. While ``ring_rst_n`` is low ``ring_out`` is
-0, and after its release ``ring_out`` stays 0 until 14 idle nibbles in a row
-have been seen at ``ring_in``.
+Nibbles are sampled at ``ring_in`` at the rising edge of ``ring_clk``, and a
+nibble sampled at a rising edge of ``ring_clk`` appears at ``ring_out`` after
+the next rising edge, modified as the specification states. Idle is 0. While
+``ring_rst_n`` is low ``ring_out`` is 0, and after its release ``ring_out``
+stays 0 until 14 idle nibbles in a row have been seen at ``ring_in``, counted
+from the third rising edge of ``ring_clk`` after the release.
 
 Registers
 ---------
@@ -137,50 +138,55 @@ Bit    Name                 Set when
 =====  ===================  =====================================================
 
 Bits 0, 1 and 3 are kept in the core domain and read through synchronizers, so
-a read shows a bit a few ``ring_clk`` cycles after it is set. Bit 2 is kept in
+a read shows a change of bit 0, 1 or 3 at most four ``ring_clk`` periods after
+the core makes it. Bit 2 is kept in
 the ring domain and survives a core reset.
 
 Concurrent events
 -----------------
 
-==============================================  =================================================
-Case                                            Outcome
-==============================================  =================================================
-A channel write becomes pending at edge t and   It is merged into the first S6 capture of that
-the channel's write-back is near                channel after edge t + 1, because each lane
-                                                takes its own copy of the pending write at
-                                                edge t + 1. An S6 at edge t + 1 does not
-                                                take it.
-A channel write meets the nulling update of     The written field takes the written value. The
-the same channel                                other nuller field gets its nulling update.
-                                                Bit 39 of the beat still reports a clip of
-                                                either update.
-A clipped nulling update and an integrator      Bit 39 of the beat is set once, for either
-saturation at one dump                          cause. The sticky flags hold only saturations.
-A write to increment or carrier amplitude       The new value is written with the phase of that
-                                                frame; the next frame uses it.
-A channel write arrives while one is pending    The new write is dropped and
-                                                ``config_overrun`` is set.
-Two writes arrive back to back on the ring      Each completes its handshake in under
-                                                one ring frame, so both are delivered; the second
-                                                channel write is dropped only if the first is
-                                                still pending.
-A pending write and a strobe, no frame running  The frame starts; the write stays pending and is
-                                                merged during the frame.
-Two dumps in one cycle                          Lane 0's beat enters the FIFO before lane 1's.
-Full FIFO                                       Stored beats are kept. Arriving beats that find
-                                                no room are lost, lane 0's kept when only one
-                                                fits, and ``stream_overrun`` is set. Room is
-                                                counted at the start of the cycle, so a beat
-                                                leaving in that cycle frees no room for it.
-A strobe during reset or clearing               Ignored; no status bit is set.
-A strobe during a frame, late or early          Ignored; ``strobe_error`` is set.
-A missing strobe                                No frame runs; the next strobe is accepted, since
-                                                39 cycles have passed.
-A write during a core reset or clearing         Refused; ``write_refused`` is set.
-A STATUS clear and a set of the same bit        The bit stays set.
-``ring_rst_n`` during a handshake in ``func``   A request that reached the core's synchronizer
-                                                is delivered whole; otherwise it is lost. No
-                                                other data is ever delivered.
-A frame cut short by a ring reset upstream      Its check or end nibble is wrong, so no node acts.
-==============================================  =================================================
+==============================================================================  ==================================================
+Case                                                                            Outcome
+==============================================================================  ==================================================
+A channel write becomes pending at edge t and the channel's write-back is near  It is merged into the first S6 capture of that
+                                                                                channel after edge t + 1, because each lane
+                                                                                takes its own copy of the pending write at
+                                                                                edge t + 1. An S6 at edge t + 1 does not
+                                                                                take it.
+A channel write meets the nulling update of the same channel                    The written field takes the written value. The
+                                                                                other nuller field gets its nulling update.
+                                                                                Bit 39 of the beat still reports a clip of
+                                                                                either update.
+A clipped nulling update and an integrator saturation at one dump               Bit 39 of the beat is set once, for either
+                                                                                cause. The sticky flags hold only saturations.
+A write to increment or carrier amplitude                                       The new value is written with the phase of that
+                                                                                frame; the next frame uses it.
+A channel write arrives while one is pending                                    The new write is dropped and
+                                                                                ``config_overrun`` is set.
+Two writes arrive back to back on the ring                                      Each completes its handshake in under
+                                                                                one ring frame, so both are delivered; the second
+                                                                                channel write is dropped only if the first is
+                                                                                still pending.
+A pending write and a strobe, no frame running                                  The frame starts; the write stays pending and is
+                                                                                merged during the frame.
+Two dumps in one cycle                                                          Lane 0's beat enters the FIFO before lane 1's.
+Full FIFO                                                                       Stored beats are kept. Arriving beats that find
+                                                                                no room are lost, lane 0's kept when only one
+                                                                                fits, and ``stream_overrun`` is set. Room is
+                                                                                counted at the start of the cycle, so a beat
+                                                                                leaving in that cycle frees no room for it.
+A strobe during reset or clearing                                               Ignored; no status bit is set.
+A strobe during a frame, late or early                                          Ignored; ``strobe_error`` is set.
+A missing strobe                                                                No frame runs; the next strobe is accepted, since
+                                                                                39 cycles have passed.
+A write to a channel field, CONTROL or STATUS during a core reset or clearing   Refused; ``write_refused`` is set.
+A write to ID or an unused address                                              Ignored, in reset too.
+``rst_n`` during a write's handshake                                            The write may take effect or be lost, and
+                                                                                ``write_refused`` may be set; the reset clears
+                                                                                the core's part either way.
+A STATUS clear and a set of the same bit                                        The bit stays set.
+``ring_rst_n`` during a handshake in ``func``                                   A request that reached the core's synchronizer
+                                                                                is delivered whole; otherwise it is lost. No
+                                                                                other data is ever delivered.
+A frame cut short by a ring reset upstream                                      Its check or end nibble is wrong, so no node acts.
+==============================================================================  ==================================================

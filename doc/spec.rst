@@ -121,7 +121,8 @@ Products
 
 Integrators
   The I and Q products are added to their integrators with saturation to
-  [-32768, 32767]. A saturating add sets the channel's sticky overflow flag.
+  [-32768, 32767]. An add whose sum lies outside that range sets the channel's
+  sticky overflow flag.
   Because integrator + floor((p + 2^(s-1)) / 2^s) equals
   floor((p + 2^(s-1) + integrator x 2^s) / 2^s), the integrator is added into
   the product's sum before rounding, and only the saturation is left for S6.
@@ -169,9 +170,9 @@ which changes sign within the carrier band and drives some channels' nullers
 into saturation.
 
 A dump spans 16 frames, so channels whose carriers lie closer than a sixteenth
-of the sample rate (260 kHz) are not separated by their integrators, and their
-nulling loops couple. Carriers are therefore placed on a grid of at least that
-spacing.
+of the sample rate (260 kHz) are not separated within one dump: each sees the
+other's tone as a beat at the difference of their carriers, which a mean over
+the channel's dumps removes. Their nulling loops couple.
 
 Stream
 ~~~~~~
@@ -372,11 +373,11 @@ one is pending is dropped and sets the sticky ``config_overrun`` status bit.
 At the specified ring clock a pending write is always taken before the next
 ring frame can end, so ``config_overrun`` marks a fault such as a ring clock
 that runs faster than specified.
-Writes to the control and status registers take effect in the core when they
-arrive and occupy no pending slot. A channel write becomes pending in the core
-at least one ``ring_clk`` period plus two ``clk`` periods, and at most three
-``ring_clk`` periods plus four ``clk`` periods, after the ``ring_clk`` edge at
-which the node samples the end nibble at ``ring_in``. Each lane copies the
+Writes to the control and status registers occupy no pending slot. A channel
+write becomes pending, and a write to the control or status register takes
+effect, in the core at least one ``ring_clk`` period plus two ``clk`` periods,
+and at most three ``ring_clk`` periods plus four ``clk`` periods, after the
+``ring_clk`` edge at which the node samples the end nibble. Each lane copies the
 pending write one ``clk`` edge later and acts on its copy, so a write pending
 at edge t is merged into an S6 capture at edge t + 2 or later, or written
 directly at edge t + 2 at the earliest. The core frees its pending slot one
@@ -394,7 +395,8 @@ the core's register once the toggle has crossed a two-stage synchronizer; the
 register holds still until the next accepted write. A write that the core
 takes after a ring reset has begun is therefore copied too. A ring reset
 leaves the copy as it is, because the core keeps running on its register. Reads of the
-control register return that copy. The three core status bits cross to the
+control register return that copy. A read returns an accepted control write at
+most four ``ring_clk`` periods after the core takes it. The three core status bits cross to the
 ring domain each through its own synchronizer.
 
 Resets and modes
@@ -414,7 +416,8 @@ are refused. Configuration, status and overflow flags are cleared by
 While ``ring_rst_n`` is low, ``ring_out`` is 0 and the core keeps running on
 its last configuration. After ``ring_rst_n`` is released the node holds
 ``ring_out`` at idle and decodes nothing until it has seen 14 idle nibbles in a
-row, more than a frame holds. It then forwards and decodes from the next
+row, more than a frame holds, counted from the third rising edge of
+``ring_clk`` after the release. It then forwards and decodes from the next
 frame on. Every node therefore starts at a frame boundary, and no node acts on
 a frame that another node has only partly seen.
 
@@ -980,7 +983,7 @@ Reset length                   A reset reaches the other domain's synchronizer
 Stream FIFO                    Four beats arrive per frame, at most two in a
                                cycle, and one leaves per cycle, so with
                                ``m_axis_tready`` high the FIFO never holds more
-                               than two. Eight entries ride out a stall of two
+                               than three. Eight entries ride out a stall of two
                                frames' beats.
 =============================  ================================================
 
