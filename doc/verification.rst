@@ -381,6 +381,13 @@ adjusted. The chains are shifted by the scan shift simulation below, on the
 netlist. A bound in the table above that is wider than the design needs makes
 the check weaker near it, not wrong.
 
+A write that the core refuses while clearing, taken after a ring reset has
+begun, leaves ``write_refused`` at 0, because the ring reset clears the bit and
+the node's side of the handshake, so the refusal never reaches the node. The ports then show what they
+show for a write lost before the core's synchronizer, which the interface
+allows, and the bench's reference keeps both outcomes until a read of STATUS
+tells them apart. No run makes this case; it was found by reading the RTL.
+
 Checks beside the testbench
 ---------------------------
 
@@ -531,12 +538,16 @@ testbench, from a clean clone, each with a folder of its own as ``DIR``::
 =========  ===============  ===============  ==================
 Draw       All mutants      Control          Survivors
 =========  ===============  ===============  ==================
-default    30 of 30 caught  19 of 20 caught  112
+default    29 of 30 caught  18 of 20 caught  17, 104, 106
 seed 2     29 of 30 caught  18 of 20 caught  12, 107, 110
 =========  ===============  ===============  ==================
 
 In the first run all twelve testbench runs passed, and the runs together
-covered 100 % of the lines (626) and of the branches (228). With the
+covered 100 % of the lines (636) and of the branches (228). The ring node's
+copy of the control register, which now takes the core's register on a
+crossed toggle, moved the default draw: its three survivors all lie in that
+copy. Before that change the default draw caught 30 of 30 and 19 of 20
+(survivor 112), and the ``--seed 2`` draw gave the figures above. With the
 testbench of the release, the default draw caught 29 of 30 in the release run
 (survivor 13), and the ``--seed 2`` draw, run on the same RTL, 27 of 30 and 18
 of 20 (survivors 6, 8, 12, 107 and 110). The ring resets of the ``capture``
@@ -556,14 +567,30 @@ proof was run.
 =======  =======  ==============================================================
 Draw     Number   Mutant
 =======  =======  ==============================================================
-default  112      ``u_lane0.u_sum.sum_slot[3]`` stuck at 1
+default  17       ``u_ring.control_toggle_seen`` stuck at 1
+default  104      ``u_ring.u_control_toggle_sync.sync_stage2`` is never reset
+default  106      ``u_ring.control_toggle_seen`` stuck at 0
 seed 2   12       ``u_core_ring_reset.sync_stage2`` stuck at 1
 seed 2   107      ``write_taken`` stuck at 0 in the ``~write_taken`` term of
                   ``u_lane0.write_pending``
 seed 2   110      ``u_lane0.write_pending`` is never reset
 =======  =======  ==============================================================
 
-A lane's slot count
+The node's copy of the control register
+  The copy loads only the core's register, which holds still from one
+  accepted write to the next. With ``control_toggle_seen`` stuck at 1 the
+  copy loads at every ring edge while the synchronized toggle is 0, and with
+  it stuck at 0 while the toggle is 1. Either way the copy still holds the
+  core's value at every edge from four ``ring_clk`` periods after a write on,
+  and after every other write it takes the new value up to two edges sooner
+  than the design. The specification bounds only how late a read may show
+  an accepted write, so no port test can tell these two from the design.
+  Without a reset of the synchronizer's second stage, that stage follows the
+  first stage's reset value within one ``ring_clk`` edge of a core reset,
+  which lasts at least 8; a stale 1 there only makes the copy load the
+  cleared register once more. No port changes for any of the three.
+
+A lane's slot count (survivor 112 of the earlier default draw)
   With bit 3 of lane 0's ``sum_slot`` stuck at 1 the count reads 8 to 15 and
   24 to 31 in each half frame, so lane 0's ``sum_full`` also pulses after
   slot 15 and the comb's copy of lane 0's sums loads a partial sum. The DAC
