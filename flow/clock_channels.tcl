@@ -8,7 +8,9 @@
 # at global route 0.27 to 0.57 ns, varying from route to route with the gap's congestion,
 # and lane 1's trees arrived 0.22 to 0.50 ns after lane 0's. Each tree builder's buffer that
 # stands inside the macro columns, in another channel than the one that holds the centre of
-# its driver and loads, moves to that channel's nearest edge and is legalized there.
+# its driver and loads, moves to that channel's nearest edge and is legalized there. So does
+# each of the tree builder's dummy loads (clkload*), whose input alone is connected, since
+# the router takes the wire to a dummy load in the other channel round the macro rows.
 # Sourced by flow/post_cts_hooks.tcl after the tree builder, with flow/clock_tree.tcl's
 # channels and columns (::cnp_channels, ::cnp_columns).
 
@@ -17,10 +19,14 @@ proc cnp_tree_buffers_to_channels {} {
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]]} {
+      set pins [list [$inst findITerm A] [$inst findITerm X]]
+    } elseif {[string match clkload* [$inst getName]]} {
+      set pins [list [$inst findITerm A]]
+    } else {
       continue
     }
-    lassign [[$inst findITerm X] getAvgXY] found x y
+    lassign [[lindex $pins end] getAvgXY] found x y
     lassign $::cnp_columns columns_west columns_east gap_west gap_east
     if {$x < $columns_west || $x > $columns_east || ($x > $gap_west && $x < $gap_east)} {
       continue
@@ -29,7 +35,7 @@ proc cnp_tree_buffers_to_channels {} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+    foreach net [lmap pin $pins {$pin getNet}] {
       foreach pin [$net getITerms] {
         if {[$pin getInst] eq $inst} {
           continue
@@ -59,6 +65,6 @@ proc cnp_tree_buffers_to_channels {} {
   if {$moved > 0} {
     detailed_placement
   }
-  puts "clock channels: $moved tree buffers moved into their channel"
+  puts "clock channels: $moved tree buffers and dummy loads moved into their channel"
   return $moved
 }
