@@ -9,13 +9,15 @@ core of 1,761.60 x 880.74 um. Signals route on Metal1 to Metal5, the supply
 pins are vertical TopMetal1 straps, and TopMetal2 is left to the chip. The
 block is signed off as release 1.3 (commit ``b8f173b``, ``SIGNOFF PASS`` on release 1.2's
 layout and on the change, ``runs/release-1.3.rst``), and these notes describe that
-release unless they name another. The newest release, **release 1.4** (commit
-``a68644b``, ``runs/release-1.4.rst``), builds the same function from the folded sources
-with a new layout, and is **not signed off**: the sign-off command passed it, but the
-register clock spread is 0.533 ns against the specification's 0.35 ns: its two lanes' registers form two groups
-about 0.2 ns apart at the slow corner. Its views are built by
-``make handoff`` at ``a68644b`` (see Release 1.4 views). Take release 1.3's views where a
-signed-off block is needed. What the sign-off does not cover is listed under open items
+release unless they name another. The newest release, **release 1.5** (commit
+``0443e4e``, ``runs/release-1.5.rst``), builds the folded sources with the ring node's copy
+of the control register mended and a new layout, and is **not signed off**: the sign-off
+command passed it, but the register clock spread is 0.595 ns against the specification's
+0.35 ns. Its views are built by ``make handoff`` at ``0443e4e`` (see Release 1.5 views).
+Releases 1.3 and 1.4 (``a68644b``) read the old CONTROL value back after a ring reset during
+a CONTROL write that the core took, until the next CONTROL write or core reset; release 1.5
+returns the value that the core runs on. Take release 1.3's views where a signed-off block
+is needed, with that difference. What the sign-off does not cover is listed under open items
 below. The function, the registers and the ring protocol are in the
 specification and the interface description.
 
@@ -28,13 +30,14 @@ sign-off report of that database. The folder is not committed, so you receive it
 from a named run. The views of releases 1.2 and 1.3 are rebuilt at commit ``b8f173b``
 (see Release 1.3 change).
 
-Release 1.4 views: ``make signoff`` and then ``make handoff`` at ``a68644b`` on an empty
-build folder give the same files, from release 1.4's own layout. Its pins, outline and
-supply straps are those of the frozen floorplan; its cells, spare islands (72, planned
+Release 1.5 views: ``make signoff`` and then ``make handoff`` at ``0443e4e`` on an empty
+build folder give the same files, from release 1.5's own layout. Its pins, outline and
+supply straps are those of the frozen floorplan; its cells, spare islands (73, planned
 from its placement; names in the build's ``spare_plan.tsv``), wires, Liberty and SPEF are
-its own. ``make handoff`` on the release run's database (a clean clone at ``a68644b``) wrote them;
-its summary agreed with that run's sign-off report on every figure within 5 ps (``func``
-slow setup 0.509 ns, fast hold 0.047 ns), and the view check passed 39 of 39.
+its own. ``make handoff`` on the release run's database (a clean clone at ``0443e4e``) wrote
+them; its summary agreed with that run's sign-off report on every figure (``func`` slow
+setup 0.475 ns, fast hold 0.031 ns), and the view check passed 39 of 39. Release 1.4's views
+are built the same way at ``a68644b``.
 
 ======================================  ==============================================================
 File                                    Content

@@ -57,6 +57,8 @@ g150, global route           fold, 6.667    grt (5_1)    +0.306     0          -
 fold-baseline                16924be        sign-off     +0.586     0          +0.023     0         0      522,270
 release-1.4                  a68644b        sign-off     +0.509     0          +0.047     0         0      540,063
 g150, routed trial           fold, 6.667    sign-off     +0.437     0          +0.030     0         0      -
+release-1.5, run 1           1e97927        sign-off     +0.581     0          +0.038     0         0      539,009
+release-1.5                  0443e4e        sign-off     +0.475     0          +0.031     0         0      538,040
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -116,6 +118,10 @@ Records:
 - ``g150-feasibility.rst``: the 150 MHz trial read through global route, by path class,
   with its power, bench and plan, and read again routed and after the ECO with release
   1.4's scripts
+- ``release-1.5.rst``: the ring node's CONTROL copy mended and laid out anew: the failing
+  sweep, the first layout run's clock-pin slew miss and its dummy load, the release run,
+  and where the spread's extremes lie; ``release-1.5.png`` is its routed layout
+  (``make image-routed``)
 - ``release-1.4.rst``: the release 1.4 run, one row for each of the fold baseline's
   misses, the spread's three attempts, and the testbench's time stamps and rates;
   ``release-1.4.png`` is its routed layout (``make image-routed``)

@@ -101,3 +101,7 @@ in the router's session could not see such a short (``clip.rst``). From ``52371d
 stage puts back only nets with their own rule and checks in a session of its own. The
 rehearsal built again with it has the same GDS on every layer, passes its sign-off again
 (31 passed), and the kit's extra DRC rules ran on it (``drc-full.rst``).
+
+Release 1.5: the same change ran on release 1.5's database (``runs/release-1.5.rst``), with
+the islands of release 1.5's plan; the ``cnp-rehearsal`` rows of ``runs/signoff.csv`` are
+that run's.
