@@ -153,8 +153,8 @@ On the same clone and database (run 2):
   These are over the flow's margin of 0.32 ns and the ECO's of 0.42 ns, which release 1.4's
   databases had supported (+0.262 and +0.268 ns). Sign-off setup is +0.475 ns, so no path
   missed; the margins were not changed under this release.
-- CI: ``CI=true HOME=<empty> bash .ci/run`` on a clean clone of ``0443e4e``: ``ci: 11 passed,
-  0 open, 0 failed`` in 13 minutes.
+- CI: ``CI=true HOME=<empty> bash .ci/run`` on clean clones of ``0443e4e`` and of ``cbb90c4``,
+  which adds this record: ``ci: 11 passed, 0 open, 0 failed`` in 13 minutes each.
 
 Not run
 -------

@@ -240,8 +240,9 @@ Other targets:
 
 A stage runs again when the content of its inputs changes.
 
-`make ci` ran on a clean checkout of 0443e4e with `CI=true` and an empty home folder
-(`bash .ci/run`): 11 passed, 0 open, 0 failed, 13 minutes. Only records follow 0443e4e.
+`make ci` ran on clean checkouts of 0443e4e and cbb90c4 with `CI=true` and an empty home
+folder (`bash .ci/run`): 11 passed, 0 open, 0 failed, 13 minutes each. Only records follow
+0443e4e.
 
 ## Layout of the repository
 
