@@ -167,10 +167,11 @@ proc cnp_check_clock_wires {stage} {
   }
 }
 
-# Size up each buffer of the register tree whose net is over its budget, to the smallest
-# buffer that takes the load, in rounds, because a larger buffer loads the net above it.
-# The macro branch keeps the sizes of its lead search and is only checked.
-proc cnp_repair_clock_wires {} {
+# Size up each buffer of the register tree whose net is over its budget, or over the given
+# share of it, to the smallest buffer that takes the load, in rounds, because a larger buffer
+# loads the net above it. The macro branch keeps the sizes of its lead search and is only
+# checked.
+proc cnp_repair_clock_wires {{share 1.0}} {
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set db [ord::get_db]
   set resized 0
@@ -181,7 +182,7 @@ proc cnp_repair_clock_wires {} {
         continue
       }
       lassign [cnp_clock_net_load $net] driver load budget
-      if {$driver eq "NULL" || $budget eq "" || $load <= $budget} {
+      if {$driver eq "NULL" || $budget eq "" || $load <= $share * $budget} {
         continue
       }
       set inst [$driver getInst]
@@ -190,7 +191,7 @@ proc cnp_repair_clock_wires {} {
         continue
       }
       foreach master [lrange $sizes [expr {$index + 1}] end] {
-        if {[dict get $::cnp_clock_budgets $master] >= $load || $master eq [lindex $sizes end]} {
+        if {$share * [dict get $::cnp_clock_budgets $master] >= $load || $master eq [lindex $sizes end]} {
           $inst swapMaster [$db findMaster $master]
           incr resized
           incr changed

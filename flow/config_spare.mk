@@ -18,6 +18,11 @@ export CNP_LEAF_REACH = 140
 # give twice the delay of sg13g2_buf_2 steps for their switching energy (1,178 such steps
 # raised the clock power estimate from 6.10 to 7.15 mW).
 export CNP_LEAF_WINDOW = 0.20
+# Move each leaf that lies more than 0.26 ns over the latest group middle up its tree first:
+# in release 1.5 single leaves on the far-sink buffers stood 0.35 ns over it and set the
+# window's top. With 0.15 ns, 42 leaves moved and loaded the levels above them, and the
+# latest leaf came later than before (2.905 against 2.856 ns).
+export CNP_LEAF_TOP = 0.26
 export CNP_LEAF_PAD = sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.14 0.06
 # Keep the tree builder's buffers in the channel of their driver and loads
 # (flow/clock_channels.tcl).

@@ -209,6 +209,15 @@ if {[info exists ::env(CNP_LEAF_PAD)]} {
   source $::env(CNP_FLOW_DIR)/clock_leaf_balance.tcl
 }
 
+# Size up any tree buffer over 90% of its load budget, because the route stage's legalization
+# moves the pads on its net: one net at 93% of its budget after the tree stage stood at
+# 100.4% at global route.
+set resized [cnp_repair_clock_wires 0.9]
+puts "post cts hooks: $resized tree buffers sized up to keep their load under 90% of the budget"
+if {$resized > 0} {
+  detailed_placement
+}
+
 # Hang the macros on a branch from the clock port: a buffer at the pin, one buffer per macro
 # row in the gap between the macro columns, and one beside each A_CLK pin. The pins lie
 # 400 um either side of the gap, and a row buffer that drove them itself left 151 ps of
