@@ -46,7 +46,7 @@ DESIGN_CONFIG := $(CURDIR)/flow/config_spare.mk
 PLACE_FROM := $(if $(GRADE),$(GRADE)_base,base)
 SPARES := 1
 CTS_VARIANT_FILES := flow/config_sized.mk $(SIZED_FILES)
-ECO_MARGIN := ECO_SETUP_MARGIN=0.42 ECO_MACRO_LEAD=0.90
+ECO_MARGIN := ECO_SETUP_MARGIN=0.42 ECO_MACRO_LEAD=0.90 ECO_LEAF_WINDOW=0.25
 else
 DESIGN_CONFIG := $(CURDIR)/flow/config.mk
 PLACE_FROM :=
@@ -94,7 +94,7 @@ HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl fl
   flow/clock_channels.tcl flow/fastroute.tcl flow/global_route_layers.tcl; \
   $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
 HASH_route = cat flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl; $(call config_section,routing); $(call config_section,repair)
-HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
+HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/leaf_balance_eco.tcl flow/clock_arrivals.tcl flow/corner_libraries.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
   echo "$(ECO_MARGIN) $(MAX_WIRE_LENGTH)"
 
 $(STAMPS)/%.hash: FORCE

@@ -56,7 +56,16 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# A flow variant sizes the macro rows on the sign-off parasitics first (ECO_MACRO_LEAD). The
+# A flow variant brings the register leaves into a window on the sign-off parasitics first
+# (ECO_LEAF_WINDOW, flow/leaf_balance_eco.tcl); its edits go in after the start of the
+# incremental global route below, which routes their nets for the estimate.
+source $::env(CNP_FLOW_DIR)/clock_wire.tcl
+if {[info exists ::env(ECO_LEAF_WINDOW)]} {
+  exec openroad -no_init -exit -threads [ord::thread_count] $::env(CNP_FLOW_DIR)/leaf_balance_eco.tcl \
+    >@ stdout 2>@ stderr
+}
+
+# A flow variant sizes the macro rows on the sign-off parasitics next (ECO_MACRO_LEAD). The
 # swap comes ahead of the estimate, because any later edit outside the resizer leaves the
 # estimate stale and the resizer stops (EST-0104); the rows' nets count as touched all the same.
 if {[info exists ::env(ECO_MACRO_LEAD)]} {
@@ -76,6 +85,50 @@ if {[info exists ::env(ECO_MACRO_LEAD)]} {
 source $::env(CNP_FLOW_DIR)/fastroute.tcl
 source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
 global_route -start_incremental
+if {[info exists ::env(ECO_LEAF_WINDOW)]} {
+  set pads 0
+  set swapped 0
+  set removed 0
+  set edits [open $::env(ECO_OUTPUT)/leaf_pads.txt r]
+  while {[gets $edits line] >= 0} {
+    set words [lassign $line kind]
+    if {$kind eq "pad"} {
+      set masters [lassign $words name]
+      set driver [$block findInst $name]
+      lassign [$driver getLocation] x y
+      foreach master $masters {
+        set buffer [cnp_clock_buffer_ahead [$driver findITerm A] $master eco_leafpad$pads]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr pads
+      }
+    } elseif {$kind eq "swap"} {
+      lassign $words name master
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      incr swapped
+    } elseif {$kind eq "remove"} {
+      set pad [$block findInst [lindex $words 0]]
+      set upstream [[$pad findITerm A] getNet]
+      set downstream [[$pad findITerm X] getNet]
+      foreach pin [$downstream getITerms] {
+        if {![$pin isOutputSignal]} {
+          $pin disconnect
+          $pin connect $upstream
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $downstream
+      incr removed
+    } elseif {$kind ne "shift"} {
+      error "eco: unknown line in leaf_pads.txt: $line"
+    }
+  }
+  close $edits
+  puts "eco: leaf balance, $pads pads added, $swapped swapped, $removed removed"
+  # Route the changed nets, which the estimate needs (EST-0005 otherwise), and start again.
+  global_route -end_incremental
+  global_route -start_incremental
+}
 source $::env(CNP_FLOW_DIR)/set_rc.tcl
 estimate_parasitics -global_routing
 
@@ -227,7 +280,6 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 global_connect
-source $::env(CNP_FLOW_DIR)/clock_wire.tcl
 cnp_check_clock_wires eco
 
 # Take the wires off every net whose pins changed or moved, and route those again. The nets

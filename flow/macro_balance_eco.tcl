@@ -38,8 +38,24 @@ if {[llength $row_buffers] != 4 || [llength $pin_buffers] != 8} {
 }
 set delay_cells [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $delay_cells] 0 1]
 
-# The row sizes leave the registers' arrivals as they are.
+# The row sizes leave the registers' arrivals as they are; the leaf balance, when it runs,
+# moves their mean by the shift that it writes.
 lassign [cnp_register_arrivals clk] ::register_mean
+if {[info exists ::env(ECO_LEAF_WINDOW)]} {
+  set shift ""
+  set edits [open $::env(ECO_OUTPUT)/leaf_pads.txt r]
+  while {[gets $edits line] >= 0} {
+    if {[lindex $line 0] eq "shift"} {
+      set shift [lindex $line 1]
+    }
+  }
+  close $edits
+  if {$shift eq ""} {
+    error "macro balance: no shift line in $::env(ECO_OUTPUT)/leaf_pads.txt"
+  }
+  set ::register_mean [expr {$::register_mean + $shift}]
+  puts [format "macro balance: registers' mean %.3f ns after the leaf balance's shift of %.3f ns" $::register_mean $shift]
+}
 proc macro_balance_measure {} {
   lassign [cnp_macro_arrivals] mean low high
   return [list [expr {$::register_mean - $mean}] [expr {$high - $low}]]
