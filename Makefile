@@ -94,7 +94,7 @@ HASH_cts = cat flow/cts_hooks.tcl flow/clock_tree.tcl flow/post_cts_hooks.tcl fl
   flow/clock_channels.tcl flow/fastroute.tcl flow/global_route_layers.tcl; \
   $(call config_section,clock tree)$(if $(PLACE_FROM),; cat $(DESIGN_CONFIG) $(CTS_VARIANT_FILES))
 HASH_route = cat flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/global_route_post.tcl flow/clock_wire.tcl; $(call config_section,routing); $(call config_section,repair)
-HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/leaf_balance_eco.tcl flow/clock_arrivals.tcl flow/corner_libraries.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
+HASH_eco = cat flow/eco.tcl flow/eco_screen.tcl flow/macro_balance_eco.tcl flow/leaf_balance_eco.tcl flow/spef_open_nets.py flow/clock_arrivals.tcl flow/corner_libraries.tcl flow/set_rc.tcl flow/fastroute.tcl flow/global_route_hooks.tcl flow/global_route_layers.tcl flow/repair_design.tcl flow/clock_wire.tcl constraints/cnp.sdc; \
   echo "$(ECO_MARGIN) $(MAX_WIRE_LENGTH)"
 
 $(STAMPS)/%.hash: FORCE
@@ -207,12 +207,23 @@ ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/cnp/$(ECO_VARIANT)
 ECO_PARASITICS := $(WORK_HOME)/eco_parasitics/$(FLOW_VARIANT)
 MAX_WIRE_LENGTH := $(shell sed -n 's/^export CNP_MAX_WIRE_LENGTH = //p' flow/config.mk)
+# The extraction of the routed database may read a net open where the router joined two
+# wires through a pin's shape; the ECO routes such nets again. Any other failure of the
+# extraction stops here, as does a net that the check names and flow/spef_open_nets.py does
+# not find.
+ECO_PARASITICS_LOG := $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.hash | $(MACRO_LIBS)
-	signoff run signoff/cnp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS) \
-	  > $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log 2>&1 || { tail -20 $(WORK_HOME)/eco_parasitics_$(FLOW_VARIANT).log; exit 1; }
-	ls $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/cnp/$(ECO_VARIANT)
-	rm -f $@
+	rm -f $@ $(ECO_RESULTS)/eco_open_nets.txt
+	signoff run signoff/cnp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS) \
+	  > $(ECO_PARASITICS_LOG) 2>&1 || { grep -q 'have no or partial parasitics' $(ECO_PARASITICS_LOG) \
+	  && ! grep '^ *fail ' $(ECO_PARASITICS_LOG) | grep -qv 'have no or partial parasitics'; } \
+	  || { tail -20 $(ECO_PARASITICS_LOG); exit 1; }
+	ls $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	python3 flow/spef_open_nets.py $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ECO_RESULTS)/eco_open_nets.txt
+	for net in $$(sed -n 's/.*have no or partial parasitics (unrouted or open?): //p' $(ECO_PARASITICS_LOG) | tr ', ' '\n\n'); do \
+	  grep -qxF "$$net" $(ECO_RESULTS)/eco_open_nets.txt || { echo "eco: $$net reads open but is not in eco_open_nets.txt"; exit 1; }; \
+	done
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_OUTPUT=$(ECO_RESULTS) \
 	  MACRO_LIB_DIR=$(WORK_HOME)/kit FLOW_HOME=$(FLOW_HOME) CNP_FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/cnp.sdc \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ECO_MARGIN) CNP_MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \

@@ -285,12 +285,22 @@ cnp_check_clock_wires eco
 # Take the wires off every net whose pins changed or moved, and route those again. The nets
 # with their own rule (the macro clock branch) are routed again in any case: left with their
 # wires, the router reworked them all the same and left macro_clock_row3 in three pieces,
-# with no marker, when the branch kept its sizes in the release 1.4 run.
+# with no marker, when the branch kept its sizes in the release 1.4 run. So are the nets that
+# the extraction read open (eco_open_nets.txt, written by the Makefile with
+# flow/spef_open_nets.py).
+set open_nets [dict create]
+set listed [open $::env(ECO_OUTPUT)/eco_open_nets.txt r]
+foreach name [split [string trim [read $listed]] "\n"] {
+  if {$name ne ""} {
+    dict set open_nets $name 1
+  }
+}
+close $listed
 set pins_after [cnp_net_pins]
 set rerouted 0
 dict for {name items} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items
-      && [[$block findNet $name] getNonDefaultRule] eq "NULL"} {
+      && [[$block findNet $name] getNonDefaultRule] eq "NULL" && ![dict exists $open_nets $name]} {
     continue
   }
   set net [$block findNet $name]
@@ -299,7 +309,7 @@ dict for {name items} $pins_after {
   }
   incr rerouted
 }
-puts "eco: [llength [$block getInsts]] cells, $rerouted nets to route again"
+puts "eco: [llength [$block getInsts]] cells, $rerouted nets to route again, [dict size $open_nets] of them read open"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
