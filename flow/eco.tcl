@@ -57,8 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # A flow variant brings the register leaves into a window on the sign-off parasitics first
-# (ECO_LEAF_WINDOW, flow/leaf_balance_eco.tcl); its edits go in after the start of the
-# incremental global route below, which routes their nets for the estimate.
+# (ECO_LEAF_WINDOW, flow/leaf_balance_eco.tcl); its pads go in after the design repair below.
 source $::env(CNP_FLOW_DIR)/clock_wire.tcl
 if {[info exists ::env(ECO_LEAF_WINDOW)]} {
   exec openroad -no_init -exit -threads [ord::thread_count] $::env(CNP_FLOW_DIR)/leaf_balance_eco.tcl \
@@ -85,50 +84,6 @@ if {[info exists ::env(ECO_MACRO_LEAD)]} {
 source $::env(CNP_FLOW_DIR)/fastroute.tcl
 source $::env(CNP_FLOW_DIR)/global_route_hooks.tcl
 global_route -start_incremental
-if {[info exists ::env(ECO_LEAF_WINDOW)]} {
-  set pads 0
-  set swapped 0
-  set removed 0
-  set edits [open $::env(ECO_OUTPUT)/leaf_pads.txt r]
-  while {[gets $edits line] >= 0} {
-    set words [lassign $line kind]
-    if {$kind eq "pad"} {
-      set masters [lassign $words name]
-      set driver [$block findInst $name]
-      lassign [$driver getLocation] x y
-      foreach master $masters {
-        set buffer [cnp_clock_buffer_ahead [$driver findITerm A] $master eco_leafpad$pads]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr pads
-      }
-    } elseif {$kind eq "swap"} {
-      lassign $words name master
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-      incr swapped
-    } elseif {$kind eq "remove"} {
-      set pad [$block findInst [lindex $words 0]]
-      set upstream [[$pad findITerm A] getNet]
-      set downstream [[$pad findITerm X] getNet]
-      foreach pin [$downstream getITerms] {
-        if {![$pin isOutputSignal]} {
-          $pin disconnect
-          $pin connect $upstream
-        }
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $downstream
-      incr removed
-    } elseif {$kind ne "shift"} {
-      error "eco: unknown line in leaf_pads.txt: $line"
-    }
-  }
-  close $edits
-  puts "eco: leaf balance, $pads pads added, $swapped swapped, $removed removed"
-  # Route the changed nets, which the estimate needs (EST-0005 otherwise), and start again.
-  global_route -end_incremental
-  global_route -start_incremental
-}
 source $::env(CNP_FLOW_DIR)/set_rc.tcl
 estimate_parasitics -global_routing
 
@@ -154,6 +109,36 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # repair slew, load, setup and hold on the estimate
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(CNP_MAX_WIRE_LENGTH)
+
+# Put in the leaf balance's pads (ECO_LEAF_WINDOW), ahead of the timing repair, which then
+# sees the clock that they give. They go in through the resizer, which keeps the incremental
+# global route and the estimate in step: pads made in the database stopped the estimate
+# (EST-0005), and a global route ended and started again for them left other nets with
+# routes to one pin of seven (RSZ-0074).
+if {[info exists ::env(ECO_LEAF_WINDOW)]} {
+  set pads 0
+  set edits [open $::env(ECO_OUTPUT)/leaf_pads.txt r]
+  while {[gets $edits line] >= 0} {
+    set masters [lassign $line kind name]
+    if {$kind eq "shift"} {
+      continue
+    }
+    if {$kind ne "pad"} {
+      error "eco: unknown line in leaf_pads.txt: $line"
+    }
+    set driver [$block findInst $name]
+    lassign [$driver getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    foreach master $masters {
+      set input [sta::find_pin "$name/A"]
+      insert_buffer -buffer_cell $master -load_pins $input \
+        -location $location -buffer_name eco_leafpad$pads -net_name eco_leafnet$pads
+      incr pads
+    }
+  }
+  close $edits
+  puts "eco: leaf balance, $pads pads added"
+}
 
 # Repair setup to the flow's margin of 0.46 ns, by which the estimate still reads some long
 # coupled paths optimistic against the extraction. A flow variant of a later layout gives its

@@ -5,15 +5,12 @@
 # the upper levels of one channel's gate tree up to 0.13 ns slow against the extraction in the
 # release 1.5 run while it read the other channel's within 0.03 ns; the sign-off SPEF of the
 # routed database reads the final arrivals within 0.03 ns. Here every leaf (a net that drives
-# register clock pins or latch enables) is brought into a window of ECO_LEAF_WINDOW ns: an
-# early leaf gets pads ahead of its leaf buffer, and a late one loses or shrinks pads of its
-# own (clock_leafpad cells that drive its buffer alone). The window is the one that needs the
-# fewest cells; each leaf takes the cheapest choice that lies inside it, nearest its middle.
+# register clock pins or latch enables) is brought into a window of ECO_LEAF_WINDOW ns by pads
+# ahead of its leaf buffer, which only delay. The window is the one that needs the fewest
+# cells; each leaf takes the fewest pads that bring its registers inside, nearest its middle.
 # Timed in shift mode, where the ring registers run on clk too. The edits go to
 # ECO_OUTPUT/leaf_pads.txt, which flow/eco.tcl applies:
-#   pad BUFFER MASTER...   pads ahead of the leaf buffer BUFFER, in that order from the buffer
-#   swap PAD MASTER        a pad of a late leaf takes a smaller master
-#   remove PAD             a pad of a late leaf goes, its load moves to its input net
+#   pad BUFFER MASTER...   pads ahead of the leaf buffer BUFFER
 #   shift NS               the registers' mean arrival moves by NS (for the macro balance)
 source $::env(CNP_FLOW_DIR)/corner_libraries.tcl
 cnp_read_corner slow
@@ -32,9 +29,8 @@ proc leaf_arrival {inst pin_name} {
   return [get_property [sta::find_pin "[$inst getName]/$pin_name"] arrival_max_rise]
 }
 
-# Each pad's own delay as placed, and each master's mean over the pads that stand alone
-# ahead of one buffer, which a new pad does too.
-set pad_delay [dict create]
+# Each master's mean delay over the tree stage's pads that stand alone ahead of one buffer,
+# which a new pad does too.
 set master_sum [dict create]
 set master_count [dict create]
 foreach inst [$block getInsts] {
@@ -42,7 +38,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set delay [expr {[leaf_arrival $inst X] - [leaf_arrival $inst A]}]
-  dict set pad_delay [$inst getName] $delay
   set master [[$inst getMaster] getName]
   if {[llength [[[$inst findITerm X] getNet] getITerms]] == 2} {
     dict incr master_count $master
@@ -107,50 +102,12 @@ foreach net [$block getNets] {
   set total_arrival [expr {$total_arrival + [::tcl::mathop::+ 0.0 {*}$times]}]
   set choices [list [list 0.0 0 {}]]
   set master [[$driver getMaster] getName]
-  # A leaf that drives other clock loads too keeps its pads, since they time those loads as well.
+  # A leaf that drives other clock loads too gets no pads, since they would delay those loads.
   if {!$mixed && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
     foreach addition $additions {
       lassign $addition delay cells masters
       lappend choices [list $delay $cells [list [list pad [$driver getName] {*}$masters]]]
     }
-    # the leaf's own pads: the clock_leafpad cells in a row ahead of its buffer, each driving
-    # the next alone; each may stay, shrink or go, at one cell for each change
-    set own {}
-    set input [$driver findITerm A]
-    while {1} {
-      set above [[$input getNet] getITerms]
-      set pad NULL
-      foreach pin $above {
-        if {[$pin isOutputSignal]} {
-          set pad [$pin getInst]
-        }
-      }
-      if {$pad eq "NULL" || ![string match clock_leafpad*_buffer [$pad getName]] || [llength $above] != 2} {
-        break
-      }
-      lappend own $pad
-      set input [$pad findITerm A]
-    }
-    set partial [list [list 0.0 0 {}]]
-    foreach pad [lrange $own 0 3] {
-      set name [$pad getName]
-      set delay [dict get $pad_delay $name]
-      set pad_master [[$pad getMaster] getName]
-      set next {}
-      foreach item $partial {
-        lassign $item saved cells edits
-        lappend next $item
-        lappend next [list [expr {$saved - $delay}] [expr {$cells + 1}] [concat $edits [list [list remove $name]]]]
-        set index [lsearch -exact {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} $pad_master]
-        if {$index >= 0} {
-          set small [lindex {sg13g2_dlygate4sd1_1 sg13g2_buf_1} $index]
-          set less [expr {[dict get $steps $pad_master] - [dict get $steps $small]}]
-          lappend next [list [expr {$saved - $less}] [expr {$cells + 1}] [concat $edits [list [list swap $name $small]]]]
-        }
-      }
-      set partial $next
-    }
-    lappend choices {*}[lrange $partial 1 end]
   }
   lappend leaves [list [$net getName] $driver [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
     [llength $times] $choices]
@@ -160,7 +117,7 @@ set high [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 3}]]
 puts [format "leaf balance: %d leaves, %d registers from %.3f to %.3f ns, spread %.3f ns, window %.2f ns" \
   [llength $leaves] $registers $low $high [expr {$high - $low}] $window]
 
-# Pick each leaf's choice for the window [top - window, top]: the fewest cells that bring its
+# Pick each leaf's choice for the window [top - window, top]: the fewest pads that bring its
 # registers inside, and of those the one nearest the window's middle; {} when none does.
 proc leaf_pick {leaf top window} {
   lassign $leaf name driver low high count choices
