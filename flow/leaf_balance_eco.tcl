@@ -1,10 +1,10 @@
 # Register clock spread on the sign-off parasitics
 #
 # Run by flow/eco.tcl in a session of its own, with the slow corner and its sign-off SPEF alone,
-# ahead of the macro balance. The tree stage balances the leaves on a global route, which read
-# the upper levels of one channel's gate tree up to 0.13 ns slow against the extraction in the
-# release 1.5 run while it read the other channel's within 0.03 ns; the sign-off SPEF of the
-# routed database reads the final arrivals within 0.03 ns. Here every leaf (a net that drives
+# ahead of the macro balance. The tree stage balances the leaves on a global route, which in
+# the release 1.5 run read lane 0's leaves 0.080 ns slow against the extraction on average and
+# lane 1's 0.031 ns, each up to 0.15 ns; the sign-off SPEF of the routed database read the
+# final arrivals within 0.03 ns. Here every leaf (a net that drives
 # register clock pins or latch enables) is brought into a window of ECO_LEAF_WINDOW ns by pads
 # ahead of its leaf buffer, which only delay. The window is the one that needs the fewest
 # cells; each leaf takes the fewest pads that bring its registers inside, nearest its middle.
