@@ -542,9 +542,12 @@ gives the figures.
        one owner. The first full build with them showed three more causes, fixed too:
        latch enables left out of the reach rules, spares moved by later legalizations,
        and the tree balanced on placement parasitics that could not see a gate tree
-       crossing the macro rows.
-     - release run; ``runs/release-1.4.rst``, one row per miss
-     - five closed; the spread open in ``signoff/pending`` (0.533 ns)
+       crossing the macro rows. The spread stayed over (0.533 ns in release 1.4,
+       0.595 ns in release 1.5) until release 1.6 mended the leaf balancing (latch
+       enables, leaves that drive further tree buffers, late far-sink leaves) and added
+       a leaf balance on the sign-off parasitics in the ECO.
+     - release runs; ``runs/release-1.4.rst``, one row per miss; ``runs/release-1.6.rst``
+     - closed (spread 0.266 ns in release 1.6)
    * - H2
      - high
      - The flow's margin of 0.32 ns was release 1.2's optimism, not the folded tree's.

@@ -7,18 +7,15 @@ bolometer readout chip. It is a flat digital block in IHP SG13G2 with eight
 configuration ring on ``ring_clk``. The die is 1,771.20 x 895.86 um around a
 core of 1,761.60 x 880.74 um. Signals route on Metal1 to Metal5, the supply
 pins are vertical TopMetal1 straps, and TopMetal2 is left to the chip. The
-block is signed off as release 1.3 (commit ``b8f173b``, ``SIGNOFF PASS`` on release 1.2's
-layout and on the change, ``runs/release-1.3.rst``), and these notes describe that
-release unless they name another. The newest release, **release 1.5** (commit
-``0443e4e``, ``runs/release-1.5.rst``), builds the folded sources with the ring node's copy
-of the control register mended and a new layout, and is **not signed off**: the sign-off
-command passed it, but the register clock spread is 0.595 ns against the specification's
-0.35 ns. Its views are built by ``make handoff`` at ``0443e4e`` (see Release 1.5 views).
-Releases 1.3 and 1.4 (``a68644b``) read the old CONTROL value back after a ring reset during
-a CONTROL write that the core took, until the next CONTROL write or core reset; release 1.5
-returns the value that the core runs on. Take release 1.3's views where a signed-off block
-is needed, with that difference. What the sign-off does not cover is listed under open items
-below. The function, the registers and the ring protocol are in the
+block is signed off as **release 1.6** (commit ``eb3650d``, ``SIGNOFF PASS`` and every
+project check, ``runs/release-1.6.rst``): the folded sources with the ring node's copy of
+the control register mended, on a layout of its own, and these notes describe that release
+unless they name another release or run. Release 1.3 (commit ``b8f173b``) is signed off
+too; releases 1.4 (``a68644b``) and 1.5 (``0443e4e``) were not, for their register clock
+spread. Releases 1.3 and 1.4 read the old CONTROL value back after a ring reset during a
+CONTROL write that the core took, until the next CONTROL write or core reset; releases 1.5
+and 1.6 return the value that the core runs on. What the sign-off does not cover is listed
+under open items below. The function, the registers and the ring protocol are in the
 specification and the interface description.
 
 Views
@@ -30,14 +27,14 @@ sign-off report of that database. The folder is not committed, so you receive it
 from a named run. The views of releases 1.2 and 1.3 are rebuilt at commit ``b8f173b``
 (see Release 1.3 change).
 
-Release 1.5 views: ``make signoff`` and then ``make handoff`` at ``0443e4e`` on an empty
-build folder give the same files, from release 1.5's own layout. Its pins, outline and
+Release 1.6 views: ``make signoff`` and then ``make handoff`` at ``eb3650d`` on an empty
+build folder give the same files, from release 1.6's own layout. Its pins, outline and
 supply straps are those of the frozen floorplan; its cells, spare islands (73, planned
 from its placement; names in the build's ``spare_plan.tsv``), wires, Liberty and SPEF are
-its own. ``make handoff`` on the release run's database (a clean clone at ``0443e4e``) wrote
+its own. ``make handoff`` on the release run's database (a clean clone at ``eb3650d``) wrote
 them; its summary agreed with that run's sign-off report on every figure (``func`` slow
-setup 0.475 ns, fast hold 0.031 ns), and the view check passed 39 of 39. Release 1.4's views
-are built the same way at ``a68644b``.
+setup 0.532 ns, fast hold 0.035 ns), and the view check passed 39 of 39. The views of
+releases 1.4 and 1.5 are built the same way at ``a68644b`` and ``0443e4e``.
 
 ======================================  ==============================================================
 File                                    Content

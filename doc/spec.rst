@@ -592,7 +592,8 @@ run measured 4.76 and 19.55 mW, 0.252 ns, 0.822 ns (mean) and 112.1 ps. Release 
 and its run measured 5.80 and 20.95 mW, 0.283 ns, 0.892 to 0.927 ns and 95.7 ps. Release
 1.4's run, on the folded sources with the changes marked "from release 1.4", measured
 6.14 and 21.53 mW, 0.533 ns (over the target, open in the release record),
-0.883 to 0.895 ns and 93.6 ps.
+0.883 to 0.895 ns and 93.6 ps. Release 1.6's run, with the leaf balancing marked "from
+release 1.6", measured 6.02 and 21.33 mW, 0.266 ns, 0.863 to 0.870 ns and 90.0 ps.
 
 =================  ==========================================================================
 Part               Plan
@@ -644,24 +645,38 @@ Branches           The tree builder's levels above the leaves and its roots behi
 Balance cells      The groups (a gate's registers, a channel's ungated registers, the ring
                    registers) are brought to the latest group's middle arrival by delay cells
                    and ``sg13g2_buf_2``, behind each clock gate where the clock switches
-                   only while the gate is enabled. Each leaf more than 0.10 ns under that
-                   middle then gets ``sg13g2_buf_2`` steps of 0.15 ns ahead of its buffer,
-                   because no buffer of the kit steps by less than 0.13 ns at the slow
-                   corner. From release 1.4 the target is also raised to 0.20 ns under the
-                   latest leaf (``CNP_LEAF_WINDOW``), because on the folded sources the
-                   tree builder left whole gated groups 0.25 ns over the latest group
-                   middle, and the pads are ``sg13g2_dlygate4sd3_1`` (0.62 ns),
+                   only while the gate is enabled. A leaf is a net that drives register
+                   clock pins or latch enables (the scan lockup latches'). From release 1.6
+                   (``flow/clock_leaf_balance.tcl``) a leaf more than 0.26 ns over that
+                   middle (``CNP_LEAF_TOP``) first moves up the tree builder's levels, to
+                   the nearest net whose arrival brings it under that, within the fanout
+                   limit and 90% of the driver's load budget; a balance cell's or a group
+                   entry's net never takes it, since the load slows the whole group behind
+                   it. The target is then raised to 0.20 ns under the latest leaf
+                   (``CNP_LEAF_WINDOW``), and each leaf more than 0.06 ns under it gets
+                   pads ahead of its buffer: ``sg13g2_dlygate4sd3_1`` (0.62 ns),
                    ``sg13g2_dlygate4sd1_1`` (0.25 ns) and ``sg13g2_buf_1`` (0.14 ns),
-                   largest first, timed again in up to four rounds: the same padding in
+                   largest first, timed again in up to four rounds (the same padding in
                    ``sg13g2_buf_2`` steps took 1,178 cells and raised the tree stage's
-                   clock power estimate from 6.10 to 7.15 mW. From release 1.4 the groups
-                   and leaves are timed on a global route of the whole design, not on
-                   placement parasitics (``CNP_TREE_GLOBAL_ROUTE``): on the folded sources
-                   lane 1's clock gates arrived 0.12 ns after lane 0's on placement
-                   parasitics and 0.24 ns at global route, and a tree balanced on
-                   placement parasitics to a spread of 0.25 ns came to 0.61 ns at
-                   sign-off. The global route read the sign-off arrivals within -0.13 to
-                   +0.08 ns.
+                   clock power estimate from 6.10 to 7.15 mW). A leaf that also drives
+                   other clock loads gets its pads behind a ``sg13g2_buf_4`` branch of its
+                   own, so that the leaves below it keep their time. Tree buffers over 90%
+                   of their load budget are then sized up, because the route stage's
+                   legalization moves the pads on their nets. The groups and leaves are
+                   timed on a global route of the whole design, not on placement
+                   parasitics (``CNP_TREE_GLOBAL_ROUTE``): on the folded sources lane 1's
+                   clock gates arrived 0.12 ns after lane 0's on placement parasitics and
+                   0.24 ns at global route. The global route does not read the
+                   extraction's wire capacitance net for net: in release 1.5 it read lane
+                   0's leaves 0.080 ns slow on average and lane 1's 0.031 ns, each up to
+                   0.15 ns. So the ECO brings every leaf into a window of 0.25 ns on the
+                   sign-off parasitics of the routed database (``flow/leaf_balance_eco.tcl``,
+                   ``ECO_LEAF_WINDOW``), which read release 1.5's final arrivals within
+                   0.03 ns: pads ahead of each early leaf's buffer, with the window set
+                   where the fewest pads do it, put in through the resizer ahead of the
+                   ECO's setup and hold repair; a leaf that drives other clock loads gets
+                   none. The macro balance then sets the lead on the registers' mean after
+                   those pads.
 Channels           A tree builder's buffer that the legalizer set inside the macro columns
                    in another channel than the centre of its driver and loads moves back
                    to that channel's edge (``flow/clock_channels.tcl``), so that no tree

@@ -59,6 +59,7 @@ release-1.4                  a68644b        sign-off     +0.509     0          +
 g150, routed trial           fold, 6.667    sign-off     +0.437     0          +0.030     0         0      -
 release-1.5, run 1           1e97927        sign-off     +0.581     0          +0.038     0         0      539,009
 release-1.5                  0443e4e        sign-off     +0.475     0          +0.031     0         0      538,040
+release-1.6                  eb3650d        sign-off     +0.532     0          +0.035     0         0      536,228
 ===========================  =============  ===========  =========  =========  =========  ========  =====  ============
 
 Records:
@@ -118,6 +119,9 @@ Records:
 - ``g150-feasibility.rst``: the 150 MHz trial read through global route, by path class,
   with its power, bench and plan, and read again routed and after the ECO with release
   1.4's scripts
+- ``release-1.6.rst``: release 1.5's spread read leaf by leaf, the leaf balancing mended
+  in the tree stage and added to the ECO, the trials, the release run and the spread from
+  stage to stage; ``release-1.6.png`` is its routed layout (``flow/layout_image.py``)
 - ``release-1.5.rst``: the ring node's CONTROL copy mended and laid out anew: the failing
   sweep, the first layout run's clock-pin slew miss and its dummy load, the release run,
   and where the spread's extremes lie; ``release-1.5.png`` is its routed layout

@@ -102,6 +102,6 @@ stage puts back only nets with their own rule and checks in a session of its own
 rehearsal built again with it has the same GDS on every layer, passes its sign-off again
 (31 passed), and the kit's extra DRC rules ran on it (``drc-full.rst``).
 
-Release 1.5: the same change ran on release 1.5's database (``runs/release-1.5.rst``), with
-the islands of release 1.5's plan; the ``cnp-rehearsal`` rows of ``runs/signoff.csv`` are
-that run's.
+Releases 1.5 and 1.6: the same change ran on each release's database
+(``runs/release-1.5.rst``, ``runs/release-1.6.rst``), with the islands of its plan; the
+``cnp-rehearsal`` rows of ``runs/signoff.csv`` are release 1.6's run's.

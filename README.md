@@ -8,57 +8,60 @@ AXI4-Stream. Two time-multiplexed lanes serve the 64 channels from eight
 64x64 SRAM macros. Configuration arrives on a 4-bit daisy-chained ring. The
 block is flat, in IHP SG13G2, at 133.3 MHz.
 
-![Release 1.5's routed layout](runs/release-1.5.png)
+![Release 1.6's routed layout](runs/release-1.6.png)
 
 The tree builds the folded sources: since release 1.3, bit 39 of a beat also reports a
 clipped nulling update, and the RTL, model, testbench and cases carry that function
 (specification, release 1.3 change). Since release 1.5 the ring node copies the core's
 control register on a crossed toggle, so that a CONTROL read returns a write that the core
-took across a ring reset. The picture is release 1.5's routed layout: the eight macros in
+took across a ring reset. The picture is release 1.6's routed layout: the eight macros in
 four rows, each lane's cells in its channel between them, the shared units in the east
 strip and the east end of lane 0's channel, and the power straps.
 
-**Status.** The last signed-off release is **release 1.3**, commit b8f173b (`SIGNOFF PASS`
-on both of its configurations, `runs/release-1.3.rst`). The newest is **release 1.5**,
-commit 0443e4e (`runs/release-1.5.rst`): release 1.4's scripts on the RTL with the ring
-node's CONTROL copy mended, built through a new layout. It is **not signed off**: its `make
-signoff NUM_CORES=12 RECORD=1` on a clean clone gave `SIGNOFF PASS cnp: 28 passed` from the
-command, but the project's own checks 10 passed and 1 failed, the register clock spread
-(0.595 ns against 0.35 ns), which stands in `signoff/pending` as it did for release 1.4
-(0.533 ns, commit a68644b, `runs/release-1.4.rst`). The first layout run of the change
-(1e97927) had also failed the command's clock-pin slew on four pins (164.8 ps), from a
-dummy load of the tree builder left across the macro rows; 0443e4e keeps dummy loads in
-their channel. Releases 1.3 and 1.4 read the old CONTROL value back after a ring reset
-during a CONTROL write that the core took (the `transfer` run's sweep fails on their RTL).
-Release 1.5 went on as the plan allows: `signoff run --release` (`SIGNOFF PASS cnp: 29
-passed`, the record check 19 of 19), the hand-off views and the whole DRC deck ran on its
-database (`runs/release-1.5.rst`). The 150 MHz trial (below) was taken with release 1.4's
-RTL and scripts.
+**Status.** The last signed-off release is **release 1.6**, commit eb3650d
+(`runs/release-1.6.rst`): release 1.5's RTL with the register clock tree's leaf balancing
+mended and a last leaf balance on the sign-off parasitics in the ECO, built through a new
+layout. Its `make signoff NUM_CORES=6 RECORD=1` on a clean clone with an empty build folder
+gave `SIGNOFF PASS cnp: 28 passed` from the command (the record check not applicable while
+it renews the rows) and the project's own checks 11 passed, 0 open, 0 failed; the register
+clock spread reads 0.266 ns against 0.35 ns. That run built the stages to the final GDS at
+34bd2a7, whose inputs to them are the same, and stopped before the ECO on a net that the
+routed database's extraction read open; at eb3650d it went on from the ECO. Releases 1.4
+(a68644b) and 1.5 (0443e4e) were not signed off: their spread read 0.533 and 0.595 ns.
+Releases 1.3 and 1.4 read the old CONTROL value back after a ring reset during a CONTROL
+write that the core took (the `transfer` run's sweep fails on their RTL). On release 1.6's
+database `signoff run --release` gave `SIGNOFF PASS cnp: 29 passed` (the record check 19
+of 19), `make handoff` agreed with the sign-off report on every figure and passed the view
+check 39 of 39, `make rehearsal` signed off the metal-only change rehearsal, and `make
+drc-full` found no marker of the kit's whole DRC deck (862 rules; `runs/release-1.6.rst`). The 150 MHz trial (below)
+was taken with release 1.4's RTL and scripts.
 
-| Target | Specification | Release 1.3 (b8f173b, signed off) | Release 1.5 (0443e4e, not signed off) |
+| Target | Specification | Release 1.3 (b8f173b, signed off) | Release 1.6 (eb3650d, signed off) |
 | --- | --- | --- | --- |
 | Samples, stream beats | one every 32 cycles, one beat every 8 | 32.0, 7.784 | 32.0, 7.772 (measured over frames offered back to back) |
 | Latency, strobe to DAC | at most 43, constant | 42, spread 0 | 42, spread 0 |
 | Clipped nulling update on bit 39 | set at its own dump, not with nulling off | bit-exact, RTL and both netlists | bit-exact, RTL and both netlists |
 | CONTROL read after a ring reset during a CONTROL write | the value that the core runs on | old value where the core took the write (`transfer` sweep fails on the RTL before 1e97927) | the value that the core runs on at all 41 points of the sweep, RTL and both netlists |
-| Setup / hold, every mode and corner | no negative slack | +0.526 / +0.025 ns | +0.475 / +0.031 ns |
-| Slew, load, fanout | Liberty's and the SDC's | no pin over | no pin over (worst macro pin 0.588 of 0.595 ns) |
-| Clock-pin slew at typical | 150 ps | 95.7 ps | 94.2 ps |
-| Power, clock network (typical, `workload`) | at most 22.0, 6.5 mW | 20.95, 5.80 mW | 21.42, 6.10 mW |
-| Register clock spread, slow corner | 0.35 ns | 0.284 ns | **0.595 ns, fails** |
-| Macro lead, slow corner | 0.8 to 1.0 ns, within 0.10 ns | 0.892 to 0.927 ns | 0.856 to 0.879 ns, within 0.023 ns |
-| Clock reach | within 150 um | 139.7 um | 139.9 um |
+| Setup / hold, every mode and corner | no negative slack | +0.526 / +0.025 ns | +0.532 / +0.035 ns |
+| Slew, load, fanout | Liberty's and the SDC's | no pin over | no pin over (worst macro pin 0.570 of 0.595 ns) |
+| Clock-pin slew at typical | 150 ps | 95.7 ps | 90.0 ps |
+| Power, clock network (typical, `workload`) | at most 22.0, 6.5 mW | 20.95, 5.80 mW | 21.33, 6.02 mW |
+| Register clock spread, slow corner | 0.35 ns | 0.284 ns | 0.266 ns |
+| Macro lead, slow corner | 0.8 to 1.0 ns, within 0.10 ns | 0.892 to 0.927 ns | 0.863 to 0.870 ns, within 0.007 ns |
+| Clock reach | within 150 um | 139.7 um | 142.4 um |
 | Spare reach | every register within 100 um of a complete island | 94.3 um (61 islands) | 83.5 um (73 islands, planned from the placement) |
-| Static IR drop | 2% per rail | 0.052% VDD, 0.085% VSS | 0.059% VDD, 0.081% VSS |
+| Static IR drop | 2% per rail | 0.052% VDD, 0.085% VSS | 0.064% VDD, 0.082% VSS |
 | DRC, LVS, antennas, routing | clean | pass; whole DRC deck 0 markers | pass; whole DRC deck 0 markers |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 19 of 20 | 100%; 29 of 30, 18 of 20 (survivors 17, 104, 106) |
 | Gate-level bench | every run | 24 of 24 | 24 of 24 |
 | Scan chains, register slots, outline | eight balanced; within 2 um; about 2:1 | pass | pass |
-| Cell area, utilization | outline frozen | 59.5% | 538,040 um2, 60.7% |
+| Cell area, utilization | outline frozen | 59.5% | 536,228 um2, 60.6% |
 
-Release 1.4 (a68644b) had setup +0.509 / hold +0.047 ns, power 21.53 / 6.14 mW, spread
-0.533 ns, clock-pin slew 93.6 ps, macro lead 0.883 to 0.895 ns and spare reach 83.4 um
-(72 islands). The fold baseline (16924be, `runs/fold-baseline.rst`) had setup +0.586 / hold +0.023 ns,
+Release 1.5 (0443e4e, not signed off) had setup +0.475 / hold +0.031 ns, power 21.42 /
+6.10 mW, spread 0.595 ns, clock-pin slew 94.2 ps and macro lead 0.856 to 0.879 ns; release
+1.4 (a68644b) setup +0.509 / hold +0.047 ns, power 21.53 / 6.14 mW, spread 0.533 ns,
+clock-pin slew 93.6 ps, macro lead 0.883 to 0.895 ns and spare reach 83.4 um (72 islands).
+The fold baseline (16924be, `runs/fold-baseline.rst`) had setup +0.586 / hold +0.023 ns,
 power 21.17 / 5.99 mW, spread 0.503 ns, clock-pin slew 187.4 ps, clock reach 152.2 um,
 spare reach 101.5 um, an `A_REN` slew of 1.608 ns and a root fanout of 12.
 
@@ -68,6 +71,7 @@ Each release is rebuilt at its own commit with `make signoff` from an empty buil
 
 | Release | Commit | What it is |
 | --- | --- | --- |
+| 1.6 | eb3650d | release 1.5's RTL; the tree stage balances every leaf (latch enables, leaves that drive further tree buffers on a branch of their own, late leaves moved up; 6add847), and the ECO brings the leaves into a 0.25 ns window on the sign-off parasitics (34bd2a7, eb3650d) and routes again the nets that the extraction reads open (4480308) |
 | 1.5 (not signed off) | 0443e4e | release 1.4's scripts on the RTL with the ring node's CONTROL copy taken on a crossed toggle (1e97927), a new layout, and dummy loads of the tree kept in their channel (0443e4e); the register spread misses (0.595 ns) |
 | 1.4 (not signed off) | a68644b | the folded sources (release 1.3's function) built from the RTL at 133.3 MHz, with the tree, spare and macro pin scripts fixed; the register spread misses (0.533 ns) |
 | 1.3 | b8f173b | release 1.2's layout with the clip term made in metal alone (17 spare cells); its `make signoff` rebuilds release 1.2 byte for byte, applies the change and signs off both |
@@ -107,13 +111,11 @@ Open items and weak points:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Register clock spread | 0.595 ns (at most 0.35), release 1.5; 0.533 ns, release 1.4; 0.488 ns on the 150 MHz trial | Release 1.5: the extremes are a scan lockup latch's `GATE_N` on a reach net (2.289 ns; the next pin 2.479 ns) and `u_config`'s pending-write registers behind their gated clock (2.884 ns); the lanes' means are 0.07 ns apart (`runs/release-1.5.rst`). Release 1.4: on the sign-off parasitics the lanes split into two groups about 0.2 ns apart, which neither estimate that the tree stage balances on shows. Three attempts (`runs/release-1.4.rst`). Open in `signoff/pending`. |
 | Grade's scan port budget | 1.333 ns at 6.667 ns, under 1.5 ns | The SDC scales the scan ports' budget with the period; the grade needs it in nanoseconds. |
 | Change not tested by scan patterns | 17 gates of release 1.3, no pattern set generated | Capture mode observes them through `beat[39]`, but no ATPG run covers them. |
 | Change covered by one case | only the `clip` case sees bit 39's new term; no mutant of the sign-off draw falls in it | No other case has a clipped update without integrator saturation. |
-| Flow and ECO margins | release 1.5's correlation: global route up to +0.397 ns optimistic, routed database's global route up to +0.476 ns, on the write-back merge paths | Over the flow's 0.32 ns and the ECO's 0.42 ns, which release 1.4's databases supported; sign-off setup is +0.475 ns, so no path missed (`runs/release-1.5.rst`). |
 | Metal ECO estimate | 0.113 ns optimistic at worst, 0.086 ns pessimistic | Branches are the shortest Manhattan length, while the router lays more; `runs/eco-estimate.rst`. |
-| Spares untested by scan | 1,241 unused spare cells (73 islands of 17, release 1.5) | A fault in a spare shows only once a metal fix uses it. |
+| Spares untested by scan | 1,241 unused spare cells (73 islands of 17, release 1.6) | A fault in a spare shows only once a metal fix uses it. |
 | Density and fill | the kit's density rules not run | The GDS has filler cells but no metal fill, so the chip fills the block. |
 | Surviving mutants | 17, 104 and 106 of the default draw, all in the ring node's CONTROL copy; 12, 107 and 110 of the `--seed 2` draw | Two make the copy take a new value up to two edges sooner, which the specification does not bound, and one leaves a synchronizer stage without reset that follows its first stage within a core reset; argued unobservable at the ports (test plan), with no proof run. |
 | `write_refused` across a ring reset | a write refused in clearing after a ring reset has begun leaves the bit at 0 | The ring reset clears the bit and the node's side of the handshake; the ports show the same as for a write lost before the core's synchronizer, which the interface allows. No run makes the case. |
@@ -121,8 +123,11 @@ Open items and weak points:
 | Liberty views | no chip-level run with them | `test_mode` and `scan_en` are held by the choice of view. |
 | Port drivers, loads and test budgets | not in the locked limits | `signoff/cnp.common.toml` adds them from the specification. |
 | Bench weaknesses | the sample rate can only read 32.000 when a run passes; the beat rate depends on the runs' `tready` gaps; the reset timing check looks at rising edges only | See `runs/release-1.4.rst`, testbench. |
-| Not run | annotated-delay simulation, testbench in `shift` mode; gate-level bench, coverage and mutants at 6.667 ns; the 150 MHz trial with release 1.5's RTL | The scan shift simulation checks the chains without timing. |
-| Duplicated code | the pairs that `duplicates` lists | As in release 1.3, and the two case generators' `generate()` functions. |
+| Tree buffers without loads | 8 of the tree builder's buffers (`clkbuf_4_7_0_clock_registers0` and seven others) drive nothing, in releases 1.5 and 1.6 | Left by the far-sink moves of `flow/clock_leaves.tcl`; they cost area and clock power. |
+| Leaf pads of the ECO | they only delay: a late leaf stays, and a leaf that also drives other clock loads gets none | Release 1.6's window needed neither (`runs/release-1.6.rst`). |
+| Nets read open by the extraction | the router can join two wires through a pin's shape, which the extraction reads as open (one net in release 1.6's routed database) | The ECO routes such nets again; a net of the ECO's own routing could read open the same way, which the final extraction's check would show. |
+| Not run | annotated-delay simulation, testbench in `shift` mode; gate-level bench, coverage and mutants at 6.667 ns; the 150 MHz trial with release 1.6's RTL and scripts | The scan shift simulation checks the chains without timing. |
+| Duplicated code | the pairs that `duplicates` lists | As in release 1.3, the two case generators' `generate()` functions, and the leaf sink loops of `flow/clock_leaf_balance.tcl` and `flow/leaf_balance_eco.tcl`. |
 
 The integration notes (`doc/integration.rst`) give the chip team the pins, budgets,
 protocols, power straps, the spare cells and release 1.3's change.
@@ -160,7 +165,8 @@ The full sign-off, which runs outside CI:
 `make signoff` builds the flow variant `spare`, every stage to GDS at 6 threads: the
 variant builds the base variant's placement and copies it, inserts the spare cell islands
 (`flow/spares.tcl`), then builds its own tree and routing. It runs the ECO stage at 12
-threads on the routed database, then `signoff run signoff/cnp.toml` on the ECO's layout
+threads on the routed database, which first brings the register clock leaves into a
+0.25 ns window on the sign-off parasitics (`flow/leaf_balance_eco.tcl`), then `signoff run signoff/cnp.toml` on the ECO's layout
 and the project's own checks (`scripts/signoff.sh`), which take their sources from the
 design file that the configuration names. `make signoff` fails when the command fails or
 an own check fails that `signoff/pending` does not list. The thread counts are fixed
@@ -178,8 +184,8 @@ applies the change in `flow/rehearsal_change.tsv` to spare cells in metal alone
 (`flow/metal_eco.tcl`), writes its GDS, and signs it off with
 `signoff/cnp-rehearsal.toml`, whose `[frozen]` section keeps the release database's base
 layers, pins and outline. Write another change in the same form to make a real fix. On
-release 1.5's database it gave `SIGNOFF PASS cnp-rehearsal: 29 passed`, with 8 nets
-rerouted and no cell added, moved or resized (`runs/release-1.5.rst`).
+release 1.6's database it gave `SIGNOFF PASS cnp-rehearsal: 29 passed`, with 9 nets
+rerouted and no cell added, moved or resized (`runs/release-1.6.rst`).
 `eco/clip/change.tsv` is release 1.3's metal change, which later layouts carry in their
 RTL and no longer need: it stays outside the build and CI, and runs at b8f173b, where
 `make signoff` applies it to release 1.2's layout. `make eco-slack ECO_CHANGE=FILE` reads the slack at
@@ -240,9 +246,9 @@ Other targets:
 
 A stage runs again when the content of its inputs changes.
 
-`make ci` ran on clean checkouts of 0443e4e and cbb90c4 with `CI=true` and an empty home
-folder (`bash .ci/run`): 11 passed, 0 open, 0 failed, 13 minutes each. Only records follow
-0443e4e.
+`make ci` ran on a clean checkout of 6c48bc1 with `CI=true` and an empty home folder (`bash
+.ci/run`): 11 passed, 0 open, 0 failed, 17 minutes. Only records follow 6c48bc1, which
+changes a comment of the release's eb3650d.
 
 ## Layout of the repository
 
